@@ -275,29 +275,29 @@ package greipaldin_eq_model;
       bit dumped;
       bit running;
       dumped = 0;
-      if (bits & CMD_COUNTER_CLEAR) begin
+      if ((bits & CMD_COUNTER_CLEAR) != 0) begin
         record_count = 0;
         dropped_count = 0;
         cmd_rejected = 0;
       end
-      if (bits & CMD_HIST_STOP) begin
+      if ((bits & CMD_HIST_STOP) != 0) begin
         counting = 0;
         start_pending = 0;
       end
       running = counting | start_pending;
-      if (bits & CMD_HIST_DUMP) begin
+      if ((bits & CMD_HIST_DUMP) != 0) begin
         if (running) cmd_rejected = 1;
         else begin
           dump_copy = histogram;
           dumped = 1;
         end
       end
-      if (bits & CMD_HIST_CLEAR) begin
+      if ((bits & CMD_HIST_CLEAR) != 0) begin
         if (running) cmd_rejected = 1;
         else clear_histograms();
       end
-      if ((bits & CMD_HIST_START) && !counting) start_pending = 1;
-      if (bits & CMD_ADAPT_RESTART) restart_pending = 1;
+      if ((bits & CMD_HIST_START) != 0 && !counting) start_pending = 1;
+      if ((bits & CMD_ADAPT_RESTART) != 0) restart_pending = 1;
       return dumped;
     endfunction
 

@@ -86,4 +86,39 @@ package greipaldin_eq_stimulus;
     endfunction
   endclass
 
+  // One record as the acquisition memory controller sends it
+  class sample_record;
+    int index;
+    byte samples [];
+
+    function new(int number, byte values []);
+      index = number;
+      samples = values;
+    endfunction
+
+    function bit [127:0] beat(int number);
+      bit [127:0] data;
+      for (int j = 0; j < SYMBOLS; j++) data[8 * j +: 8] = samples[SYMBOLS * number + j];
+      return data;
+    endfunction
+  endclass
+
+  // A readout packet that the bench waits for. After a host reset it may be
+  // dropped, and after a core reset it may be dropped or cut short by filler.
+  class expected_packet;
+    int kind;
+    string name;
+    bit [255:0] beats [];
+    bit host_droppable;
+    bit core_cuttable;
+
+    function new(int packet_kind, string packet_name, int length);
+      kind = packet_kind;
+      name = packet_name;
+      beats = new[length];
+      host_droppable = 0;
+      core_cuttable = 0;
+    endfunction
+  endclass
+
 endpackage
