@@ -1,0 +1,246 @@
+Greipaldin-EQ floorplan and clocking
+====================================
+
+Greipaldin-EQ is an L-shaped block. The acquisition memory controller fills
+the notch at the northeast, and the block wraps around it on the south and
+on the west. Samples come in on the notch's inner edges, decisions leave at
+the east end of the long south arm, and the readout and register port sit
+on the west edge, toward the host fabric. The figures below come from the
+first estimate of 80,000 cells. The outline is fixed at RTL freeze from the
+synthesized area (see runs/), and we will update these figures from runs/
+at that point.
+
+Outline
+-------
+
+The starting utilization is the area of cells and macros over the area of
+the L, and the specification's limit is 63%. The notch takes 40% of the box
+width and 45% of its height, so the L is 82% of its bounding box.
+
+=========================  ====================================  =============
+quantity                   derivation                            value
+=========================  ====================================  =============
+standard cells             80,000 at about 0.15 um2              12,000 um2
+256x64 macros              16 x 16.72 x 42.0 um                  11,236 um2
+128x64 macros              16 x 8.36 x 33.6 um                   4,494 um2
+area of the L              (12,000 + 15,730) / 0.63              44,016 um2
+bounding box               44,016 / 0.82 at 1.6 to 1             293 x 183 um
+notch                      0.40 x 293 by 0.45 x 183              117 x 82 um
+long (south) arm           183 - 82 high                         293 x 101 um
+west arm                   293 - 117 wide                        176 x 183 um
+synthesized cell area                                            see runs/
+=========================  ====================================  =============
+
+The notch belongs to the acquisition memory controller. It has no rows, no
+cells, no wires and no power grid of ours.
+
+::
+
+              x=0                                 x=176                   x=293
+       y=183  +-----------------------------------+
+              | output buffer row (8 macros)      |
+      readout | histograms 2, 3 row (8 macros)    |          notch
+      pins    | updaters 2, 3, readout FIFO,      |   (acquisition memory
+              | readout stream, register file     |   controller, sample
+      reg     |                                   |   pins on its inner edges)
+      port    | histograms 0, 1            +------+-----------------------+ y=101
+      pins    | (8 macros),                | sample buffer row (8 macros) |
+              | updaters 0, 1              +------------------------------+
+              |          lanes 0 to 15 west to east, resolver, LMS        | decision
+       y=0    +-----------------------------------------------------------+ pins
+                                 scan pins (south edge)
+
+Placement of the units
+----------------------
+
+The lanes are three quarters of the logic, so the long arm is theirs. They
+run west to east in symbol order, which gathers the decision word toward the
+east edge. The sample buffer row lies along the notch's south edge, where
+the samples enter, with the lanes below it. The row stands a few microns off
+that edge, so the sample input registers sit at their pins. The histogram
+arrays follow the lanes that feed them. Updaters 0 and 1 (lanes 0 to 7) and
+their eight macros take the west end of the long arm, and updaters 2 and 3
+with theirs go into the west arm. The output buffer takes the north edge of
+the west arm, next to the readout pins, so its 256-bit reads stay short
+while its 128-bit writes from the lanes take register stages on the way up.
+
+Every long wire (buffer to lanes, lanes to the east edge, lanes to the
+histograms, lanes to the output buffer, tap broadcasts) gets a register
+stage of its own, and each read-modify-write loop stays beside its macros.
+
+Each region's cell area at placement stays under about 60% of its free
+area. Scan, the clock trees and repair add 8 to 24% by routing, which
+brings a region at 60% to at most about 74%. The lane region is the tight
+one. The long arm east of the histogram column is 248 x 101 um, and the
+sample buffer row with its halo takes about 7,000 um2 of it, which leaves
+about 18,000 um2. The lanes (about 3,750 cells each, about 9,000 um2 in all)
+fill 50% of it, so the resolver, the LMS unit and record control have about
+1,800 um2 there before the region reaches 60%. The first placement checks
+this before anything else.
+
+Macros
+------
+
+Both macro types have their signal pins on the left edge in M4 and block
+M1 to M4 only, so M5 to M7 route over them. The macros are placed in
+mirrored pairs whose pin edges face a shared channel, and pairs stand back
+to back. A row stands against the core edge unless pin registers need
+rows in front of it, and every macro has a halo for tap cells and hold
+buffers.
+
+===============  ==================  =====  ================================
+group            macro               count  arrangement
+===============  ==================  =====  ================================
+sample buffer    fakeram_256x64      8      one row of four pairs, 134 um of
+                                            macros plus four channels, 42 um
+                                            high, along the notch's south
+                                            edge
+output buffer    fakeram_256x64      8      one row of four pairs along the
+                                            north edge of the west arm
+histograms 0, 1  fakeregfile_128x64  8      two pairs wide and two rows
+                                            high, about 45 x 67 um with its
+                                            channels, at the west end of the
+                                            long arm
+histograms 2, 3  fakeregfile_128x64  8      one row of four pairs, 33.6 um
+                                            high, under the output buffer
+===============  ==================  =====  ================================
+
+The sample buffer row is 17 um plus its channels longer than the notch's
+117 um south edge, so it runs on under the west arm. The west arm above the
+long arm is 82 um high and holds the output buffer row (42 um) and the
+histogram row (33.6 um), which leaves about 6 um for halos. The histogram
+row may therefore reach a little below y = 101, where the two arms meet
+without a boundary. The output buffer row stands off the west edge by
+enough rows for the readout output registers, which must sit at their pins.
+
+Pins
+----
+
+========================  =====  ========================  ====================
+interface                 pins   edge                      layers
+========================  =====  ========================  ====================
+sample input              130    notch's inner edges       M5 and M7 on the
+                                                           south edge, M4 and
+                                                           M6 on the west edge
+core_clk and core_rst_n   2      notch's inner corner      M4
+decision stream           33     east end of the long arm  M4 and M6
+readout                   261    west, upper part, beside  M4 and M6
+                                 the output buffer
+register port             83     west, lower part          M4 and M6
+other clocks and resets   4      west                      M4
+scan                      33     south                     M5 and M7
+========================  =====  ========================  ====================
+
+The west edge carries 348 pins in 183 um, about one pin every 0.5 um, which
+is about eleven M4 tracks. Where a macro stands against the west edge, the
+pins in front of it are on M6, because the macros block only M1 to M4.
+
+Power grid
+----------
+
+The cell rails are on M1 and M2, the mesh is on M8 (horizontal) and M9
+(vertical), and via stacks join them, so M3 to M7 stay free for signals.
+The macros' M4 supply pins are reached by stacks from M9.
+
+At the workload's power the 32 macros draw 88 mW (16 at 3.0 mW and 16 at
+2.5 mW) and the logic is estimated at 60 to 100 mW at TT, about 45 mW of it
+clock. Over 0.044 mm2 that is 3.4 to 4.3 W/mm2, and up to twice that over
+the macro arrays. The target is 2% per rail, which is 14 mV at 0.7 V. The
+kit's reference grid gives 1.3% at 1.6 W/mm2 with bumps 50 um apart, which
+scales to about 2.3% here, so the grid is designed for this block:
+
+* M8 and M9 straps about 2 um wide, at most 20 um apart on each net
+* multi-cut via stacks where the straps cross the rails
+* feed points at an assumed bump array of about 40 um per rail over the
+  block, which the integration notes state
+
+A 40 um bump cell covers 1,600 um2, so each bump of a rail carries about
+7 mW, or 10 mA at 0.7 V. The first drop analysis runs at the first
+placement, before routing.
+
+Clocks
+------
+
+==========  ========  ===========  ===========  =====  ====================
+clock       period    setup        hold         mode   pins
+                      uncertainty  uncertainty
+==========  ========  ===========  ===========  =====  ====================
+core_clk    714 ps    20 ps        8 ps         func   notch's inner corner
+host_clk    1.0 ns    30 ps        8 ps         func   west
+cfg_clk     10 ns     300 ps       8 ps         func   west
+scan_clk    4 ns      120 ps       8 ps         shift  all three clock pins
+==========  ========  ===========  ===========  =====  ====================
+
+core_clk is synchronous with both core-side neighbours. host_clk and cfg_clk
+are asynchronous to it and to each other, and cross only through the
+readout FIFO, the configuration and status transfers and the reset levels.
+
+The core_clk pin is at the notch's inner corner, which is the centre of the
+L. No sink is more than about 280 um (Manhattan) from it. A trunk on the
+upper signal layers feeds both arms, and a balanced tree below it serves
+the unscheduled sinks. Their arrival at SS must lie between 320 and 380 ps,
+which the core_clk neighbours balance against, and within 60 ps of each
+other. The macros and the decision-carry register copies leave the balanced
+tree and are clocked at their scheduled offsets, which the skew schedule
+gives with their reasons. host_clk and cfg_clk enter on the west edge and
+clock small trees in the west arm.
+
+Clock gates are ICGs at unit level (lanes when idle, LMS when frozen,
+updaters when stopped, register banks). Their test enable is
+``scan_enable``, so every gate is open in shift.
+
+In shift the tester drives all three clock pins with scan_clk. The kit's
+scan flip-flop checks setup and hold on D in every mode, so the functional
+paths between domains would be timed as same-clock paths there. The shift
+constraints cut them with false paths to the receiving registers' D pins
+only, because ``scan_enable`` selects the scan input of every flip-flop and
+no chain crosses a domain.
+
+Stage budget
+------------
+
+A core_clk stage gets about 500 ps of cells and wire at SS. Clock-to-output
+and setup below are those of the kit's scan flip-flop (SDFHx1, RVT) at SS
+for moderate slew and load.
+
+=============================================  =========
+item                                           ps
+=============================================  =========
+period                                         714
+clock-to-output                                about 90
+setup                                          about 35
+setup uncertainty                              20
+5% OCV on clock-to-output and data (590 ps)    about 30
+local skew and derate on the clock branches    about 40
+left for cells and wire                        about 500
+=============================================  =========
+
+The CTLE takes about two stages, the FFE about three, the compares one and
+the prefix two, followed by the decision and the slicer input.
+
+Port budgets
+------------
+
+The port budgets count from the mean clock arrival at the block's
+registers. Every port is registered at its pin, so the time left inside the
+block only has to cover the pin's wire, its register and the skew of that
+register against the mean.
+
+================  ==============  =========  ========================
+port              outside         clock      inside, less uncertainty
+================  ==============  =========  ========================
+sample input      290 ps          core_clk   404 ps
+sample_ready      290 ps          core_clk   404 ps
+decision stream   360 ps          core_clk   334 ps
+readout outputs   500 ps          host_clk   470 ps
+readout_tready    550 ps          host_clk   420 ps
+register port     5 ns            cfg_clk    4.7 ns
+================  ==============  =========  ========================
+
+``readout_tready`` is the one port that is not registered. It enables the
+output register stage (about 260 flip-flops) in the same cycle, and a skid
+buffer behind that stage keeps it from going deeper. Of the 420 ps, about
+70 ps go to setup at the output registers, their skew to the mean arrival
+and the 5% derate, which leaves about 350 ps for the fan-out tree. That
+needs the output registers at the pins, the tready pin in the middle of
+their group and LVT cells in the tree.
