@@ -1,0 +1,122 @@
+// Configuration and commands from cfg_clk to core_clk. The cfg side loads a
+// holding register only while the four-phase handshake is idle and raises the
+// request; the core side takes the holding register on a rising request and
+// acknowledges. A transfer that carries a command waits at the core until the
+// previous command has finished.
+
+module config_transfer
+  import greipaldin_eq_pkg::*;
+#(
+  parameter int RESET_GUARD_CYCLES = 4
+) (
+  input  logic     cfg_clk,
+  input  logic     cfg_reset,
+  input  logic     core_clk,
+  input  logic     core_reset,
+  input  config_t  register_config,
+  input  logic     config_written,
+  input  command_t command,
+  input  logic     command_request,
+  output logic     command_taken,
+  output config_t  core_config,
+  output logic     core_config_valid,
+  output command_t core_command,
+  output logic     core_command_valid,
+  input  logic     core_command_ready
+);
+
+  // holding register, cleared by no reset
+  config_t  holding_config;
+  command_t holding_command;
+
+  logic request;
+  logic acknowledge;
+
+  // cfg side
+  logic acknowledge_sync;
+  logic core_in_reset;
+  logic send_pending;
+  logic load;
+  logic [$clog2(RESET_GUARD_CYCLES + 1)-1:0] guard;
+
+  bit_synchronizer u_acknowledge_sync (
+    .clk   (cfg_clk),
+    .reset (cfg_reset),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  bit_synchronizer u_core_reset_sync (
+    .clk   (cfg_clk),
+    .reset (cfg_reset),
+    .d     (core_reset),
+    .q     (core_in_reset)
+  );
+
+  // After a cfg reset the core may still be taking the holding register of a
+  // cut transfer, so loading waits for a few cycles.
+  assign load = request == 1'b0 && !acknowledge_sync && guard == '0 && (send_pending || command_request);
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_reset) begin
+      request       <= 1'b0;
+      send_pending  <= 1'b1;
+      command_taken <= 1'b0;
+      guard         <= RESET_GUARD_CYCLES[$bits(guard)-1:0];
+    end else begin
+      if (guard != '0) guard <= guard - 1'b1;
+      send_pending  <= config_written | core_in_reset | (send_pending & ~load);
+      command_taken <= load & command_request;
+      if (load)                            request <= 1'b1;
+      else if (request && acknowledge_sync) request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge cfg_clk)
+    if (load) begin
+      holding_config  <= register_config;
+      holding_command <= command_request ? command : '0;
+    end
+
+  // core side
+  logic request_sync;
+  logic request_seen;
+  logic pending;
+  logic deliver;
+
+  bit_synchronizer u_request_sync (
+    .clk   (core_clk),
+    .reset (core_reset),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  // request_seen starts low after a core reset, so a request that is still high
+  // counts as new and the holding register is delivered again.
+  assign deliver = pending && (holding_command == '0 || core_command_ready);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      request_seen       <= 1'b0;
+      pending            <= 1'b0;
+      acknowledge        <= 1'b0;
+      core_config_valid  <= 1'b0;
+      core_command_valid <= 1'b0;
+    end else begin
+      request_seen       <= request_sync;
+      core_config_valid  <= deliver;
+      core_command_valid <= deliver && holding_command != '0;
+      if (request_sync && !request_seen) pending <= 1'b1;
+      else if (deliver)                  pending <= 1'b0;
+      if (deliver)            acknowledge <= 1'b1;
+      else if (!request_sync) acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    if (deliver) begin
+      core_config  <= holding_config;
+      core_command <= holding_command;
+    end
+
+endmodule
