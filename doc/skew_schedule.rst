@@ -1,0 +1,111 @@
+Greipaldin-EQ skew schedule
+===========================
+
+Most core_clk sinks hang on one balanced tree. Three groups leave it and are
+clocked at a planned offset from the mean arrival of the unscheduled sinks,
+because a small offset there saves a pipeline stage or the hold buffers on
+the macro inputs. This is the planned schedule. The clock-tree stage will
+implement it and measure it, and the offsets measured after routing will be
+added here.
+
+Groups
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 10 40
+
+   * - group
+     - sinks
+     - offset
+     - reason
+   * - buffer
+     - clock pins of the 16 ``fakeram_256x64`` macros in
+       ``u_sample_buffer`` and ``u_output_buffer``
+     - -60 ps
+     - SRAM read paths gain 60 ps, and the macros' input hold is met
+       without hold buffers.
+   * - histogram
+     - both clock pins of the 16 ``fakeregfile_128x64`` macros in
+       ``gen_histogram[k].u_histogram``
+     - -60 ps
+     - The same as for the buffer group, for the read of each
+       read-modify-write.
+   * - decision carry
+     - the four carry register copies in ``u_decision_resolver``
+     - +40 ps
+     - The next carry reaches copies spread along the arm in the cycle of
+       its select, and the stage after the copies is one 4:1 select.
+
+A negative offset means that the group is clocked earlier than the mean of
+the unscheduled sinks, and a positive one later.
+
+Buffer and histogram groups
+---------------------------
+
+The macros' Liberty views are typical only, with 218 ps clock-to-output and
+50 ps setup and hold, and we carry a 10% derate on them, so these figures
+are estimates. A read then takes about 240 ps of the 714 ps period before
+the data leave the macro. With 20 ps of uncertainty and about 35 ps of setup
+at the capturing register, about 420 ps are left before OCV for the wire and
+the first logic at nominal clocking, and 480 ps with the group 60 ps early.
+That matters most where the L pushes macros away from their users (the
+sample buffer to the lanes below it, the histogram read into the forwarding
+compare).
+
+The paths into the macros are short, because every request is registered
+beside its macro, and they can give up 60 ps. On the hold side, the early
+capture edge covers the 50 ps input hold and the 8 ps hold uncertainty by
+itself. With the group at the edge of its 15 ps tolerance (45 ps early), 13
+ps are left to cover before local skew, and the launching register's own
+clock-to-output (about 35 ps at FF) covers that with about 20 ps to spare.
+So no hold buffers are needed on the 3,488 macro input pins, which helps the
+limit on hold-buffer area (under 7% of cell area at FF). The paths out of
+the macros lose 60 ps of hold margin, which their 218 ps clock-to-output
+easily absorbs.
+
+The offset is 60 ps and not the full 80 ps, so that the group stays inside
+the 80 ps bound even at its 15 ps tolerance (75 ps at worst).
+
+Decision-carry group
+--------------------
+
+The carry loop is the carry register and one 4:1 select by the last prefix
+map of the block, and it stays local to the resolver. Its result also goes
+to four copies of the carry register, one for every four lanes, which are
+spread along the arm. That wire runs up to about half the arm in the same
+cycle as the select. After the copies comes only one 4:1 select per lane
+into its decision register. Clocking the copies 40 ps late gives the wire
+40 ps, which that short stage can give up. On the hold side the 8 copy
+bits need at least about 50 ps from the carry register at FF, which the
+select and the wire along the arm mostly provide. A few hold buffers on
+those 8 endpoints would not matter. At the edge of the tolerance the group
+is 55 ps late, still inside the bound. We will confirm the value against
+the placed timing of the carry paths before the clock tree is built.
+
+Limits
+------
+
+===========================================  ==================================
+rule                                         limit at SS
+===========================================  ==================================
+insertion of unscheduled core_clk sinks      between 320 and 380 ps
+unscheduled skew within a domain             60 ps
+offset of a group                            within 80 ps of the mean either
+                                             way
+arrival of every sink of a group             within 15 ps of its schedule,
+                                             after routing
+===========================================  ==================================
+
+The lower insertion limit is there for the core_clk neighbours, whose hold
+at the chip level depends on the block's clock not arriving early. The
+clock script checks every row of this table and writes the measured
+offsets, which the integration notes and this page then give.
+
+=================  ========  ==================
+group              planned   measured
+=================  ========  ==================
+buffer             -60 ps    not measured yet
+histogram          -60 ps    not measured yet
+decision carry     +40 ps    not measured yet
+=================  ========  ==================
