@@ -39,8 +39,8 @@ marked so in its row.
        ``s = sat_8(z)``, with symbol 32r + j in byte j of readout word r.
      - ``wide_values``
    * - R3
-     - cfg raises the request, the core acknowledges, and the core is reset
-       alone before cfg sees the acknowledge. The core never sees the
+     - The cfg side raises the request, the core acknowledges, and the core
+       is reset alone before the cfg side sees the acknowledge. The core never sees the
        request low again and ignores it, so every later configuration write
        is lost. A cfg reset alone stops the status transfer in the same way.
      - high
@@ -75,9 +75,10 @@ marked so in its row.
        domains is a same-clock path in shift, and a cfg bit into a core
        register needs about 250 ps of hold delay, on about 200 endpoints.
      - medium
-     - In shift, false paths to the receiving registers' D pins only, with
-       the reason written beside them (scan_enable selects the scan input
-       of every flip-flop, and no chain crosses a domain). A scan clock for
+     - In shift, these paths are cut by false paths to the receiving
+       registers' D pins only, with the reason written beside them
+       (``scan_enable`` selects the scan input of every flip-flop, and no
+       chain crosses a domain). A scan clock for
        each pin was not taken, because shift mode has one scan_clk.
      - The shift-mode timing run (no hold buffers on these paths, every
        exception matches paths) and the scan shift simulation, which
@@ -99,8 +100,8 @@ marked so in its row.
        cycles, so the 256 beats of a record take 512 ns against 366 ns of
        core time.
      - high
-     - tready enables the output register stage (about 260 flip-flops) in
-       the same cycle, and a skid buffer behind it keeps tready from going
+     - ``readout_tready`` enables the output register stage (about 260
+       flip-flops) in the same cycle, and a skid buffer behind it keeps tready from going
        deeper. The fan-out tree gets about 350 ps of the 420 ps left at SS.
      - ``backpressure`` (protocol checker, random tready), ``workload``
        (cycles per record with tready high), and the placed readout_tready
