@@ -14,7 +14,7 @@ Outline
 -------
 
 The starting utilization is the area of cells and macros over the area of
-the L, and the specification's limit is 63%. The notch takes 40% of the box
+the L, and the specification sets it at 63%. The notch takes 40% of the box
 width and 45% of its height, so the L is 82% of its bounding box.
 
 =========================  ====================================  =============
