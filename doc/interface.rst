@@ -2,9 +2,12 @@ Greipaldin-EQ interface specification
 =====================================
 
 This is what the block shows at its ports and registers. Every input is
-registered at its pin and every output comes from a flip-flop, except
-``readout_tready``, which enables the readout's output register stage in
-the same cycle.
+registered at its pin and every output comes from a flip-flop. The
+exceptions are ``readout_tready``, which enables the readout's output
+register stage in the same cycle, the clocks, the resets, which enter
+through reset synchronizers, and ``scan_enable``, which drives the scan
+enables directly. The timing budgets at the ports are given in the
+integration notes.
 
 Ports
 -----
@@ -149,7 +152,8 @@ COUNTER_CLEAR sets RECORD_COUNT, DROPPED_COUNT and CMD_REJECTED to zero.
 
 The RO registers from 0x0010 on are a snapshot of the core's state that the
 status transfer renews continuously. A snapshot is at most 2 us old while
-cfg_clk and core_clk run. The taps and levels read as ``F >>> 6``,
+cfg_clk and core_clk run. After a cfg reset they read zero until the first
+snapshot arrives, at most 2 us later. The taps and levels read as ``F >>> 6``,
 ``B >>> 6`` and ``A >>> 6`` (see the LMS in the specification).
 
 Commands
@@ -167,11 +171,17 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released on the domain's clock.
-The minimum length of each reset is 4 cycles of its own clock. After the
-release, the domain finishes its recovery (below) on its own before its
-port accepts a transfer. While a domain is in reset or recovering, its port
-accepts nothing: ``sample_ready``, ``decision_valid``, ``readout_tvalid`` and
-``reg_ack`` are low as their domain requires.
+The minimum length of each reset is 4 cycles of its own clock, and the
+domain's clock must run during its reset. After the release, the domain
+finishes its recovery (below) on its own before its port accepts a
+transfer. The core's recovery also needs cfg_clk running, because it waits
+for the configuration transfer.
+
+A port may still move a transfer on the first 3 rising edges of its clock
+after its reset input falls. A sample beat or register write that moves
+there is lost with the rest of the domain's state. From the fourth edge on,
+until the recovery ends, ``sample_ready``, ``decision_valid``,
+``readout_tvalid`` and ``reg_ack`` are low as their domain requires.
 
 =============  ==============================================================
 reset alone    effect
@@ -182,8 +192,11 @@ core_rst_n     Every stored sample and record in progress is dropped, the
                (128 cycles). A readout packet that has started on the host
                side is completed with filler beats (``tuser`` 3), and one
                that has not started is dropped. The readout FIFO returns to
-               empty on both sides. The configuration transfer then sends
-               the register file's whole configuration, and
+               empty on both sides. A command that has not taken effect
+               is dropped, also when its transfer is delivered again
+               after the reset, and the COMMAND write that carried it is
+               acknowledged as usual. The configuration transfer then
+               sends the register file's whole configuration, and
                ``sample_ready`` stays low until it has arrived.
 host_rst_n     ``readout_tvalid`` falls. The packet being read out and any
                packet in the FIFO are dropped and counted in DROPPED_COUNT,

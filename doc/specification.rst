@@ -17,16 +17,15 @@ At 1.4 GHz and 16 symbols per cycle the block processes 22.4 GBd, which is
 0.4 times the 56 GBd symbol rate of the link. One record takes 512 cycles.
 
 This document fixes the behaviour and the arithmetic. The ports, registers
-and packet formats are given in the interface specification
-(``doc/interface.rst``), and the floorplan and clocking in
-``doc/floorplan.rst``.
+and packet formats are given in the Greipaldin-EQ interface specification,
+and the floorplan and clocking in Greipaldin-EQ floorplan and clocking.
 
 Size parameter
 --------------
 
 ``SYMBOLS`` is the number of symbols per cycle. The built configuration is
 16, and all widths in this document are given for 16. The choice follows
-the first synthesis (see ``runs/``).
+the first synthesis, whose cell count is kept with the run records.
 
 Records
 -------
@@ -203,8 +202,10 @@ Counting is stopped and every bin is zero after a core reset. The updaters
 clear their macros in the 128 cycles after a core reset, before they accept
 anything else.
 
-A clear or a dump requested while counting runs (started, and no stop
-pending) does nothing and sets ``CMD_REJECTED``. A command never overtakes
+A clear or a dump does nothing and sets ``CMD_REJECTED`` when, at the
+moment it would take effect, counting runs or a start waits for a record,
+and no stop is pending. A command that waits behind a stop is judged after
+the stop has taken effect. A command never overtakes
 an earlier one: a command that arrives while a stop is pending or a clear
 or dump is running waits until it has finished, and commands take effect
 in the order of the register writes. So the usual sequence of stop, dump,
