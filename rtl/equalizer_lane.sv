@@ -38,7 +38,7 @@ module equalizer_lane (
   logic [4:0][9:0]       ctle_output;
   logic [4:0][14:0]      ffe_high;
   logic [4:0][14:0]      ffe_low;
-  logic signed [22:0]    ffe_sum;
+  logic [1:0][22:0]      ffe_sum;
   logic [9:0]            ffe_output;
   logic [3:0][9:0]       ffe_delay;
 
@@ -87,17 +87,25 @@ module equalizer_lane (
     end
   end
 
-  // FFE sum
+  // FFE sums, taps 0 to 2 and taps 3 and 4
   always_ff @(posedge gated_clk) begin
-    logic signed [22:0] sum;
-    sum = 23'sd128;
-    for (int j = 0; j < 5; j++)
-      sum += (23'($signed(ffe_high[j])) <<< 5) + 23'($signed(ffe_low[j]));
-    ffe_sum <= sum;
+    logic signed [22:0] early;
+    logic signed [22:0] late;
+    early = 23'sd128;
+    late  = '0;
+    for (int j = 0; j < 3; j++)
+      early += (23'($signed(ffe_high[j])) <<< 5) + 23'($signed(ffe_low[j]));
+    for (int j = 3; j < 5; j++)
+      late += (23'($signed(ffe_high[j])) <<< 5) + 23'($signed(ffe_low[j]));
+    ffe_sum <= {late, early};
   end
 
   // FFE output
-  always_ff @(posedge gated_clk) ffe_output <= saturate_10(24'(ffe_sum >>> 8));
+  always_ff @(posedge gated_clk) begin
+    logic signed [22:0] sum;
+    sum = $signed(ffe_sum[0]) + $signed(ffe_sum[1]);
+    ffe_output <= saturate_10(24'(sum >>> 8));
+  end
 
   // decision map: thresholds exceeded for each prior decision
   always_ff @(posedge gated_clk) begin
