@@ -218,7 +218,7 @@ module greipaldin_eq
   end
 
   // lanes
-  logic [4:0][9:0]               ffe_tap;
+  logic [SYMBOLS/4-1:0][4:0][9:0] ffe_tap;
   logic [2:0][3:0][10:0]         threshold;
   logic [3:0][9:0]               feedback;
   logic [SYMBOLS-1:0][4:0][1:0]  ctle_sign;
@@ -246,7 +246,7 @@ module greipaldin_eq
       .window_valid    (stage_valid[WINDOW_STAGE]),
       .window          (lane_window),
       .ctle            (datapath_config.ctle),
-      .ffe_tap         (ffe_tap),
+      .ffe_tap         (ffe_tap[i / 4]),
       .threshold       (threshold),
       .feedback        (feedback),
       .prior           (prior[i]),

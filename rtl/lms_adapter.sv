@@ -22,7 +22,7 @@ module lms_adapter
   input  logic [SYMBOLS-1:0][10:0]      slicer_input,
   input  logic [SYMBOLS-1:0][1:0]       slicer_decision,
   input  logic [SYMBOLS-1:0][1:0]       slicer_prior,
-  output logic [4:0][9:0]               ffe_tap,
+  output logic [SYMBOLS/4-1:0][4:0][9:0] ffe_tap,
   output logic [2:0][3:0][10:0]         threshold,
   output logic [3:0][9:0]               feedback,
   output logic [4:0][9:0]               ffe_status,
@@ -40,6 +40,7 @@ module lms_adapter
   localparam int TAP_TO_SLICER = 8;
   localparam int SIGN_TO_SLICER = 8;
   localparam int TAP_STAGES = 2;
+  localparam int TAP_COPIES = SYMBOLS / 4;
   localparam int THRESHOLD_STAGES = TAP_STAGES + 3;
   localparam int FEEDBACK_STAGES = TAP_STAGES + 7;
   localparam int PAD_STAGES = LMS_LOOP_BLOCKS - TAP_TO_SLICER - 3 - TAP_STAGES;
@@ -108,7 +109,8 @@ module lms_adapter
   logic [15:0]      dfe_accumulator;
   logic [3:0][15:0] level_accumulator;
 
-  logic [TAP_STAGES-1:0][4:0][9:0]            tap_stage;
+  logic [4:0][9:0]                            tap_stage;
+  logic [TAP_COPIES-1:0][4:0][9:0]            tap_copy;
   logic [FEEDBACK_STAGES-1:0][3:0][9:0]       feedback_stage;
   logic [THRESHOLD_STAGES-3:0][2:0][9:0]      midpoint_stage;
   logic [1:0][2:0][3:0][10:0]                 threshold_stage;
@@ -224,13 +226,14 @@ module lms_adapter
     for (int l = 0; l < 4; l++) level_status[l] = level_accumulator[l][15:6];
   end
 
-  // broadcast: taps
+  // Broadcast: taps, in TAP_STAGES stages. The last stage has a copy for every
+  // four lanes, because each tap bit drives some twenty partial products a lane.
   always_ff @(posedge clk) begin
-    tap_stage[0] <= ffe_status;
-    for (int stage = 1; stage < TAP_STAGES; stage++) tap_stage[stage] <= tap_stage[stage - 1];
+    tap_stage <= ffe_status;
+    for (int copy = 0; copy < TAP_COPIES; copy++) tap_copy[copy] <= tap_stage;
   end
 
-  assign ffe_tap = tap_stage[TAP_STAGES-1];
+  assign ffe_tap = tap_copy;
 
   // broadcast: feedback terms and level midpoints
   always_ff @(posedge clk) begin
