@@ -65,6 +65,7 @@ module greipaldin_eq_tb;
   string test_name;
   int    seed;
   string phase;
+  real   watchdog_us;
 
   // bench state
   equalizer_model model;
@@ -447,10 +448,13 @@ module greipaldin_eq_tb;
     mark_pending(0, 1);
   endfunction
 
+  // A packet with beats already taken is the one being read out, so it is
+  // dropped for certain. Packets still waiting may be dropped or come whole.
   function automatic void host_reset_begin();
     host_reset_active = 1;
-    receiving = 0;
     mark_pending(1, 0);
+    if (receiving && expected_queue.size() != 0) drop_head();
+    receiving = 0;
   endfunction
 
   task automatic pulse_core_reset(bit aligned = 1);
@@ -556,14 +560,32 @@ module greipaldin_eq_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // One simulator missed updates of the bench's own variables in some inline
+  // wait conditions, so every wait tests a function.
+  function automatic bit decision_reached(int beat);
+    return processing != null && decision_beat >= beat;
+  endfunction
+
+  function automatic bit completed_at_least(int count);
+    return records_completed >= count;
+  endfunction
+
+  function automatic bit beats_moved_at_least(longint count);
+    return readout_beats_moved >= count;
+  endfunction
+
+  task automatic wait_records_completed(int count);
+    while (!completed_at_least(count)) @(posedge core_clk);
+  endtask
+
   task automatic wait_decision_beat(int beat);
-    while (!(processing != null && decision_beat >= beat)) @(posedge core_clk);
+    while (!decision_reached(beat)) @(posedge core_clk);
   endtask
 
   task automatic wait_readout_beats(int count);
     longint target;
     target = readout_beats_moved + count;
-    while (readout_beats_moved < target) @(posedge host_clk);
+    while (!beats_moved_at_least(target)) @(posedge host_clk);
   endtask
 
   task automatic set_config(bit [31:0] ctle, bit [31:0] ffe01, bit [31:0] ffe23, bit [31:0] ffe4_dfe,
@@ -574,6 +596,7 @@ module greipaldin_eq_tb;
     write_register(ADDR_FFE_INIT4_DFE, ffe4_dfe);
     write_register(ADDR_TARGET, target);
     write_register(ADDR_ADAPT, adapt);
+    issue_command(CMD_ADAPT_RESTART);
   endtask
 
   task automatic restore_defaults();
@@ -681,6 +704,7 @@ module greipaldin_eq_tb;
     write_register(ADDR_CTLE, 32'h08_E0_50);
     write_register(ADDR_TARGET, 32'h5C_1E_E2_A4);
     write_register(ADDR_ADAPT, 32'h0000_0333);
+    issue_command(CMD_ADAPT_RESTART);
     channel.set(40, 0, 30, 3);
     queue_channel_records(1);
     wait_idle();
@@ -742,7 +766,7 @@ module greipaldin_eq_tb;
     tready_percent = 50;
     base = records_completed;
     queue_channel_records(3);
-    while (records_completed < base + 2) @(posedge core_clk);
+    wait_records_completed(base + 2);
     wait_readout_beats(40);
     pulse_host_reset();
     queue_channel_records(1);
@@ -822,12 +846,13 @@ module greipaldin_eq_tb;
     int step;
 
     if (!$value$plusargs("first=%d", first)) first = 0;
-    if (!$value$plusargs("last=%d", last)) last = 72;
+    if (!$value$plusargs("last=%d", last)) last = 120;
     if (!$value$plusargs("step=%d", step)) step = 1;
 
     // core reset at each core cycle after a configuration write starts
     phase = "config transfer";
     for (int offset = first; offset <= last; offset += step) begin
+      phase = $sformatf("config transfer, core reset %0d cycles into it", offset);
       ctle = {8'd0, 8'(offset % 7), 8'(-offset % 16), 8'(60 + offset % 9)};
       fork
         write_register(ADDR_CTLE, ctle);
@@ -853,6 +878,7 @@ module greipaldin_eq_tb;
     // cfg reset at each cfg cycle of the status transfer
     phase = "status transfer";
     for (int offset = 0; offset < 12; offset++) begin
+      phase = $sformatf("status transfer, cfg reset %0d cycles in", offset);
       issue_command(CMD_COUNTER_CLEAR);
       queue_channel_records(1);
       wait_idle();
@@ -873,6 +899,7 @@ module greipaldin_eq_tb;
     wait_idle();
     issue_command(CMD_HIST_STOP);
     for (int offset = 0; offset < 8; offset++) begin
+      phase = $sformatf("pointer transfer, host reset %0d cycles into a dump", offset);
       issue_command(CMD_HIST_DUMP);
       while (readout_tvalid !== 1'b1) @(posedge host_clk);
       repeat (offset) @(posedge host_clk);
@@ -882,6 +909,7 @@ module greipaldin_eq_tb;
     end
     check_status();
     for (int offset = 0; offset < 8; offset++) begin
+      phase = $sformatf("pointer transfer, core reset %0d cycles into a dump", offset);
       issue_command(CMD_HIST_DUMP);
       while (readout_tvalid !== 1'b1) @(posedge host_clk);
       repeat (offset) @(posedge core_clk);
@@ -898,7 +926,7 @@ module greipaldin_eq_tb;
     channel.set(48, 12, 28, 4);
     issue_command(CMD_HIST_START);
     queue_channel_records(3);
-    while (records_completed == 0) @(posedge core_clk);
+    wait_records_completed(1);
     wait_readout_beats(100);
     tready_hold_low = 1;
     repeat (20) @(posedge host_clk);
@@ -912,7 +940,7 @@ module greipaldin_eq_tb;
     phase = "host reset, tready low";
     issue_command(CMD_COUNTER_CLEAR);
     queue_channel_records(3);
-    while (records_completed < 4) @(posedge core_clk);
+    wait_records_completed(4);
     wait_readout_beats(100);
     tready_hold_low = 1;
     repeat (20) @(posedge host_clk);
@@ -1063,7 +1091,6 @@ module greipaldin_eq_tb;
   // run
 
   initial begin
-    real watchdog_us;
 
     core_clk = 0;
     host_clk = 0;
@@ -1112,7 +1139,7 @@ module greipaldin_eq_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.714;
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 100.0;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = (test_name == "transfer_resets") ? 400.0 : 100.0;
     model = new();
     random = new(seed);
     timing_random = new(seed * 7919 + 17);
@@ -1135,6 +1162,9 @@ module greipaldin_eq_tb;
       end
       begin
         #(watchdog_us * 1000.0);
+        $display("waiting: %0d records to send, %0d stored, %0d readout packets%s", send_queue.size() + (sending != null),
+                 stored_queue.size() + (processing != null), expected_queue.size(),
+                 expected_queue.size() != 0 ? {", next ", expected_queue[0].name} : "");
         $display("BENCH FAIL: watchdog after %0.1f us in phase %s", watchdog_us, phase);
         $finish;
       end
