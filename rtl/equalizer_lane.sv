@@ -33,7 +33,6 @@ module equalizer_lane (
 
   logic                   gated_clk;
   logic [BUSY_STAGES-1:0] busy;
-  logic [2:0][7:0]        ctle_copy;
 
   logic [4:0][2:0][15:0] ctle_product;
   logic [4:0][9:0]       ctle_output;
@@ -57,15 +56,11 @@ module equalizer_lane (
     .gated_clk   (gated_clk)
   );
 
-  // The coefficients reach every CTLE product and change only while no block
-  // is in the datapath, so each lane keeps a copy on the free-running clock.
-  always_ff @(posedge clk) ctle_copy <= ctle;
-
   // CTLE products
   always_ff @(posedge gated_clk) begin
     for (int j = 0; j < 5; j++)
       for (int t = 0; t < 3; t++)
-        ctle_product[j][t] <= $signed(ctle_copy[t]) * $signed(window[j + t]);
+        ctle_product[j][t] <= $signed(ctle[t]) * $signed(window[j + t]);
   end
 
   // CTLE sums
