@@ -1,7 +1,7 @@
-// One symbol phase of the equalizer. The lane recomputes the five CTLE outputs
-// that its FFE needs from a window of seven samples, applies the FFE taps and
-// compares the FFE output with the twelve thresholds, which gives its decision
-// map for the resolver. The FFE output then waits for the resolved prior
+// One symbol phase of the equalizer. The lane computes its own CTLE output from
+// three samples and takes the four before it from its neighbours, applies the
+// FFE taps and compares the FFE output with the twelve thresholds, which gives
+// its decision map for the resolver. The FFE output then waits for the resolved prior
 // decision, which selects the feedback term of the slicer input.
 
 module equalizer_lane (
@@ -9,13 +9,15 @@ module equalizer_lane (
   input  logic                  reset,
   input  logic                  scan_enable,
   input  logic                  window_valid,
-  input  logic [6:0][7:0]       window,           // window[j] is x[k-j]
+  input  logic [2:0][7:0]       window,           // window[j] is x[k-j]
+  input  logic [4:1][9:0]       neighbour_ctle,   // y[k-j]
   input  logic [2:0][7:0]       ctle,
   input  logic [4:0][9:0]       ffe_tap,
   input  logic [2:0][3:0][10:0] threshold,        // [t][p]
   input  logic [3:0][9:0]       feedback,
   input  logic [1:0]            prior,
   input  logic [1:0]            decision,
+  output logic [9:0]            ctle_output,
   output logic [4:0][1:0]       ctle_sign,        // sg(y[k-j]), two's complement
   output logic [3:0][1:0]       map,
   output logic [10:0]           slicer_input,
@@ -33,9 +35,10 @@ module equalizer_lane (
 
   logic                   gated_clk;
   logic [BUSY_STAGES-1:0] busy;
+  logic [2:0][7:0]        ctle_copy;
 
-  logic [4:0][2:0][15:0] ctle_product;
-  logic [4:0][9:0]       ctle_output;
+  logic [2:0][15:0]      ctle_product;
+  logic [4:0][9:0]       ctle_window;
   logic [4:0][14:0]      ffe_high;
   logic [4:0][14:0]      ffe_low;
   logic [1:0][22:0]      ffe_sum;
@@ -56,34 +59,36 @@ module equalizer_lane (
     .gated_clk   (gated_clk)
   );
 
+  // The coefficients reach every CTLE product and change only while no block
+  // is in the datapath, so each lane keeps a copy on the free-running clock.
+  always_ff @(posedge clk) ctle_copy <= ctle;
+
   // CTLE products
   always_ff @(posedge gated_clk) begin
-    for (int j = 0; j < 5; j++)
-      for (int t = 0; t < 3; t++)
-        ctle_product[j][t] <= $signed(ctle[t]) * $signed(window[j + t]);
+    for (int t = 0; t < 3; t++) ctle_product[t] <= $signed(ctle_copy[t]) * $signed(window[t]);
   end
 
-  // CTLE sums
+  // CTLE sum
   always_ff @(posedge gated_clk) begin
     logic signed [23:0] sum;
-    for (int j = 0; j < 5; j++) begin
-      sum = 24'($signed(ctle_product[j][0])) + 24'($signed(ctle_product[j][1]))
-          + 24'($signed(ctle_product[j][2])) + 24'sd32;
-      ctle_output[j] <= saturate_10(sum >>> 6);
-    end
+    sum = 24'($signed(ctle_product[0])) + 24'($signed(ctle_product[1]))
+        + 24'($signed(ctle_product[2])) + 24'sd32;
+    ctle_output <= saturate_10(sum >>> 6);
   end
+
+  assign ctle_window = {neighbour_ctle, ctle_output};
 
   always_comb begin
     for (int j = 0; j < 5; j++)
-      ctle_sign[j] = ctle_output[j][9] ? 2'b11 : {1'b0, |ctle_output[j]};
+      ctle_sign[j] = ctle_window[j][9] ? 2'b11 : {1'b0, |ctle_window[j]};
   end
 
   // FFE partial products, each CTLE output split into a signed high and an
   // unsigned low half of five bits
   always_ff @(posedge gated_clk) begin
     for (int j = 0; j < 5; j++) begin
-      ffe_high[j] <= $signed(ffe_tap[j]) * $signed(ctle_output[j][9:5]);
-      ffe_low[j]  <= $signed(ffe_tap[j]) * $signed({1'b0, ctle_output[j][4:0]});
+      ffe_high[j] <= $signed(ffe_tap[j]) * $signed(ctle_window[j][9:5]);
+      ffe_low[j]  <= $signed(ffe_tap[j]) * $signed({1'b0, ctle_window[j][4:0]});
     end
   end
 

@@ -38,14 +38,16 @@ module greipaldin_eq
 );
 
   // Stage of a block in the datapath, in cycles after its sample buffer read
-  // enable: window 3, CTLE output 5, decision map 9, resolved decisions 12,
+  // enable: window 3, CTLE products 4, CTLE output 5, decision map 9, resolved decisions 12,
   // slicer input 13, slicer stream and decision pins 14.
   localparam int WINDOW_STAGE = 3;
   localparam int SIGN_STAGE = 5;
   localparam int MAP_STAGE = 9;
   localparam int SLICER_STAGE = 14;
   localparam int UPDATERS = 4;
-  localparam int HISTORY = 6;
+  localparam int CTLE_STAGE = 4;
+  localparam int HISTORY = 2;
+  localparam int CTLE_HISTORY = 4;
 
   function automatic logic [7:0] saturate_8(logic [10:0] value);
     if ($signed(value) > 11'sd127)  return 8'h7f;
@@ -206,7 +208,7 @@ module greipaldin_eq
       stage_tag[stage] <= stage_tag[stage - 1];
   end
 
-  // Lane window: the block and the last six samples of the block before, which
+  // Lane window: the block and the last two samples of the block before, which
   // are zero for the first block of a record. Entry 0 is the oldest sample.
   logic [SYMBOLS+HISTORY-1:0][7:0] window;
 
@@ -221,6 +223,8 @@ module greipaldin_eq
   logic [SYMBOLS/4-1:0][4:0][9:0] ffe_tap;
   logic [2:0][3:0][10:0]         threshold;
   logic [3:0][9:0]               feedback;
+  logic [SYMBOLS-1:0][9:0]       ctle_output;
+  logic [CTLE_HISTORY-1:0][9:0]  ctle_history;
   logic [SYMBOLS-1:0][4:0][1:0]  ctle_sign;
   logic [SYMBOLS-1:0][3:0][1:0]  map;
   logic [SYMBOLS-1:0][1:0]       decision;
@@ -232,11 +236,27 @@ module greipaldin_eq
   logic [9:0]                    dfe_status;
   logic [3:0][9:0]               level_status;
 
-  for (genvar i = 0; i < SYMBOLS; i++) begin : gen_lane
-    logic [6:0][7:0] lane_window;
+  // The CTLE outputs of the last four lanes wait a cycle for lanes 0 to 3 of
+  // the next block, and are zero for the first block of a record.
+  always_ff @(posedge core_clk) begin
+    if (stage_valid[CTLE_STAGE])
+      ctle_history <= stage_tag[CTLE_STAGE].first ? '0 : ctle_output[SYMBOLS-1:SYMBOLS-CTLE_HISTORY];
+  end
 
-    for (genvar j = 0; j < 7; j++) begin : gen_tap
+  for (genvar i = 0; i < SYMBOLS; i++) begin : gen_lane
+    logic [2:0][7:0] lane_window;
+    logic [4:1][9:0] neighbour_ctle;
+
+    for (genvar j = 0; j < 3; j++) begin : gen_sample
       assign lane_window[j] = window[HISTORY + i - j];
+    end
+
+    for (genvar j = 1; j < 5; j++) begin : gen_neighbour
+      if (i >= j) begin : gen_lane_output
+        assign neighbour_ctle[j] = ctle_output[i - j];
+      end else begin : gen_history
+        assign neighbour_ctle[j] = ctle_history[CTLE_HISTORY + i - j];
+      end
     end
 
     equalizer_lane u_lane (
@@ -245,12 +265,14 @@ module greipaldin_eq
       .scan_enable     (scan_enable),
       .window_valid    (stage_valid[WINDOW_STAGE]),
       .window          (lane_window),
+      .neighbour_ctle  (neighbour_ctle),
       .ctle            (datapath_config.ctle),
       .ffe_tap         (ffe_tap[i / 4]),
       .threshold       (threshold),
       .feedback        (feedback),
       .prior           (prior[i]),
       .decision        (decision[i]),
+      .ctle_output     (ctle_output[i]),
       .ctle_sign       (ctle_sign[i]),
       .map             (map[i]),
       .slicer_input    (lane_slicer_input[i]),
