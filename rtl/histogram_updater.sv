@@ -138,12 +138,10 @@ module histogram_updater
   logic [31:0] c_bin_next;
 
   always_comb begin
-    unique case (1'b1)
-      c_forward[0]: c_word_in = d_data;
-      c_forward[1]: c_word_in = e_data;
-      c_forward[2]: c_word_in = f_data;
-      default:      c_word_in = c_macro_word;
-    endcase
+    if (c_forward[0])      c_word_in = d_data;
+    else if (c_forward[1]) c_word_in = e_data;
+    else if (c_forward[2]) c_word_in = f_data;
+    else                   c_word_in = c_macro_word;
   end
 
   assign c_bin      = c_high ? c_word_in[63:32] : c_word_in[31:0];
