@@ -34,7 +34,8 @@ module config_transfer
 
   // cfg side
   logic acknowledge_sync;
-  logic core_in_reset;
+  logic configuration_needed;
+  logic configuration_needed_sync;
   logic send_pending;
   logic load;
   logic [$clog2(RESET_GUARD_CYCLES + 1)-1:0] guard;
@@ -46,11 +47,13 @@ module config_transfer
     .q     (acknowledge_sync)
   );
 
-  bit_synchronizer u_core_reset_sync (
+  // A core reset is far shorter than a cfg cycle, so the core holds a level
+  // until its first delivery instead.
+  bit_synchronizer u_configuration_needed_sync (
     .clk   (cfg_clk),
     .reset (cfg_reset),
-    .d     (core_reset),
-    .q     (core_in_reset)
+    .d     (configuration_needed),
+    .q     (configuration_needed_sync)
   );
 
   // After a cfg reset the core may still be taking the holding register of a
@@ -65,7 +68,7 @@ module config_transfer
       guard         <= RESET_GUARD_CYCLES[$bits(guard)-1:0];
     end else begin
       if (guard != '0) guard <= guard - 1'b1;
-      send_pending  <= config_written | core_in_reset | (send_pending & ~load);
+      send_pending  <= config_written | configuration_needed_sync | (send_pending & ~load);
       command_taken <= load & command_request;
       if (load)                            request <= 1'b1;
       else if (request && acknowledge_sync) request <= 1'b0;
@@ -82,30 +85,36 @@ module config_transfer
   logic request_sync;
   logic request_seen;
   logic pending;
+  logic stale;
   logic deliver;
 
   bit_synchronizer u_request_sync (
     .clk   (core_clk),
-    .reset (core_reset),
+    .reset (1'b0),
     .d     (request),
     .q     (request_sync)
   );
 
   // request_seen starts low after a core reset, so a request that is still high
-  // counts as new and the holding register is delivered again.
-  assign deliver = pending && (holding_command == '0 || core_command_ready);
+  // counts as new and the holding register is delivered again. The command in
+  // it is dropped, because it may have been cut by the reset.
+  assign deliver = pending && (stale || holding_command == '0 || core_command_ready);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      request_seen       <= 1'b0;
-      pending            <= 1'b0;
-      acknowledge        <= 1'b0;
-      core_config_valid  <= 1'b0;
-      core_command_valid <= 1'b0;
+      configuration_needed <= 1'b1;
+      stale                <= 1'b1;
+      request_seen         <= 1'b0;
+      pending              <= 1'b0;
+      acknowledge          <= 1'b0;
+      core_config_valid    <= 1'b0;
+      core_command_valid   <= 1'b0;
     end else begin
+      if (deliver) configuration_needed <= 1'b0;
+      if (!request_sync || deliver) stale <= 1'b0;
       request_seen       <= request_sync;
       core_config_valid  <= deliver;
-      core_command_valid <= deliver && holding_command != '0;
+      core_command_valid <= deliver && !stale && holding_command != '0;
       if (request_sync && !request_seen) pending <= 1'b1;
       else if (deliver)                  pending <= 1'b0;
       if (deliver)            acknowledge <= 1'b1;
