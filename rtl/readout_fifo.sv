@@ -21,6 +21,7 @@ module readout_fifo
   output logic         write_flush,
   output logic         dropped,
   output logic [2:0]   dropped_packets,
+  output logic         host_resetting,
   output logic         read_valid,
   output logic [255:0] read_data,
   output logic [1:0]   read_kind,
@@ -73,9 +74,13 @@ module readout_fifo
   pointer_t   read_pointer_core;
   logic [1:0] delivered_sync, delivered_seen;
 
+  // Not cleared by the core reset, so that the core can tell a reset of both
+  // sides from a core reset alone.
   bit_synchronizer u_host_request_sync (
-    .clk (core_clk), .reset (core_reset), .d (host_request), .q (host_request_sync)
+    .clk (core_clk), .reset (1'b0), .d (host_request), .q (host_request_sync)
   );
+
+  assign host_resetting = host_request_sync;
 
   bit_synchronizer u_host_acknowledge_sync (
     .clk (core_clk), .reset (core_reset), .d (host_acknowledge), .q (host_acknowledge_sync)

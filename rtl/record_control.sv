@@ -54,6 +54,7 @@ module record_control
   input  logic             fifo_write_flush,
   input  logic             fifo_dropped,
   input  logic [2:0]       fifo_dropped_packets,
+  input  logic             fifo_host_resetting,
   output logic             status_hist_running,
   output logic             status_hist_stopping,
   output logic             status_hist_busy,
@@ -69,6 +70,7 @@ module record_control
 
   logic record_start;
   logic record_end;
+  logic command_hold;
   logic config_pending;
   logic restart_pending;
 
@@ -144,7 +146,8 @@ module record_control
   assign record_readout_now = datapath_config.record_readout;
   assign output_ready       = !record_readout_now || !output_busy[output_next];
   assign record_start       = (!reading || read_beat == 9'(LAST_BEAT)) && stored[next_read_half]
-                              && output_ready && !config_pending && !restart_pending && status_core_ready;
+                              && output_ready && !config_pending && !restart_pending && !command_hold
+                              && status_core_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -268,6 +271,11 @@ module record_control
 
   // A record packet that becomes ready in the same cycle goes first.
   assign dump_queue = step == STEP_DUMP_WAIT && hist_clear_busy == '0 && !(record_end && slicer_tag.output_write);
+
+  // A start or restart queued behind a dump or clear holds the next record, so
+  // that the record sees the commands as if they had taken effect at once.
+  assign command_hold = command_left.hist_start || command_left.adapt_restart
+                        || step == STEP_START || step == STEP_RESTART;
 
   assign core_command_ready = step == STEP_IDLE && command_left == '0 && !reset;
   assign restart_request    = step == STEP_RESTART && !restart_pending;
@@ -541,17 +549,21 @@ module record_control
   // ---------------------------------------------------------------------------
   // counters
 
+  logic counter_clear;
+
+  assign counter_clear = step == STEP_IDLE && command_left.counter_clear;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      status_record_count  <= '0;
-      status_dropped_count <= '0;
-    end else if (step == STEP_IDLE && command_left.counter_clear) begin
-      status_record_count  <= '0;
-      status_dropped_count <= '0;
-    end else begin
-      status_record_count  <= status_record_count + 32'(record_end);
-      if (fifo_dropped) status_dropped_count <= status_dropped_count + 32'(fifo_dropped_packets);
-    end
+    if (reset || counter_clear) status_record_count <= '0;
+    else                        status_record_count <= status_record_count + 32'(record_end);
+  end
+
+  // The dropped count survives a core reset alone. It starts from zero when
+  // the host side was in reset too, before the core has its configuration.
+  always_ff @(posedge clk) begin
+    if ((reset || !status_core_ready) && fifo_host_resetting) status_dropped_count <= '0;
+    else if (counter_clear)                                   status_dropped_count <= '0;
+    else if (fifo_dropped) status_dropped_count <= status_dropped_count + 32'(fifo_dropped_packets);
   end
 
   assign status_record_active = records_in_pipeline != '0;
