@@ -107,6 +107,7 @@ module greipaldin_eq
   logic         fifo_write_flush;
   logic         fifo_dropped;
   logic [2:0]   fifo_dropped_packets;
+  logic         fifo_host_resetting;
 
   logic         status_hist_running;
   logic         status_hist_stopping;
@@ -159,6 +160,7 @@ module greipaldin_eq
     .fifo_write_flush     (fifo_write_flush),
     .fifo_dropped         (fifo_dropped),
     .fifo_dropped_packets (fifo_dropped_packets),
+    .fifo_host_resetting  (fifo_host_resetting),
     .status_hist_running  (status_hist_running),
     .status_hist_stopping (status_hist_stopping),
     .status_hist_busy     (status_hist_busy),
@@ -422,6 +424,7 @@ module greipaldin_eq
     .write_flush      (fifo_write_flush),
     .dropped          (fifo_dropped),
     .dropped_packets  (fifo_dropped_packets),
+    .host_resetting   (fifo_host_resetting),
     .read_valid       (fifo_read_valid),
     .read_data        (fifo_read_data),
     .read_kind        (fifo_read_kind),

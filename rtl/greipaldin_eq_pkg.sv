@@ -1,12 +1,10 @@
 package greipaldin_eq_pkg;
 
   // record geometry
-  localparam int SAMPLE_BITS = 8;
   localparam int BLOCKS_PER_RECORD = 512;
   localparam int LMS_LOOP_BLOCKS = 24;
 
-  // memory read latencies, from read enable to data at the wrapper output
-  localparam int SAMPLE_READ_LATENCY = 2;
+  // output buffer read latency, from read enable to data at the wrapper output
   localparam int OUTPUT_READ_LATENCY = 2;
 
   typedef struct packed {
