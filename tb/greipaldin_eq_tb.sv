@@ -121,6 +121,13 @@ module greipaldin_eq_tb;
     end
   endfunction
 
+  // each protocol error counts as a bench error at once
+  always @(readout_protocol_errors)
+    if (readout_protocol_errors != 0) error("the readout protocol checker reported an error");
+
+  always @(register_protocol_errors)
+    if (register_protocol_errors != 0) error("the register port checker reported an error");
+
   // sample source, the acquisition memory controller
 
   sample_record send_queue [$];
@@ -846,7 +853,7 @@ module greipaldin_eq_tb;
     int step;
 
     if (!$value$plusargs("first=%d", first)) first = 0;
-    if (!$value$plusargs("last=%d", last)) last = 120;
+    if (!$value$plusargs("last=%d", last)) last = 200;
     if (!$value$plusargs("step=%d", step)) step = 1;
 
     // core reset at each core cycle after a configuration write starts
@@ -1199,10 +1206,6 @@ module greipaldin_eq_tb;
     wait_idle();
     if (expected_queue.size() != 0) error($sformatf("%0d readout packets never arrived", expected_queue.size()));
     $display("checked %0d records and %0d readout packets", records_completed, packets_checked);
-    if (readout_protocol_errors + register_protocol_errors != 0) begin
-      if (first_error == "") first_error = "see the protocol errors above";
-      errors += readout_protocol_errors + register_protocol_errors;
-    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
     $finish;
