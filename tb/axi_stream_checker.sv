@@ -43,6 +43,7 @@ module axi_stream_checker (
       beat = 0;
     end else begin
       if ($isunknown(tvalid)) report("tvalid is unknown");
+      if (tvalid === 1'b1 && $isunknown({tlast, tuser})) report("tlast or tuser is unknown with tvalid high");
 
       // a stalled beat stays, unchanged, until it moves
       if (stalled) begin
