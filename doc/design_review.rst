@@ -176,3 +176,32 @@ marked so in its row.
        the measured mean.
      - The clock script. Not built yet, since it comes with the clock-tree
        stage.
+
+Changes of architecture
+-----------------------
+
+A later change of architecture gets its own entry, reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Each lane recomputed the five CTLE outputs that its FFE needs from a
+       seven-sample window, so every CTLE output was computed five times.
+       A trial synthesis with registers kept apart put the design at about
+       90,000 to 95,000 cells, with the tap fan-out into the FFE products
+       84 ps short of the period.
+     - medium
+     - Each lane computes only its own CTLE output and takes the four
+       before it from its neighbours. Lanes 0 to 3 take them from a
+       four-entry history register, zeroed at record start, and the sample
+       history shrinks to two samples. The arithmetic is unchanged.
+     - Every bench run checks the decisions and stored inputs against the
+       model, including the first blocks of each record (``workload``,
+       ``wide_values``).

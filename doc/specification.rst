@@ -205,7 +205,9 @@ anything else.
 A clear or a dump does nothing and sets ``CMD_REJECTED`` when, at the
 moment it would take effect, counting runs or a start waits for a record,
 and no stop is pending. A command that waits behind a stop is judged after
-the stop has taken effect. A command never overtakes
+the stop has taken effect. A record that is ready to start waits while a
+HIST_START or ADAPT_RESTART waits behind a clear or dump, so every record
+sees the commands written before it as if they had taken effect at once. A command never overtakes
 an earlier one: a command that arrives while a stop is pending or a clear
 or dump is running waits until it has finished, and commands take effect
 in the order of the register writes. So the usual sequence of stop, dump,
