@@ -1043,6 +1043,8 @@ module greipaldin_eq_tb;
 
   // Commands after the input has gone idle, and a clear behind a stalled dump
   task automatic test_idle_commands();
+    bit [31:0] value;
+    bit completed;
     phase = "idle commands";
     channel.set(48, 12, 28, 4);
     issue_command(CMD_HIST_START);
@@ -1050,6 +1052,7 @@ module greipaldin_eq_tb;
     wait_records_idle();
     wait_core_cycles(1500);
     issue_command(CMD_HIST_DUMP);
+    issue_command(CMD_HIST_CLEAR);
     issue_command(CMD_HIST_STOP);
     issue_command(CMD_HIST_DUMP);
     issue_command(CMD_HIST_CLEAR);
@@ -1091,6 +1094,32 @@ module greipaldin_eq_tb;
         tready_hold_low = 0;
       end
     join
+    wait_idle();
+    check_status();
+
+    // a stop that reaches the core during a record ends counting with that record
+    phase = "stop during a record";
+    issue_command(CMD_HIST_START);
+    queue_channel_records(1);
+    wait_decision_beat(150);
+    register_access(1, ADDR_COMMAND, CMD_HIST_STOP, value, completed);
+    if (processing == null) error("the record ended before the stop was taken, so the test proves nothing");
+    // the model counted the whole record when it started, so counting simply ends here
+    model.counting = 0;
+    queue_channel_records(1);
+    wait_idle();
+    issue_command(CMD_HIST_DUMP);
+    wait_idle();
+    check_status();
+
+    // ADAPT_RESTART loads the taps at the start of the next record, not before
+    phase = "restart at the next record";
+    write_register(ADDR_FFE_INIT01, 32'h0008_00F0);
+    write_register(ADDR_FFE_INIT4_DFE, 32'h0010_0000);
+    issue_command(CMD_ADAPT_RESTART);
+    wait_core_cycles(200);
+    check_status();
+    queue_channel_records(1);
     wait_idle();
     check_status();
   endtask
