@@ -1038,6 +1038,11 @@ module greipaldin_eq_tb;
     wait_idle();
     set_config(32'h00_00_7F, 32'h0000_01FF, 32'h0, 32'h0, 32'h7F40_C080, 32'h0007_0444);
     queue_channel_records(1);
+
+    // steps large enough to drive every accumulator into saturation
+    wait_idle();
+    set_config(32'h00_E0_70, 32'h0040_0100, 32'h0, 32'h0, 32'h6020_E0A0, 32'h0000_0CFF);
+    queue_channel_records(1);
     stop_dump_and_check();
   endtask
 
