@@ -246,7 +246,7 @@ module greipaldin_eq_tb;
   int          filler_from;
   bit          receiving;
   int          packets_checked;
-  bit          dropped_uncertain;
+  int          dropped_uncertain;
   realtime     last_readout_time;
   longint      readout_beats_moved;
 
@@ -279,7 +279,7 @@ module greipaldin_eq_tb;
   function automatic void drop_head();
     expected_packet head;
     head = expected_queue.pop_front();
-    if (head.host_droppable && head.core_cuttable) dropped_uncertain = 1;
+    if (head.host_droppable && head.core_cuttable) dropped_uncertain++;
     else if (head.host_droppable) model.dropped_count++;
     $display("NOTE %t: %s was dropped", $realtime, head.name);
   endfunction
@@ -822,8 +822,14 @@ module greipaldin_eq_tb;
     pulse_all_resets();
     queue_channel_records(2);
     wait_idle();
-    if (dropped_uncertain) begin
+    // A packet that both resets cut may or may not count as dropped by the
+    // host reset, so the count is only bounded here.
+    if (dropped_uncertain != 0) begin
+      wait_core_cycles(3000);
       read_register(ADDR_DROPPED_COUNT, value);
+      if (value < model.dropped_count || value > model.dropped_count + dropped_uncertain)
+        error($sformatf("DROPPED_COUNT is %0d after the joint reset, expected %0d to %0d", value,
+                        model.dropped_count, model.dropped_count + dropped_uncertain));
       model.dropped_count = value;
       dropped_uncertain = 0;
     end
