@@ -1,0 +1,9 @@
+# Greipaldin-EQ build
+
+SYMBOLS ?= 16
+
+.PHONY: all
+all: place
+
+include tools/tools.mk
+include flow/flow.mk

@@ -1,0 +1,111 @@
+# Functional mode (ps, fF)
+
+# core_clk
+create_clock -name core_clk -period 714 [get_ports core_clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# host_clk
+create_clock -name host_clk -period 1000 [get_ports host_clk]
+set_clock_uncertainty -setup 30 [get_clocks host_clk]
+set_clock_uncertainty -hold 8 [get_clocks host_clk]
+
+# cfg_clk
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# Scan is idle in this mode: the enable is held low, which also leaves every
+# clock gate to its functional enable
+set_case_analysis 0 [get_ports scan_enable]
+
+source constraints/environment.sdc
+source /opt/signoff/sdc.tcl
+
+# Sample input, from the acquisition memory controller
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 290 [get_ports {sample_data[*] sample_valid}]
+set_input_delay {*}$core_outside -min 0 [get_ports {sample_data[*] sample_valid}]
+set_output_delay {*}$core_outside -max 290 [get_ports sample_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports sample_ready]
+
+# Decision stream, toward the pattern checker
+set_output_delay {*}$core_outside -max 360 [get_ports {decision_data[*] decision_valid}]
+set_output_delay {*}$core_outside -min 0 [get_ports {decision_data[*] decision_valid}]
+
+# Readout stream, toward the host fabric
+set host_outside [at_mean_arrival host_clk]
+set_input_delay {*}$host_outside -max 550 [get_ports readout_tready]
+set_input_delay {*}$host_outside -min 0 [get_ports readout_tready]
+set readout_outputs [get_ports {readout_tdata[*] readout_tvalid readout_tlast readout_tuser[*]}]
+set_output_delay {*}$host_outside -max 500 $readout_outputs
+set_output_delay {*}$host_outside -min 0 $readout_outputs
+
+# Register port
+set cfg_outside [at_mean_arrival cfg_clk]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$cfg_outside -max 5000 $register_inputs
+set_input_delay {*}$cfg_outside -min 0 $register_inputs
+set_output_delay {*}$cfg_outside -max 5000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan ports carry data only while scan_enable is high, which this mode
+# never has, so their paths are cut here and timed in shift mode
+set_false_path -from [get_ports {scan_in[*]}]
+# scan_out is sampled only in shift mode, as above
+set_false_path -to [get_ports {scan_out[*]}]
+
+# core_rst_n is asynchronous and only clears its reset synchronizer, so it
+# is bounded to one core_clk period instead of a budget
+set_max_delay 714 -ignore_clock_latency -from [get_ports core_rst_n]
+# The release is synchronized behind it, so it has no hold check
+set_false_path -hold -from [get_ports core_rst_n]
+
+# host_rst_n, as core_rst_n, bounded to one host_clk period
+set_max_delay 1000 -ignore_clock_latency -from [get_ports host_rst_n]
+# Released through its synchronizer, so no hold check
+set_false_path -hold -from [get_ports host_rst_n]
+
+# cfg_rst_n, as core_rst_n, bounded to one cfg_clk period
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# Released through its synchronizer, so no hold check
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+source constraints/crossing_points.sdc
+
+# Level synchronizers, sorted by the clock of their first stage
+set clock_names {core_clk host_clk cfg_clk}
+foreach capture $clock_names {
+  set domain {}
+  foreach cell [all_registers -cells -clock [get_clocks $capture]] { dict set domain [get_full_name $cell] 1 }
+  set receivers {}
+  foreach pin $synchronizer_inputs {
+    if {[dict exists $domain [get_full_name [get_cells -of_objects $pin]]]} { lappend receivers $pin }
+  }
+  set launches [get_clocks [lsearch -all -inline -not $clock_names $capture]]
+
+  # The first stage may resolve late by design. Paths into it from the other
+  # clocks are bounded to one core_clk period, the shortest on either side,
+  # so pointer bits and handshake levels keep their order.
+  set_max_delay 714 -ignore_clock_latency -from $launches -to $receivers
+  # No common edge exists across the crossing, so hold is not checked there
+  set_false_path -hold -from $launches -to $receivers
+}
+
+# FIFO storage is read on host_clk only after its write pointer has crossed
+# through two host_clk stages; one core_clk period bounds the word's skew
+set_max_delay 714 -ignore_clock_latency -from $fifo_storage -to [get_clocks host_clk]
+# The word stays still while it is read, so hold is not checked there
+set_false_path -hold -from $fifo_storage -to [get_clocks host_clk]
+
+# The cfg side's holding register is loaded only while the handshake is idle
+# and is read on core_clk after the request has crossed, bounded as above
+set_max_delay 714 -ignore_clock_latency -from $config_holding -to [get_clocks core_clk]
+# It stays still while the core takes it, so hold is not checked there
+set_false_path -hold -from $config_holding -to [get_clocks core_clk]
+
+# The core side's status holding register, read on cfg_clk after its request
+# has crossed, bounded to one core_clk period
+set_max_delay 714 -ignore_clock_latency -from $status_holding -to [get_clocks cfg_clk]
+# It stays still while cfg takes it, so hold is not checked there
+set_false_path -hold -from $status_holding -to [get_clocks cfg_clk]

@@ -1,0 +1,207 @@
+# Floorplan: L-shaped core, macros in mirrored pairs, pins by side, taps
+
+source flow/common.tcl
+set_thread_count $thread_count
+
+read_layouts
+read_libraries
+read_verilog $::env(FLOW_NETLIST)
+link_design $design
+read_sdc constraints/func.sdc
+set_wire_values
+
+set block [ord::get_db_block]
+
+# Outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set l_area [expr {($cell_area + $macro_area) / $start_utilization}]
+set box_area [expr {$l_area / (1.0 - $notch_width_share * $notch_height_share)}]
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+set die_width [snap [expr {sqrt($box_area * $box_aspect)}] $die_grid]
+set die_height [snap [expr {$die_width / $box_aspect}] $die_grid]
+set notch_width [snap [expr {$die_width * $notch_width_share}] $die_grid]
+set notch_height [snap [expr {$die_height * $notch_height_share}] $die_grid]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, L %.0f um2, box %.2f x %.2f um, notch %.2f x %.2f um" \
+  $cell_area $macro_area $l_area $die_width $die_height $notch_width $notch_height]
+
+# The core keeps one margin inside the die and around the notch, where the pins stand
+set margin $core_margin
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+set core_right [expr {$die_width - $margin}]
+set core_top [expr {$die_height - $margin}]
+set arm_right [expr {$notch_x - $margin}]
+set arm_top [expr {$notch_y - $margin}]
+
+# Notch: no rows, no cells, no wires. Later stages find it by this property.
+odb::dbStringProperty_create $block notch [list [um $notch_x] [um $notch_y] [um $die_width] [um $die_height]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[micron [$box yMax]] <= $arm_top + 0.001} continue
+  set site_width [[$row getSite] getWidth]
+  set sites [expr {([um $arm_right] - [$box xMin]) / $site_width}]
+  set origin [$row getOrigin]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set site_master [$row getSite]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site_master [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $site_width
+}
+odb::dbBlockage_create $block [um $arm_right] [um $arm_top] [um $die_width] [um $die_height]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  odb::dbObstruction_create $block $layer [um $notch_x] [um $notch_y] [um $die_width] [um $die_height]
+}
+
+# Macros by query: instance path and master
+proc macros_of {path master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [string match $path $plain]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# A row of mirrored pairs from x_start eastwards: the left macro of a pair is
+# flipped so its pins face the right one's across the channel, and pairs stand
+# back to back.
+proc place_pair_row {names x_start y channel} {
+  set x $x_start
+  set index 0
+  foreach name $names {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set width [micron [$master getWidth]]
+    if {$index % 2 == 0} {
+      place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
+      set x [expr {$x + $width + $channel}]
+    } else {
+      place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+      set x [expr {$x + $width}]
+    }
+    incr index
+  }
+  return $x
+}
+
+proc pair_row_width {names channel} {
+  set width 0.0
+  foreach name $names {
+    set width [expr {$width + [micron [[[[ord::get_db_block] findInst $name] getMaster] getWidth]]}]
+  }
+  expr {$width + [llength $names] / 2 * $channel}
+}
+
+set sram_height 42.0
+set regfile_height 33.6
+
+# Sample buffer under the notch's south edge, flush with the east edge
+set sample_macros [macros_of {u_sample_buffer.*} fakeram_256x64]
+set sample_row_width [pair_row_width $sample_macros $sram_channel]
+place_pair_row $sample_macros [snap [expr {$core_right - $sample_row_width}] 0.054] \
+  [expr {$arm_top - $sram_height}] $sram_channel
+
+# Output buffer along the west arm's north edge, flush with the west edge
+set output_macros [macros_of {u_output_buffer.*} fakeram_256x64]
+place_pair_row $output_macros $margin [expr {$core_top - $sram_height}] $sram_channel
+
+# Histograms of updaters 0 and 1 at the west end of the long arm, one row each
+set row_y $margin
+foreach updater {0 1} {
+  set names [macros_of "gen_histogram\\\[$updater\\\].u_histogram.*" fakeregfile_128x64]
+  place_pair_row $names $margin $row_y $regfile_channel
+  set row_y [expr {$row_y + $regfile_height + 2 * $macro_halo}]
+}
+
+# Histograms of updaters 2 and 3 in the west arm, under the output buffer.
+# The rows left between the two keep the M9 straps over the output buffer
+# tied to the rails, since the register files' own straps break them.
+set stack_gap 3.0
+set names [concat \
+  [macros_of {gen_histogram\[2\].u_histogram.*} fakeregfile_128x64] \
+  [macros_of {gen_histogram\[3\].u_histogram.*} fakeregfile_128x64]]
+place_pair_row $names $margin \
+  [expr {$core_top - $sram_height - 2 * $macro_halo - $stack_gap - $regfile_height}] $regfile_channel
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Rows cut around the macros' halos. The pin channels between paired macros
+# keep no rows, and neither does a row piece that no M9 strap of each net
+# will cross, since its rails could reach no supply.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 6.0
+set core_left [micron [[$block getCoreArea] xMin]]
+proc crosses_strap {x1 x2 first} {
+  global mesh_pitch mesh_width
+  set k [expr {floor(($x1 - $first) / $mesh_pitch)}]
+  for {} {$first + $k * $mesh_pitch < $x2} {set k [expr {$k + 1}]} {
+    set strap [expr {$first + $k * $mesh_pitch}]
+    if {$strap + $mesh_width > $x1 && $strap < $x2} { return 1 }
+  }
+  return 0
+}
+set dropped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x1 [micron [$box xMin]]
+  set x2 [micron [$box xMax]]
+  set vdd [crosses_strap $x1 $x2 [expr {$core_left + $mesh_offset}]]
+  set vss [crosses_strap $x1 $x2 [expr {$core_left + $mesh_offset + $mesh_pitch / 2}]]
+  if {!$vdd || !$vss} {
+    odb::dbRow_destroy $row
+    incr dropped
+  }
+}
+puts "Rows dropped that no strap pair crosses: $dropped"
+
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 6.0
+
+# Pins on the notch's inner edges: samples on its south edge, their handshake
+# on its west edge, core_clk and core_rst_n at the corner
+set pin_depth 0.5
+set south_y [expr {$notch_y - $pin_depth / 2 - 0.1}]
+set west_x [expr {$notch_x - $pin_depth / 2 - 0.1}]
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$notch_x + 0.6}] $south_y] -pin_size [list 0.024 $pin_depth]
+place_pin -pin_name core_rst_n -layer M4 -location [list $west_x [expr {$notch_y + 0.6}]] -pin_size [list $pin_depth 0.024]
+place_pin -pin_name sample_valid -layer M4 -location [list $west_x [expr {$notch_y + 2.0}]] -pin_size [list $pin_depth 0.024]
+place_pin -pin_name sample_ready -layer M4 -location [list $west_x [expr {$notch_y + 3.0}]] -pin_size [list $pin_depth 0.024]
+set sample_bits [llength [get_ports {sample_data[*]}]]
+set step [expr {($core_right - $notch_x - 4.0) / $sample_bits}]
+for {set bit 0} {$bit < $sample_bits} {incr bit} {
+  set x [expr {0.012 + 0.048 * round(($notch_x + 3.0 + $bit * $step) / 0.048)}]
+  place_pin -pin_name "sample_data\[$bit\]" -layer M5 -location [list $x $south_y] -pin_size [list 0.024 $pin_depth]
+}
+
+# Other pins on the outer edges: decisions east, readout and host clock on
+# the west arm, register port and cfg clock below it, scan south
+set_io_pin_constraint -region "right:0-$arm_top" -pin_names [get_ports {decision_data[*] decision_valid}]
+set_io_pin_constraint -region "left:$notch_y-$core_top" \
+  -pin_names [get_ports {readout_* host_clk host_rst_n}]
+set_io_pin_constraint -region "left:$margin-$arm_top" \
+  -pin_names [get_ports {reg_* cfg_clk cfg_rst_n}]
+set_io_pin_constraint -region "bottom:*" -pin_names [get_ports {scan_*}]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -exclude "top:$notch_x-$die_width" -exclude "right:$notch_y-$die_height"
+
+run_hook FLOORPLAN
+save_stage 1_floorplan

@@ -1,0 +1,90 @@
+# Flow stages from synthesis to placement. Each stage reruns when the hash of
+# its inputs changes, not their dates: a stamp file holds that hash and is
+# rewritten only when it differs.
+
+FLOW_BUILD := build/flow
+STAMPS := $(FLOW_BUILD)/stamps
+LOGS := $(FLOW_BUILD)/logs
+NETLIST := $(FLOW_BUILD)/synth/greipaldin_eq.v
+RTL_FILES := $(shell sed -e 's|//.*||' rtl/files.f | grep -v '^ *$$' | grep -v '^rtl/macros/')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/flow.mk flow/common.tcl flow/settings.tcl $(PNR_TOOL_FILES)
+PICTURE_VIEWER := openroad
+
+export FLOW_BUILD
+export FLOW_NETLIST := $(NETLIST)
+export FLOW_HOME
+
+# hash of the files in $(1) and the words in $(2), written to $@ if changed
+define stamp
+@mkdir -p $(STAMPS)
+@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE synth floorplan pdn scan place reports picture check_floorplan test_check_floorplan flow_clean
+FORCE:
+
+# Synthesis
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,rtl/files.f $(RTL_FILES) $(SYNTH_TOOL_FILES) $(CONSTRAINTS),SYMBOLS=$(SYMBOLS))
+
+$(NETLIST): $(STAMPS)/synth.hash
+	@mkdir -p $(FLOW_BUILD)/synth $(LOGS)
+	$(SYNTH_RUN) rtl/files.f constraints/func.sdc $(SYMBOLS) $(FLOW_BUILD)/synth > $(LOGS)/synth.log 2>&1 \
+	  || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(LOGS)/synth.log || true
+
+synth: $(NETLIST)
+
+# Layout stages: each runs one script and saves an .odb and a .def
+define layout_stage
+$(STAMPS)/$(1).hash: $(2) FORCE
+	$$(call stamp,$(2) $(3) $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW_BUILD)/$(1).odb: $(STAMPS)/$(1).hash
+	@mkdir -p $(LOGS)
+	$$(PNR_RUN) $(firstword $(3)) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(NETLIST),flow/1_floorplan.tcl))
+$(eval $(call layout_stage,2_pdn,$(FLOW_BUILD)/1_floorplan.odb,flow/2_pdn.tcl flow/mesh.tcl flow/notch.tcl))
+$(eval $(call layout_stage,3_scan,$(FLOW_BUILD)/2_pdn.odb,flow/3_scan.tcl))
+$(eval $(call layout_stage,4_place,$(FLOW_BUILD)/3_scan.odb,flow/4_place.tcl flow/scan_chains.tcl))
+
+# Reports at the first placement
+$(STAMPS)/5_reports.hash: $(FLOW_BUILD)/4_place.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/4_place.odb flow/5_reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW_BUILD)/reports/5_summary.rpt: $(STAMPS)/5_reports.hash
+	@mkdir -p $(LOGS)
+	$(PNR_RUN) flow/5_reports.tcl > $(LOGS)/5_reports.log 2>&1 || { tail -30 $(LOGS)/5_reports.log; exit 1; }
+	@cat $@
+
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+pdn: $(FLOW_BUILD)/2_pdn.odb
+scan: $(FLOW_BUILD)/3_scan.odb
+place: $(FLOW_BUILD)/4_place.odb
+reports: $(FLOW_BUILD)/reports/5_summary.rpt
+
+# Picture of the placed layout
+picture: $(FLOW_BUILD)/4_place.png
+$(FLOW_BUILD)/4_place.png: $(FLOW_BUILD)/4_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/4_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_VIEWER) -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# Floorplan and scan check on the placed layout, and its negative test
+CHECK_RUN = CHECK_SETTINGS=$(1) CHECK_DEF=$(2) CHECK_STAGE=$(3) $(PICTURE_VIEWER) -exit -no_init scripts/check_floorplan.tcl
+
+check_floorplan: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_BUILD)/4_place.odb
+	@mkdir -p $(LOGS)
+	$(call CHECK_RUN,flow/settings.tcl,$(FLOW_BUILD)/1_floorplan.def,floorplan) > $(LOGS)/check_floorplan.log 2>&1; \
+	  first=$$?; $(call CHECK_RUN,flow/settings.tcl,$(FLOW_BUILD)/4_place.def,place) >> $(LOGS)/check_floorplan.log 2>&1; \
+	  second=$$?; grep -E "^(PASS|FAIL)|passed, " $(LOGS)/check_floorplan.log; test $$first = 0 -a $$second = 0
+
+test_check_floorplan: $(FLOW_BUILD)/4_place.odb
+	sh tests/cases/check_floorplan/run.sh $(FLOW_BUILD)/4_place.def
+
+flow_clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,40 @@
+# Flow settings by stage, read by every stage script and by the floorplan check
+
+set design greipaldin_eq
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set thread_count 8
+
+# Floorplan
+set site asap7sc7p5t
+set start_utilization 0.63
+set box_aspect 1.6
+set notch_width_share 0.40
+set notch_height_share 0.45
+set die_grid 0.54
+set macro_halo 2.0
+set core_margin 1.08
+set sram_channel 9.0
+set regfile_channel 8.0
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Power grid
+set rail_layers {M1 M2}
+set mesh_layers {M8 M9}
+set mesh_width 1.6
+set mesh_pitch 16.0
+set mesh_offset 0.0
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# Scan
+set scan_chain_count 16
+set scan_excluded_regexp {^u_(core|host|cfg)_reset_sync\.}
+
+# Placement
+set place_density 0.60
+set region_density_limit 0.60
