@@ -911,7 +911,7 @@ module greipaldin_eq_tb;
     queue_channel_records(1);
     wait_idle();
     issue_command(CMD_HIST_STOP);
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 12; offset++) begin
       phase = $sformatf("pointer transfer, host reset %0d cycles into a dump", offset);
       issue_command(CMD_HIST_DUMP);
       while (readout_tvalid !== 1'b1) @(posedge host_clk);
@@ -921,7 +921,7 @@ module greipaldin_eq_tb;
       wait_idle();
     end
     check_status();
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 12; offset++) begin
       phase = $sformatf("pointer transfer, core reset %0d cycles into a dump", offset);
       issue_command(CMD_HIST_DUMP);
       while (readout_tvalid !== 1'b1) @(posedge host_clk);
@@ -1056,6 +1056,7 @@ module greipaldin_eq_tb;
   task automatic test_idle_commands();
     bit [31:0] value;
     bit completed;
+    realtime deadline;
     phase = "idle commands";
     channel.set(48, 12, 28, 4);
     issue_command(CMD_HIST_START);
@@ -1095,6 +1096,13 @@ module greipaldin_eq_tb;
     issue_command(CMD_HIST_STOP);
     tready_hold_low = 1;
     issue_command(CMD_HIST_DUMP);
+
+    // the stalled dump shows as HIST_BUSY within the snapshot's age
+    deadline = $realtime + 2500.0;
+    do read_register(ADDR_STATUS, value);
+    while (!value[STATUS_HIST_BUSY] && $realtime < deadline);
+    if (!value[STATUS_HIST_BUSY]) error("STATUS did not show HIST_BUSY while the dump was stalled");
+
     fork
       begin
         issue_command(CMD_HIST_CLEAR);
