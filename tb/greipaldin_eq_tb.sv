@@ -650,6 +650,7 @@ module greipaldin_eq_tb;
   task automatic test_backpressure();
     phase = "records";
     tready_percent = 45;
+    source_gap_percent = 20;
     channel.set(48, 0, 30, 3);
     issue_command(CMD_HIST_START);
     queue_channel_records(3);
@@ -713,6 +714,15 @@ module greipaldin_eq_tb;
     write_register(ADDR_ADAPT, 32'h0000_0333);
     issue_command(CMD_ADAPT_RESTART);
     channel.set(40, 0, 30, 3);
+    queue_channel_records(1);
+    wait_idle();
+    check_status();
+
+    // each freeze bit alone
+    write_register(ADDR_ADAPT, 32'h0002_0555);
+    queue_channel_records(1);
+    wait_idle();
+    write_register(ADDR_ADAPT, 32'h0004_0222);
     queue_channel_records(1);
     wait_idle();
     check_status();
