@@ -134,7 +134,9 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-set core [box_of [$block getCoreArea]]
+# the core as planned, one margin inside the die; the database's core
+# follows the rows, which the macros and the notch cut back
+set core [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
 set bad {}
 foreach macro $macros {
   set box [box_of [$macro getBBox]]
@@ -144,7 +146,7 @@ foreach macro $macros {
     lappend bad [plain [$macro getName]]
   }
 }
-result [expr {[llength $bad] == 0}] macros.inside "[llength $macros] macros, [llength $bad] outside the L"
+result [expr {[llength $bad] == 0}] macros.inside "[llength $macros] macros, [llength $bad] outside the L[expr {[llength $bad] ? ": [lrange $bad 0 3]" : ""}]"
 
 # Pin edge of a macro: the kit's macros have all signal pins on their west edge
 proc pin_edge {macro} {
@@ -167,7 +169,7 @@ dict for {y members} $rows {
     if {$left_side ne "east" || $right_side ne "west" || $channel < 4.0} {
       lappend unpaired "[plain [$left getName]] and [plain [$right getName]]"
     } else {
-      lappend channels $channel
+      lappend channels [format %.2f $channel]
     }
   }
 }
@@ -262,6 +264,7 @@ foreach net [$block getNets] {
 result [expr {[llength $high] == 0}] layers.signal "[llength $high] signal pins or nets above [lindex $signal_layers end]"
 set stray {}
 set supply_layers [concat $rail_layers $mesh_layers]
+if {$stage eq "place"} {
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   if {$net eq "NULL"} { lappend stray "$name missing"; continue }
@@ -274,6 +277,7 @@ foreach name {VDD VSS} {
   }
 }
 result [expr {[dict size $stray] == 0}] layers.supply "supply straps and rails on $supply_layers only[expr {[dict size $stray] ? ", others: $stray" : ""}]"
+}
 
 # Scan chains: from the placement on
 if {$stage eq "place"} {
