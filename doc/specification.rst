@@ -150,8 +150,11 @@ give no error, every update has landed by the end of its record, and the
 next record starts from the final state whatever the gap between them.
 
 The accumulators are loaded with ``F[j] = f_init[j] * 64``,
-``B = b_init * 64`` and ``A[l] = T[l] * 64`` after a core reset and at the
-start of the first record after an ``ADAPT_RESTART`` command.
+``B = b_init * 64`` and ``A[l] = T[l] * 64`` from the end of a core reset,
+and from the moment an ``ADAPT_RESTART`` command takes effect, which is
+only while no record is in the pipeline. Until the next record starts they
+follow the configuration, so a configuration written in between is the
+one that the record starts from, and the status shows these values.
 
 Configuration
 -------------

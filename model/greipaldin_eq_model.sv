@@ -229,6 +229,8 @@ package greipaldin_eq_model;
 
     // expected read of an idle block; unlisted addresses read zero
     function bit [31:0] read_register(int address);
+      // until the next record starts, the accumulators follow the configuration
+      if (restart_pending) load_accumulators();
       case (address)
         ADDR_STATUS: return status_word(0, 0, 0);
         ADDR_RECORD_COUNT: return record_count;
@@ -265,7 +267,7 @@ package greipaldin_eq_model;
       counting = 0;
       start_pending = 0;
       stop_pending = 0;
-      restart_pending = 0;
+      restart_pending = 1;
       record_count = 0;
     endfunction
 
