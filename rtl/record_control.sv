@@ -540,7 +540,12 @@ module record_control
       fifo_write_kind <= 2'd0;
       fifo_write_last <= record_return_last[OUTPUT_READ_LATENCY];
     end else if (dump_return[HIST_READ_LATENCY]) begin
-      fifo_write_data[64*dump_return_lane[HIST_READ_LATENCY] +: 64] <= hist_read_data[dump_updater];
+      // Write each lane through a constant slice. Read by synthesis, a variable
+      // part-select becomes a shift by a negative offset, which the simulator
+      // ignores in the flattened netlist, so every lane landed in lane 0.
+      for (int lane = 0; lane < 4; lane++)
+        if (dump_return_lane[HIST_READ_LATENCY] == 2'(lane))
+          fifo_write_data[64*lane +: 64] <= hist_read_data[dump_updater];
       fifo_write_kind <= 2'd1;
       fifo_write_last <= dump_return_last[HIST_READ_LATENCY];
     end
