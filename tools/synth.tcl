@@ -1,5 +1,5 @@
-# gatesyn script: gatesyn tools/synth.tcl FILELIST SDC SYMBOLS OUT_DIR
-lassign $argv filelist sdc_file symbols out_dir
+# gatesyn script: gatesyn tools/synth.tcl FILELIST SDC SYMBOLS NETLIST REPORT_DIR
+lassign $argv filelist sdc_file symbols netlist out_dir
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
@@ -42,7 +42,7 @@ read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 synthesize -effort medium
 
 file mkdir $out_dir
-write_netlist $out_dir/greipaldin_eq.v
+write_netlist $netlist
 report_cell_usage > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/timing.rpt
