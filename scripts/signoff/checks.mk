@@ -64,10 +64,10 @@ own-checks-negative:
 
 # $(call expect_failure,COMMAND,PATTERN): COMMAND must fail and print PATTERN
 define expect_failure
-	@{ $(1); echo "exit status $$?"; } > $@.out 2>&1; cat $@.out; \
-	  if grep -q '^exit status 0$$' $@.out; then echo "the check passed a bad input"; exit 1; fi; \
-	  grep -Eq '$(2)' $@.out || { echo "the check failed, but not with: $(2)"; exit 1; }; \
-	  echo "failed as it should: $$(grep -E -m 1 '$(2)' $@.out)"
+	@mkdir -p $(OWN_BUILD)/negative; { $(1); echo "exit status $$?"; } > $(OWN_BUILD)/negative/$@.out 2>&1; cat $(OWN_BUILD)/negative/$@.out; \
+	  if grep -q '^exit status 0$$' $(OWN_BUILD)/negative/$@.out; then echo "the check passed a bad input"; exit 1; fi; \
+	  grep -Eq '$(2)' $(OWN_BUILD)/negative/$@.out || { echo "the check failed, but not with: $(2)"; exit 1; }; \
+	  echo "failed as it should: $$(grep -E -m 1 '$(2)' $(OWN_BUILD)/negative/$@.out)"
 endef
 
 # Netlist with the scan chains, written afresh from the layout each time. The
