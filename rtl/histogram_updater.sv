@@ -194,7 +194,8 @@ module histogram_updater
       macro_write_word = clear_word;
       macro_write_data = '0;
     end else begin
-      macro_write      = 4'(d_valid) << d_level;
+      for (int level = 0; level < 4; level++)
+        macro_write[level] = d_valid && d_level == 2'(level);
       macro_write_word = d_word;
       macro_write_data = d_data;
     end
