@@ -1,4 +1,4 @@
-# Layout loading and cell sorting, shared by the own sign-off scripts
+# Layout loading and cell sorting for the own sign-off scripts
 
 source flow/settings.tcl
 
