@@ -214,7 +214,11 @@ cfg_rst_n      Every register returns to its reset value and ``reg_ack``
 =============  ==============================================================
 
 When the resets are asserted together the outcome is that of each one
-alone.
+alone. At power-up the state is unknown, so the three resets must be
+asserted together and each held for at least 4 cycles of cfg_clk (40 ns),
+the minimum length of the slowest domain. A core released earlier would
+sample the configuration request before the cfg side has reset it, and
+could take the holding register's unknown contents as a configuration.
 
 After a core reset the acquisition memory controller must abandon the
 record that it was sending and start again at beat 0 of a record, because

@@ -108,11 +108,17 @@ module readout_stream
   end
 
   always_ff @(posedge clk)
-    if (output_load && skid_count != '0) begin
-      readout_tdata <= skid_data[skid_read];
+    if (output_load && skid_count != '0) readout_tdata <= skid_data[skid_read];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      readout_tuser <= '0;
+      readout_tlast <= 1'b0;
+    end else if (output_load && skid_count != '0) begin
       readout_tuser <= skid_kind[skid_read];
       readout_tlast <= skid_last[skid_read];
     end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || fifo_flush)                     output_report <= 1'b0;

@@ -111,13 +111,16 @@ module reset_x_tb;
     if (cfg_edges > RESET_CYCLES) sample(REG_ACK, {1'b0, reg_ack}, 1'b1);
   end
 
-  // Each reset held for its minimum length of its own clock, then released
+  // At power-up the resets are asserted together and each is held for the
+  // minimum length of the slowest clock, 4 cycles of cfg_clk, which the
+  // interface specification asks for. Released earlier, the core samples the
+  // configuration request before the cfg side has reset it.
   initial begin
-    repeat (RESET_CYCLES) @(posedge core_clk);
+    repeat (RESET_CYCLES) @(posedge cfg_clk);
     @(negedge core_clk) core_rst_n = 1'b1;
   end
   initial begin
-    repeat (RESET_CYCLES) @(posedge host_clk);
+    repeat (RESET_CYCLES) @(posedge cfg_clk);
     @(negedge host_clk) host_rst_n = 1'b1;
   end
   initial begin
