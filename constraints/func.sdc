@@ -49,11 +49,21 @@ set_input_delay {*}$cfg_outside -min 0 $register_inputs
 set_output_delay {*}$cfg_outside -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan ports carry data only while scan_enable is high, which this mode
-# never has, so their paths are cut here and timed in shift mode
-set_false_path -from [get_ports {scan_in[*]}]
-# scan_out is sampled only in shift mode, as above
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports, with our own budget of half a period
+set_input_delay {*}$core_outside -max 357 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 357 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Scan data moves only in shift mode. Here the chains of host_clk and
+# cfg_clk start and end on ports timed against core_clk, so the scan ports
+# are bounded to one core_clk period, as asynchronous ports
+set_max_delay 714 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# scan_enable is held low, so no flip-flop takes its scan input: no hold check
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# scan_out is sampled only in shift mode, bounded as above
+set_max_delay 714 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Nothing samples scan_out here, so no hold check
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # core_rst_n is asynchronous and only clears its reset synchronizer, so it
 # is bounded to one core_clk period instead of a budget

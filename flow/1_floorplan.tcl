@@ -122,7 +122,9 @@ place_pair_row $sample_macros [snap [expr {$core_right - $sample_row_width}] 0.0
 set output_macros [macros_of {u_output_buffer.*} fakeram_256x64]
 place_pair_row $output_macros $margin [expr {$core_top - $sram_height}] $sram_channel
 
-# Histograms of updaters 0 and 1 at the west end of the long arm, one row each
+# Histograms of updaters 0 and 1 at the west end of the long arm, one row
+# each. The register-file channel in the settings puts every register file
+# of a row that starts on the core edge under M9 straps of both nets.
 set row_y $margin
 foreach updater {0 1} {
   set names [macros_of "gen_histogram\\\[$updater\\\].u_histogram.*" fakeregfile_128x64]
@@ -130,15 +132,12 @@ foreach updater {0 1} {
   set row_y [expr {$row_y + $regfile_height + 2 * $macro_halo}]
 }
 
-# Histograms of updaters 2 and 3 in the west arm, under the output buffer.
-# The rows left between the two keep the M9 straps over the output buffer
-# tied to the rails, since the register files' own straps break them.
-set stack_gap 3.0
+# Histograms of updaters 2 and 3 in the west arm, under the output buffer
 set names [concat \
   [macros_of {gen_histogram\[2\].u_histogram.*} fakeregfile_128x64] \
   [macros_of {gen_histogram\[3\].u_histogram.*} fakeregfile_128x64]]
 place_pair_row $names $margin \
-  [expr {$core_top - $sram_height - 2 * $macro_halo - $stack_gap - $regfile_height}] $regfile_channel
+  [expr {$core_top - $sram_height - 2 * $macro_halo - $regfile_height}] $regfile_channel
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

@@ -139,7 +139,9 @@ while {[llength $frontier]} {
   }
   set frontier $next
 }
-note "readout_tready reaches $sinks cell inputs through $levels levels of buffers"
+note "readout_tready drives $sinks cell inputs through $levels levels of buffers"
+set tready_ends [find_timing_paths -from [get_ports readout_tready] -path_delay max -group_path_count 5000 -endpoint_path_count 1]
+note "readout_tready reaches [llength $tready_ends] timed endpoints"
 report_checks -from [get_ports readout_tready] -path_delay max -digits 1 > $reports/5_tready.rpt
 set tready_paths [find_timing_paths -from [get_ports readout_tready] -path_delay max]
 if {[llength $tready_paths]} {

@@ -5,7 +5,7 @@
 FLOW_BUILD := build/flow
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
-NETLIST := $(FLOW_BUILD)/synth/greipaldin_eq.v
+NETLIST := $(FLOW_BUILD)/1_synth.v
 RTL_FILES := $(shell sed -e 's|//.*||' rtl/files.f | grep -v '^ *$$' | grep -v '^rtl/macros/')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/flow.mk flow/common.tcl flow/settings.tcl $(PNR_TOOL_FILES)
@@ -22,7 +22,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place reports picture check_floorplan test_check_floorplan flow_clean
+.PHONY: FORCE synth floorplan pdn scan place reports picture check_floorplan test_check_floorplan early flow_clean
 FORCE:
 
 # Synthesis
@@ -30,8 +30,8 @@ $(STAMPS)/synth.hash: FORCE
 	$(call stamp,rtl/files.f $(RTL_FILES) $(SYNTH_TOOL_FILES) $(CONSTRAINTS),SYMBOLS=$(SYMBOLS))
 
 $(NETLIST): $(STAMPS)/synth.hash
-	@mkdir -p $(FLOW_BUILD)/synth $(LOGS)
-	$(SYNTH_RUN) rtl/files.f constraints/func.sdc $(SYMBOLS) $(FLOW_BUILD)/synth > $(LOGS)/synth.log 2>&1 \
+	@mkdir -p $(FLOW_BUILD)/reports/synth $(LOGS)
+	$(SYNTH_RUN) rtl/files.f constraints/func.sdc $(SYMBOLS) $@ $(FLOW_BUILD)/reports/synth > $(LOGS)/synth.log 2>&1 \
 	  || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E "FLOW-040" $(LOGS)/synth.log || true
 
@@ -85,6 +85,10 @@ check_floorplan: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_BUILD)/4_place.odb
 
 test_check_floorplan: $(FLOW_BUILD)/4_place.odb
 	sh tests/cases/check_floorplan/run.sh $(FLOW_BUILD)/4_place.def
+
+# Sign-off's early check of the constraints and taps on the placed layout
+early: $(FLOW_BUILD)/4_place.odb
+	signoff run signoff/greipaldin_eq.toml --early $(FLOW_BUILD)/4_place.def
 
 flow_clean:
 	rm -rf $(FLOW_BUILD)

@@ -7,14 +7,4 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
-gui::set_display_controls "Nets/Ground" visible [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Pins/*" visible true
 save_image -resolution 0.25 $::env(PICTURE_PNG)

@@ -14,7 +14,7 @@ set die_grid 0.54
 set macro_halo 2.0
 set core_margin 1.08
 set sram_channel 9.0
-set regfile_channel 8.0
+set regfile_channel 7.28
 
 # Pins
 set pin_layers_horizontal {M4 M6}
