@@ -1,0 +1,70 @@
+Power grid
+==========
+
+The grid has M1 and M2 rails, M9 straps 1.6 um wide with one strap of each
+net every 16 um, and M8 straps of the same size and pitch (``make pdn``).
+Stacks from every M9 strap reach each rail of its net and each macro supply
+pin that it crosses. Nothing is drawn in the notch.
+
+M8 over the rails
+-----------------
+
+The first grid, built by pdngen in one pass with M8 and M9 straps and stacks
+from M9 to the rails, stopped with PDN-0179 (channels it could not repair).
+Both M2 and M8 run east to west, so a rail under an M8 strap of the other net
+crosses no M9 strap where its stack could pass: about two rails of each net
+under every M8 strap were cut off over their whole length.
+
+pdngen now builds the rails, the M9 straps and their stacks, and a script
+(``flow/mesh.tcl``) draws the M8 straps with a window wherever a stack of
+the other net passes through M8, then cuts M8 to M9 where the nets agree.
+Each piece of M8 keeps at least one strap of its own net.
+
+Macros
+------
+
+With straps 2 um wide every 20 um, register files (8.36 um wide) and some
+SRAMs lay between two straps of a net, and pdngen's macro grids with straps
+of their own cut the core straps over the west arm into pieces that it then
+removed as floating. The pitch went to 16 um, which puts two straps of
+different nets over every SRAM, and the register-file channel went to
+7.28 um, which puts every register file of a row that starts on the core
+edge under straps of both nets. Where pdngen still made no stack to a pin
+that a strap crosses, the script adds single-cut stacks (2,915).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - check_power_grid VDD
+     - check_power_grid VSS
+   * - One pdngen pass with M8
+     - stopped (PDN-0179)
+     - stopped
+   * - M8 with windows, macro straps of their own
+     - 9 macros cut off
+     - 3 macros cut off
+   * - Pitch 16 um, register files on the strap pitch, added stacks
+     - connected
+     - connected
+
+First drop estimate
+-------------------
+
+At the first placement we fed VDD at an assumed bump array of 40 um on M9
+(16 um pads, first bump 20 um from the die corner) and ran OpenROAD's
+analyze_power_grid with M8 and M9 at 8.4 and 8.9 mOhm (``make reports``).
+Power is the tool's default activity at SS, 214 mW, with 81 mW in the
+macros.
+
+.. code-block:: text
+
+   Average IR drop  : 3.63e-02 V
+   Worstcase IR drop: 2.40e-01 V
+
+The average drop is 36 mV (5.8%) and the target is 2%, so the grid does not
+meet R9 yet. The worst nodes are macro supply pins at the west edge
+(``u_output_buffer.gen_macro[0]``, 0.390 V), which the estimate takes as one
+point load each, and rails at the west edge, which lie 12 um beyond the
+first column of bumps. Not yet checked: signoff's own ir check, the drop at
+TT with the workload's activity, and via resistances above M6.
