@@ -195,11 +195,15 @@ module greipaldin_eq_tb;
     expected_queue.push_back(packet);
   endfunction
 
-  function automatic void expect_dump_packet();
+  function automatic expected_packet dump_packet();
     expected_packet packet;
     packet = new(KIND_HISTOGRAM, "histogram dump", DUMP_BEATS);
     for (int r = 0; r < DUMP_BEATS; r++) packet.beats[r] = model.dump_beat(r);
-    expected_queue.push_back(packet);
+    return packet;
+  endfunction
+
+  function automatic void expect_dump_packet();
+    expected_queue.push_back(dump_packet());
   endfunction
 
   always @(posedge core_clk) begin
@@ -408,6 +412,25 @@ module greipaldin_eq_tb;
     bit completed;
     if (model.command(bits)) expect_dump_packet();
     register_access(1, ADDR_COMMAND, bits, unused, completed);
+  endtask
+
+  // A command written while a record is processed. A dump among its bits
+  // waits behind a stop until the record ends, so its packet is expected
+  // after the record's own packet.
+  task automatic issue_command_in_record(bit [31:0] bits);
+    bit [31:0] unused;
+    bit completed;
+    int record_end;
+    expected_packet dump;
+    if (processing == null) error("no record was being processed when the command was written, so the test proves nothing");
+    record_end = records_completed + 1;
+    dump = null;
+    if (model.command(bits)) dump = dump_packet();
+    register_access(1, ADDR_COMMAND, bits, unused, completed);
+    if (dump != null) begin
+      wait_records_completed(record_end);
+      expected_queue.push_back(dump);
+    end
   endtask
 
   // The status registers are a snapshot at most 2 us old, so they are read
@@ -682,6 +705,9 @@ module greipaldin_eq_tb;
     bit completed;
     bit [31:0] data;
     int unlisted [$];
+    bit [31:0] freeze_pairs [3];
+
+    freeze_pairs = '{32'h0006_0444, 32'h0005_0444, 32'h0003_0444};
 
     phase = "reset values";
     for (int a = ADDR_ID; a <= ADDR_ADAPT; a++) check_register(a, register_reset_value(a));
@@ -723,6 +749,28 @@ module greipaldin_eq_tb;
     queue_channel_records(1);
     wait_idle();
     write_register(ADDR_ADAPT, 32'h0004_0222);
+    queue_channel_records(1);
+    wait_idle();
+    check_status();
+
+    // each pair of freeze bits, with the third value still adapting
+    foreach (freeze_pairs[i]) begin
+      write_register(ADDR_ADAPT, freeze_pairs[i]);
+      queue_channel_records(1);
+      wait_idle();
+      check_status();
+    end
+
+    // A configuration written during a record leaves that record as it
+    // started and applies from the next one on.
+    phase = "configuration during a record";
+    write_register(ADDR_ADAPT, 32'h0000_0444);
+    queue_channel_records(1);
+    wait_decision_beat(60);
+    write_register(ADDR_CTLE, 32'h0C_D8_38);
+    write_register(ADDR_TARGET, 32'h5A_1C_E6_A6);
+    write_register(ADDR_ADAPT, 32'h0002_0535);
+    if (processing == null) error("the record ended before the configuration was written, so the test proves nothing");
     queue_channel_records(1);
     wait_idle();
     check_status();
@@ -1138,6 +1186,29 @@ module greipaldin_eq_tb;
     queue_channel_records(1);
     wait_idle();
     issue_command(CMD_HIST_DUMP);
+    wait_idle();
+    check_status();
+
+    // Stop and dump during a record, as one write and then as the usual
+    // sequence of four writes. The dump waits for the stop, so it returns the
+    // counts of the whole record.
+    phase = "stop and dump during a record";
+    issue_command(CMD_HIST_CLEAR | CMD_HIST_START);
+    queue_channel_records(1);
+    wait_decision_beat(150);
+    issue_command_in_record(CMD_HIST_STOP | CMD_HIST_DUMP);
+    wait_idle();
+    check_status();
+    issue_command(CMD_HIST_START);
+    queue_channel_records(1);
+    wait_decision_beat(100);
+    issue_command_in_record(CMD_HIST_STOP);
+    issue_command_in_record(CMD_HIST_DUMP);
+    issue_command(CMD_HIST_CLEAR);
+    issue_command(CMD_HIST_START);
+    queue_channel_records(1);
+    wait_idle();
+    issue_command(CMD_HIST_STOP | CMD_HIST_DUMP);
     wait_idle();
     check_status();
 

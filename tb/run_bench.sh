@@ -28,7 +28,7 @@ if [ "$build" = 1 ]; then
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
        --x-assign unique --x-initial unique \
        --top-module greipaldin_eq_tb -f rtl/files.f -f tb/files.f \
-       --Mdir "$out/obj" -j 8 > "$out/build.log" 2>&1; then
+       --Mdir "$out/obj" -j "$jobs" > "$out/build.log" 2>&1; then
     grep -E '%Error' "$out/build.log" | head -20
     echo "build failed, see $out/build.log"
     exit 1
