@@ -7,3 +7,5 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include project.mk
+include scripts/signoff/checks.mk

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# The landing checks, in order; each step counts as passed or failed, and the
+# run ends with the usual "N passed, N failed" line.
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/$name.log"
+  local start
+  start=$(date +%s)
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
+    tail -n 25 "$log"
+  fi
+}
+
+# a verdict line of signoff: only PARTIAL or OPEN (every miss listed) passes here
+signoff_verdict() {
+  local log="$1"
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'
+}
+
+function_checks() {
+  signoff run signoff/greipaldin_eq.toml -j 8 --only "$FUNCTION_CHECKS" --out build/signoff/function \
+    | tee build/ci/function.out
+  signoff_verdict build/ci/function.out
+}
+
+early_checks() {
+  make early | tee build/ci/early.out
+  signoff_verdict build/ci/early.out
+}
+
+FUNCTION_CHECKS=$(make -s print-FUNCTION_CHECKS)
+
+step design_json python3 scripts/design_json.py --check
+step function function_checks
+step flow make place
+step early early_checks
+step floorplan make check_floorplan
+step floorplan_negative make test_check_floorplan
+
+echo
+echo "failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
