@@ -22,7 +22,7 @@ function:
 ci:
 	scripts/ci.sh
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 print-%:
 	@echo $($*)
