@@ -1,0 +1,35 @@
+# Global route, with timing repair on the routed estimates at both corners
+
+source flow/backend.tcl
+set_thread_count $thread_count
+load_backend_stage 6_cts
+estimate_parasitics -placement
+read_constraints_on_tree
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ* ICG*}
+
+# Capacity held back for the detailed router. M2 carries the pin access of
+# every row, so it keeps a little more in hand.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-M7 0.25
+
+global_route -congestion_report_file $reports/7_congestion.rpt -verbose
+
+# Repair on the routed estimates, then the touched nets again
+estimate_parasitics -global_routing
+report_backend_timing 7_groute_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 5 -hold_margin 3
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_backend_timing 7_groute
+
+save_stage 7_groute

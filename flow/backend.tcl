@@ -1,0 +1,116 @@
+# Two corners and the built clock tree, for the stages behind placement
+
+source flow/common.tcl
+
+proc read_two_corners {} {
+  global lib_dir
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+      foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+  }
+}
+
+# One corner alone, for views written a corner a session
+proc read_one_corner {tag} {
+  global lib_dir
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $lib_dir/fakeregfile_128x64.lib
+}
+
+# The port budgets follow the mean arrival of the built tree, so the
+# constraints are read once the parasitics are there
+proc read_constraints_on_tree {} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc load_backend_stage {name} {
+  global build_dir
+  read_two_corners
+  read_db $build_dir/$name.odb
+  set_wire_values
+}
+
+# Setup at SS and hold at FF, the cells and their thresholds
+proc report_backend_timing {stage} {
+  global build_dir
+  file mkdir $build_dir/reports
+  report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 1 > $build_dir/reports/${stage}_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 1 > $build_dir/reports/${stage}_hold.rpt
+  puts [format "%s: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" $stage \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+    [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+  foreach group {core_clk host_clk cfg_clk {path delay} asynchronous} {
+    set setup [find_timing_paths -path_delay max -corner slow -group_path_count 1 -path_group $group]
+    set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1 -path_group $group]
+    if {![llength $setup] || ![llength $hold]} continue
+    puts [format "%s: %s setup %.1f ps at SS, hold %.1f ps at FF" $stage $group \
+      [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+  }
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set counts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    set area [expr {$area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} { dict incr counts $vt }
+  }
+  set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
+  puts [format "%s: %d cells, %.0f um2, SLVT %.1f%% of the cells" $stage $cells $area [expr {100.0 * $slvt / $cells}]]
+}
+
+# The macros' signal pins are M4 squares of one track width on their west
+# edge, reached only along an M4 track. Macros that the floorplan left off
+# the track grid move by under half a pitch in y until their pins sit on
+# it; the supply stacks stay inside the wider M4 supply pins.
+proc macros_on_m4_tracks {} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set offsets {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "M4"} continue
+          dict set offsets [expr {(([$box yMin] + [$box yMax]) / 2) % $step}] 1
+        }
+      }
+    }
+    if {[dict size $offsets] != 1} { error "[$master getName]: M4 pins on [dict size $offsets] track offsets" }
+    if {[$inst getOrient] ni {R0 MY}} { error "[$inst getName]: orientation [$inst getOrient] is not handled" }
+    lassign [$inst getLocation] x y
+    set off [expr {($y + [lindex [dict keys $offsets] 0] - $origin) % $step}]
+    set dy [expr {$off <= $step / 2 ? -$off : $step - $off}]
+    if {$dy == 0} continue
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $dy}]
+    $inst setPlacementStatus $status
+    puts [format "macro %s moved by %+d nm onto the M4 tracks" [$inst getName] [expr {$dy * 1000 / [$block getDbUnitsPerMicron]}]]
+    incr moved
+  }
+  return $moved
+}
