@@ -21,6 +21,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set strap_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $strap_spacing -pitch $mesh_pitch -offset $mesh_offset
+# The straps of one net can end up to a pitch short of the east core edge:
+# that net gets one more strap there, so no rail hangs far off a strap
+set core_box [$block getCoreArea]
+set core_width [micron [$core_box dx]]
+set last_strap [expr {$mesh_offset + floor(($core_width - $mesh_offset - $mesh_width / 2) / ($mesh_pitch / 2)) * $mesh_pitch / 2}]
+set short_net [expr {round(($last_strap - $mesh_offset) / ($mesh_pitch / 2)) % 2 ? "VSS" : "VDD"}]
+if {$core_width - $last_strap > $mesh_pitch / 4} {
+  add_pdn_stripe -grid core -layer M9 -nets $short_net -width $mesh_width -pitch [expr {2 * $core_width}] \
+    -offset [expr {$core_width - $mesh_width}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 # Cut pitches keep the stacked cuts apart as the kit's spacing rules want
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078}

@@ -154,13 +154,17 @@ if {[llength $tready_paths]} {
 set scan_net [[$block findBTerm scan_enable] getNet]
 note "scan_enable drives [llength [$scan_net getITerms]] pins at the port net"
 
-# First static drop on VDD at SS, fed at an assumed 40 um bump array on M9
+# First static drop on VDD at SS, fed at an assumed bump array of at most
+# 40 um spread evenly over the die, 16 um pads on M9
 set sources [open $reports/5_vdd_sources.csv w]
-set bump 40.0
 set die_width [micron $die_x]
 set die_height [micron $die_y]
-for {set x [expr {$bump / 2}]} {$x < $die_width} {set x [expr {$x + $bump}]} {
-  for {set y [expr {$bump / 2}]} {$y < $die_height} {set y [expr {$y + $bump}]} {
+set columns [expr {int(ceil($die_width / 40.0))}]
+set rows [expr {int(ceil($die_height / 40.0))}]
+for {set i 0} {$i < $columns} {incr i} {
+  set x [expr {($i + 0.5) * $die_width / $columns}]
+  for {set j 0} {$j < $rows} {incr j} {
+    set y [expr {($j + 0.5) * $die_height / $rows}]
     if {$x >= [micron $notch_x] && $y >= [micron $notch_y]} continue
     puts $sources [format "%.2f, %.2f, 16, 0.63" $x $y]
   }
@@ -169,9 +173,29 @@ close $sources
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 if {[catch {
-  analyze_power_grid -net VDD -vsrc $reports/5_vdd_sources.csv -error_file $reports/5_ir_errors.rpt
+  analyze_power_grid -net VDD -vsrc $reports/5_vdd_sources.csv -error_file $reports/5_ir_errors.rpt \
+    -voltage_file $reports/5_vdd_voltage.csv
 } message]} {
   note "static drop on VDD not estimated: $message"
+} else {
+  set handle [open $reports/5_vdd_voltage.csv]
+  gets $handle
+  set cells 0
+  set over 0
+  set total 0.0
+  set worst 0.0
+  while {[gets $handle line] >= 0} {
+    lassign [split $line ,] name pin layer x y volts
+    if {[string match *u_macro* $name]} continue
+    set drop [expr {0.63 - $volts}]
+    incr cells
+    set total [expr {$total + $drop}]
+    set worst [expr {max($worst, $drop)}]
+    if {$drop > 0.02 * 0.63} { incr over }
+  }
+  close $handle
+  note [format "static drop on VDD at cell pins: mean %.1f mV, worst %.1f mV, %d of %d cells over 2%%" \
+    [expr {1000 * $total / $cells}] [expr {1000 * $worst}] $over $cells]
 }
 
 close $summary

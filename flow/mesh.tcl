@@ -1,4 +1,4 @@
-# M8 straps with windows for the other net's stacks, their cuts to M9, and
+# M8 straps that give way to the other net's stacks, their cuts to M9, and
 # stacks for macro pins that pdngen left without one
 
 proc m9_boxes {net} {
@@ -40,6 +40,8 @@ proc add_m8_straps {width pitch offset} {
   set core [$block getCoreArea]
   lassign [notch_rect] notch_x notch_y
   set margin [um 0.3]
+  set clearance [um 0.1]
+  set min_width [um 0.1]
   set cut_pitch [um 0.114]
   set half_cut [um 0.06]
   set nets [list [$block findNet VDD] [$block findNet VSS]]
@@ -60,48 +62,65 @@ proc add_m8_straps {width pitch offset} {
       set x_end [$core xMax]
       if {$y2 > $notch_y} { set x_end [expr {$notch_x - $margin}] }
 
-      # a window wherever the other net's stacks pass through M8
-      set windows {}
+      # Where the other net's stacks pass through M8 the strap keeps going as
+      # bars between their pads, so M8 still carries current along x
+      set pads {}
       foreach box $other {
         lassign $box bx1 by1 bx2 by2
-        if {$by2 <= $y1 - $margin || $by1 >= $y2 + $margin} continue
-        lappend windows [list [expr {$bx1 - $margin}] [expr {$bx2 + $margin}]]
+        if {$by2 <= $y1 - $margin || $by1 >= $y2 + $margin || $bx1 >= $x_end} continue
+        lappend pads $box
       }
-      set windows [lsort -integer -index 0 $windows]
-      lappend windows [list $x_end $x_end]
+      set pieces [list [list [$core xMin] $y1 $x_end $y2]]
+      foreach pad $pads {
+        lassign $pad px1 py1 px2 py2
+        set next {}
+        foreach piece $pieces {
+          lassign $piece qx1 qy1 qx2 qy2
+          set cx1 [expr {$px1 - $clearance}]
+          set cx2 [expr {$px2 + $clearance}]
+          set cy1 [expr {$py1 - $clearance}]
+          set cy2 [expr {$py2 + $clearance}]
+          if {$cx2 <= $qx1 || $cx1 >= $qx2 || $cy2 <= $qy1 || $cy1 >= $qy2} {
+            lappend next $piece
+            continue
+          }
+          # cut the piece into what lies left, right, below and above the pad
+          if {$cx1 > $qx1} { lappend next [list $qx1 $qy1 $cx1 $qy2] }
+          if {$cx2 < $qx2} { lappend next [list $cx2 $qy1 $qx2 $qy2] }
+          set mx1 [expr {max($qx1, $cx1)}]
+          set mx2 [expr {min($qx2, $cx2)}]
+          if {$cy1 > $qy1} { lappend next [list $mx1 $qy1 $mx2 $cy1] }
+          if {$cy2 < $qy2} { lappend next [list $mx1 $cy2 $mx2 $qy2] }
+        }
+        set pieces $next
+      }
 
-      set x [$core xMin]
-      foreach window $windows {
-        lassign $window wx1 wx2
-        set x2 [expr {min($wx1, $x_end)}]
+      foreach piece $pieces {
+        lassign $piece qx1 qy1 qx2 qy2
+        if {$qx2 - $qx1 < $min_width || $qy2 - $qy1 < $min_width} continue
+        odb::dbSBox_create $swire $m8 $qx1 $qy1 $qx2 $qy2 STRIPE
+        incr segments
 
-        # a segment is drawn only where an M9 strap of its net crosses it
-        set crossings {}
+        # cuts where this net's M9 straps cross the piece
         foreach box $own {
           lassign $box bx1 by1 bx2 by2
-          if {$by2 <= $y1 || $by1 >= $y2 || $bx2 <= $x || $bx1 >= $x2} continue
-          lappend crossings [list [expr {max($bx1, $x)}] [expr {max($by1, $y1)}] [expr {min($bx2, $x2)}] [expr {min($by2, $y2)}]]
-        }
-        if {$x2 - $x > [um 1.0] && [llength $crossings]} {
-          odb::dbSBox_create $swire $m8 $x $y1 $x2 $y2 STRIPE
-          incr segments
-          foreach crossing $crossings {
-            lassign $crossing cx1 cy1 cx2 cy2
-            for {set cx [expr {$cx1 + $half_cut}]} {$cx <= $cx2 - $half_cut} {incr cx $cut_pitch} {
-              for {set cy [expr {$cy1 + $half_cut}]} {$cy <= $cy2 - $half_cut} {incr cy $cut_pitch} {
-                odb::dbSBox_create $swire $via $cx $cy STRIPE
-                incr cuts
-              }
+          if {$by2 <= $qy1 || $by1 >= $qy2 || $bx2 <= $qx1 || $bx1 >= $qx2} continue
+          set cx1 [expr {max($bx1, $qx1) + $half_cut}]
+          set cx2 [expr {min($bx2, $qx2) - $half_cut}]
+          set cy1 [expr {max($by1, $qy1) + $half_cut}]
+          set cy2 [expr {min($by2, $qy2) - $half_cut}]
+          for {set cx $cx1} {$cx <= $cx2} {incr cx $cut_pitch} {
+            for {set cy $cy1} {$cy <= $cy2} {incr cy $cut_pitch} {
+              odb::dbSBox_create $swire $via $cx $cy STRIPE
+              incr cuts
             }
           }
         }
-        set x [expr {max($x, $wx2)}]
-        if {$x >= $x_end} break
       }
       set y [expr {$y + [um $pitch]}]
     }
   }
-  puts "M8 straps: $segments segments, $cuts cuts to M9"
+  puts "M8 straps: $segments pieces, $cuts cuts to M9"
 }
 
 # Where pdngen put no stack between a macro's supply pin and an M9 strap of
