@@ -77,17 +77,25 @@ proc clipped_area {box region} {
   if {$w <= 0 || $h <= 0} { return 0.0 }
   expr {[micron $w] * [micron $h]}
 }
-note "density by region (cell area over row area; plan: under 60%)"
+note "density by region: cell area over the row area, and over the region less its macros (plan: under 60%)"
 foreach {name region} $regions {
   set rows 0.0
   foreach row [$block getRows] { set rows [expr {$rows + [clipped_area [$row getBBox] $region]}] }
   set used 0.0
+  set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock]} {
+      set macros [expr {$macros + [clipped_area [$inst getBBox] $region]}]
+      continue
+    }
+    if {[string match TAPCELL* [$master getName]]} continue
     set used [expr {$used + [clipped_area [$inst getBBox] $region]}]
   }
-  note [format "  %-42s %7.0f of %7.0f um2, %.1f%%" $name $used $rows [expr {100.0 * $used / max($rows, 1)}]]
+  lassign $region rx1 ry1 rx2 ry2
+  set free [expr {[micron [expr {$rx2 - $rx1}]] * [micron [expr {$ry2 - $ry1}]] - $macros}]
+  note [format "  %-42s %7.0f um2: %.1f%% of %.0f um2 of rows, %.1f%% of %.0f um2 free" \
+    $name $used [expr {100.0 * $used / max($rows, 1)}] $rows [expr {100.0 * $used / $free}] $free]
 }
 
 # Densest 20 um bins

@@ -20,7 +20,7 @@ is ``placed_layout.png`` (from ``make picture``).
    * - Setup WNS, TNS (core_clk worst: ``u_lms_adapter.tap_copy[135]`` to ``gen_lane[9].u_lane.ffe_low[58]``)
      - +22.3 ps, 0 ps
    * - Hold WNS (ideal clocks)
-     - +23.3 ps
+     - +23.6 ps
    * - Threshold mix
      - RVT 63.7%, LVT 31.5%, SLVT 4.8%
    * - Global placement overflow
@@ -31,24 +31,24 @@ is ``placed_layout.png`` (from ``make picture``).
 Regional density (R7)
 ---------------------
 
-Cell area over the row area of each region, after scan, repair and the
-tie and port buffers:
+Cell area after scan, repair and the tie and port buffers, over each
+region's free area (the region less its macros, as the plan counts it) and
+over its rows:
 
 .. code-block:: text
 
-   long arm, lanes                              11396 of   16976 um2, 67.1%
-   long arm, west end (histograms 0 and 1)        934 of    1377 um2, 67.8%
-   west arm                                      2032 of    3035 um2, 67.0%
+   long arm, lanes                              11396 um2: 67.1% of 16976 um2 of rows, 58.5% of 19481 um2 free
+   long arm, west end (histograms 0 and 1)        934 um2: 67.8% of 1377 um2 of rows, 31.5% of 2966 um2 free
+   west arm                                      2032 um2: 67.0% of 3035 um2 of rows, 28.8% of 7050 um2 free
 
-Every region is over the plan's 60%. At 63% of the L the rows hold the
-synthesized cells at 60% already: of the 29,560 um2 of the L that the macros
-leave, 8,500 um2 are halos, pin channels and the core margin, which carry no
-rows. Scan and repair add 13% of cell area on top. The global placer raised
-its target density from 60% to 66% for the same reason (GPL-0302). The
-densest 20 um bins (83% at the west end of the lanes, next to the
-histogram macros of updaters 0 and 1) show where routing will be hardest. Meeting 60% needs either a lower
-starting utilization or rows in the pin channels; both change the outline
-and are for the plan to decide. No congestion map was made yet.
+By the plan's count the lanes region is at 58.5%, just under 60%, and the
+other two are far below. The rows are fuller: halos, the pin channels and
+the core margin carry no rows, so every region's rows stand at 67%, and the
+global placer raised its target density from 60% to 66% (GPL-0302). The
+lanes region is the one to watch, since the clock tree and hold repair will
+add cells there. The densest 20 um bin (83%) lies at the west end of the
+lanes, next to the histogram macros of updaters 0 and 1. No congestion map
+was made yet.
 
 readout_tready (R8)
 -------------------

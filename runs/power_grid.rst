@@ -51,20 +51,35 @@ that a strap crosses, the script adds single-cut stacks (2,915).
 First drop estimate
 -------------------
 
-At the first placement we fed VDD at an assumed bump array of 40 um on M9
-(16 um pads, first bump 20 um from the die corner) and ran OpenROAD's
-analyze_power_grid with M8 and M9 at 8.4 and 8.9 mOhm (``make reports``).
-Power is the tool's default activity at SS, 214 mW, with 81 mW in the
-macros.
+At the first placement we fed VDD at an assumed bump array of at most 40 um
+per rail, spread evenly over the die (8 by 5, 16 um pads on M9), and ran
+OpenROAD's analyze_power_grid with M8 and M9 at 8.4 and 8.9 mOhm
+(``make reports``). Power is the tool's default activity at SS, 214 mW,
+with 81 mW in the macros.
 
-.. code-block:: text
+The first M8 straps stopped at a window wherever a stack of the other net
+passed, every 8 um, so M8 carried almost no current along x and the rails
+did. The straps now run on as bars between the other net's landing pads.
+The last VDD strap also stood 15 um short of the east core edge, so VDD
+gets one more strap there.
 
-   Average IR drop  : 3.63e-02 V
-   Worstcase IR drop: 2.40e-01 V
+.. list-table::
+   :header-rows: 1
 
-The average drop is 36 mV (5.8%) and the target is 2%, so the grid does not
-meet R9 yet. The worst nodes are macro supply pins at the west edge
-(``u_output_buffer.gen_macro[0]``, 0.390 V), which the estimate takes as one
-point load each, and rails at the west edge, which lie 12 um beyond the
-first column of bumps. Not yet checked: signoff's own ir check, the drop at
-TT with the workload's activity, and via resistances above M6.
+   * - Grid
+     - Mean drop at cell pins
+     - Worst drop
+     - Cells over 2%
+   * - M8 cut at every stack, bumps from 20 um
+     - 36 mV (5.8%, tool's average)
+     - 240 mV at a macro pin
+     - not counted
+   * - M8 as bars, edge strap, bumps spread evenly
+     - 8.2 mV (1.3%)
+     - 38.6 mV (6.1%) at (113, 40) um
+     - 12,550 of 98,309
+
+The worst cells lie in the lanes midway between four bumps, where the
+power density is highest, so the grid does not meet the 2% of R9 yet. Not
+checked: signoff's own ir check (TT, the workload's activity, the kit's
+resistances), the M8 bars against the kit's spacing rules, and VSS.
