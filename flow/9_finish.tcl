@@ -14,17 +14,23 @@ filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
-# Rows without a filler or decap cell
+# Every row holds filler or decap cells
 set filled {}
 foreach inst [$block getInsts] {
   if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  dict set filled $y 1
+  dict lappend filled $y $x
 }
 set empty 0
 foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  if {![dict exists $filled $y]} { incr empty }
+  set box [$row getBBox]
+  set found 0
+  if {[dict exists $filled [$box yMin]]} {
+    foreach x [dict get $filled [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} { set found 1; break }
+    }
+  }
+  if {!$found} { incr empty }
 }
 puts "rows without filler or decap cells: $empty of [llength [$block getRows]]"
 

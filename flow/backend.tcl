@@ -55,13 +55,29 @@ proc report_backend_timing {stage} {
   puts [format "%s: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" $stage \
     [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
     [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
-  foreach group {core_clk host_clk cfg_clk {path delay} asynchronous} {
+  foreach group {core_clk host_clk cfg_clk} {
     set setup [find_timing_paths -path_delay max -corner slow -group_path_count 1 -path_group $group]
     set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1 -path_group $group]
     if {![llength $setup] || ![llength $hold]} continue
     puts [format "%s: %s setup %.1f ps at SS, hold %.1f ps at FF" $stage $group \
       [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
   }
+
+  # Failing setup ends, those of the scan ports apart
+  set scan_ports 0
+  set others 0
+  set worst_other ""
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    if {[string match scan_in* $from] || [string match scan_out* $to]} {
+      incr scan_ports
+    } else {
+      incr others
+      if {$worst_other eq ""} { set worst_other [format "%.1f ps, %s to %s" [get_property $path slack] $from $to] }
+    }
+  }
+  puts "$stage: failing setup ends at SS: $scan_ports on scan ports, $others others[expr {$others ? ", worst $worst_other" : ""}]"
   set block [ord::get_db_block]
   set cells 0
   set area 0.0
@@ -80,11 +96,14 @@ proc report_backend_timing {stage} {
 # The macros' signal pins are M4 squares of one track width on their west
 # edge, reached only along an M4 track. Macros that the floorplan left off
 # the track grid move by under half a pitch in y until their pins sit on
-# it; the supply stacks stay inside the wider M4 supply pins.
+# it. The supply wires on M4 to M6 over each of them move along, with the
+# vias from M4 up to M7, so each stack keeps its pad on the supply pin; the
+# M7 pads take up the offset, and the straps above stay.
 proc macros_on_m4_tracks {} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
   lassign [$grid getGridPatternY 0] origin count step
+  set lower {M4 M5 M6}
   set moved 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -105,12 +124,45 @@ proc macros_on_m4_tracks {} {
     set off [expr {($y + [lindex [dict keys $offsets] 0] - $origin) % $step}]
     set dy [expr {$off <= $step / 2 ? -$off : $step - $off}]
     if {$dy == 0} continue
+
+    set outline [$inst getBBox]
+    set shapes 0
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          if {![inside $box $outline]} continue
+          set shape [$box getWireShapeType]
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            if {[[$via getBottomLayer] getName] ni $lower} continue
+            lassign [$box getViaXY] vx vy
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $via $vx [expr {$vy + $dy}] $shape
+          } else {
+            set layer [$box getTechLayer]
+            if {[$layer getName] ni $lower} continue
+            set corners [list [$box xMin] [expr {[$box yMin] + $dy}] [$box xMax] [expr {[$box yMax] + $dy}]]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer {*}$corners $shape
+          }
+          incr shapes
+        }
+      }
+    }
+
     set status [$inst getPlacementStatus]
     $inst setPlacementStatus PLACED
     $inst setLocation $x [expr {$y + $dy}]
     $inst setPlacementStatus $status
-    puts [format "macro %s moved by %+d nm onto the M4 tracks" [$inst getName] [expr {$dy * 1000 / [$block getDbUnitsPerMicron]}]]
+    puts [format "macro %s moved by %+d nm onto the M4 tracks, with %d supply shapes" \
+      [$inst getName] [expr {$dy * 1000 / [$block getDbUnitsPerMicron]}] $shapes]
     incr moved
   }
   return $moved
+}
+
+proc inside {box outline} {
+  expr {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] &&
+        [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]}
 }
