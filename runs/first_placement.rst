@@ -14,7 +14,7 @@ is ``placed_layout.png`` (from ``make picture``).
    * - Figure
      - Value
    * - Standard cells, area
-     - 96,934 cells, 14,362 um2 (91,174 and 12,714 um2 at the floorplan)
+     - 96,933 cells, 14,362 um2 (91,174 and 12,714 um2 at the floorplan)
    * - Utilization of the L
      - 62.9% at the floorplan, 66.5% placed (box 297.00 x 185.76 um, notch 118.80 x 83.70 um)
    * - Setup WNS, TNS (core_clk worst: ``u_lms_adapter.tap_copy[135]`` to ``gen_lane[9].u_lane.ffe_low[58]``)
@@ -72,3 +72,7 @@ Not checked
 Nothing was routed, so there is no overflow map, DRC count or extracted
 timing. Hold was read with ideal clocks only. The drop estimate is in
 ``power_grid.rst``.
+
+Sign-off's early check on this layout, with the port budgets of shift mode
+and of the scan ports added to a copy of the configuration, gave SIGNOFF
+PARTIAL with lock, placement (taps), constrained, exceptions and sdc passed.
