@@ -39,7 +39,9 @@ link_design greipaldin_eq
 # The constraints source their shared pieces from the project's root
 read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 
-synthesize -effort medium
+# Inner stages guide the equivalence check and leave the netlist as it is
+file delete -force $out_dir/stages
+synthesize -effort medium -stages $out_dir/stages
 
 file mkdir $out_dir
 write_netlist $netlist
