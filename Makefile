@@ -9,3 +9,5 @@ include tools/tools.mk
 include flow/flow.mk
 include project.mk
 include scripts/signoff/checks.mk
+include flow/backend.mk
+include tools/eqcheck.mk

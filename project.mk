@@ -26,3 +26,14 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 print-%:
 	@echo $($*)
+
+# the routed layout's router violations and slack, held to signoff/pending
+ROUTE_REPORTS := build/flow/reports
+route-check: $(FLOW_BUILD)/8_route.odb
+	python3 scripts/route_check.py $(ROUTE_REPORTS)/8_route_drc.rpt $(ROUTE_REPORTS)/8_route_setup.rpt \
+	  $(ROUTE_REPORTS)/8_route_hold.rpt signoff/pending
+
+# passes only if the check fails on a report with a violation and no pending row
+route-check-negative:
+	! python3 scripts/route_check.py tests/cases/route_check/drc_one.rpt tests/cases/route_check/setup_met.rpt \
+	  tests/cases/route_check/hold_missed.rpt tests/cases/route_check/pending_empty
