@@ -33,12 +33,21 @@ report_backend_timing 10_eco_before
 set groups [scheduled_groups]
 set grouped {}
 dict for {group pins} $groups { foreach pin $pins { dict set grouped [get_full_name $pin] $group } }
+proc chain_length {chain {part ""}} {
+  global block
+  set count 0
+  while {[$block findInst ${chain}_$part$count] ne "NULL"} { incr count }
+  return $count
+}
+
+# The net that a chain ends on, behind its pads if it has any
 proc chain_end {chain} {
   global block
-  set last [$block findInst ${chain}_0]
-  for {set i 1} {[$block findInst ${chain}_$i] ne "NULL"} {incr i} { set last [$block findInst ${chain}_$i] }
-  return [[$last findITerm Y] getNet]
+  set pads [chain_length $chain pad_]
+  set last [expr {$pads ? "${chain}_pad_[expr {$pads - 1}]" : "${chain}_[expr {[chain_length $chain] - 1}]"}]
+  [[$block findInst $last] findITerm Y] getNet
 }
+
 proc loads_of {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -57,12 +66,12 @@ proc registers_below {net} {
   return $pins
 }
 
-# Chains more than 5 ps off, on the extracted wires and nominal as the
+# Chains more than 6 ps off, on the extracted wires and nominal as the
 # schedule is written. A moved gate's registers aim 8 ps past the mean,
 # since their spread reaches further below it than above.
 proc chains_off {stage} {
   global block grouped schedule
-  unset_timing_derate
+  without_derates
   set core_mean [mean [unscheduled_arrivals core_clk $grouped]]
   set chains {}
   foreach inst [$block getInsts] {
@@ -77,32 +86,109 @@ proc chains_off {stage} {
     }
     set error [expr {[mean [lmap pin $sinks { arrival $pin }]] - $target}]
     puts [format "%s: %s, %d sinks %+.1f ps off" $stage $chain [llength $sinks] $error]
-    if {abs($error) > 5.0} { lappend chains $chain $tap_pins $error }
+    if {abs($error) > 6.0} { lappend chains $chain $tap_pins $error }
   }
-  source constraints/environment.sdc
+  with_derates
   return $chains
 }
 
-# Each chain is chosen again on placement estimates, aimed at its own
-# estimated arrival less what the extracted one misses, from the tap it
-# has now. The extracted wires then come back for every net that kept its
-# route.
-proc retune {chains} {
-  global hang_cells build_dir
-  set hang_cells {BUFx2_ASAP7_75t_R 32 BUFx4f_ASAP7_75t_L 26 BUFx12f_ASAP7_75t_L 24}
-  write_spef $build_dir/10_eco_round.spef
-  unset_timing_derate
-  estimate_parasitics -placement
-  foreach {chain pins error} $chains {
-    set estimated [mean [lmap pin $pins { arrival $pin }]]
-    set tap [[[[ord::get_db_block] findInst ${chain}_0] findITerm A] getNet]
-    lassign [pin_location [lindex $pins 0]] cx cy
-    unset_dont_touch [get_cells ${chain}_*]
-    set result [hang_cluster $chain [list $cx $cy $pins] [list $tap] [expr {$estimated - $error}]]
-    set_dont_touch [get_cells ${chain}_*]
-    puts [format "%s: rebuilt behind %d x %s" $chain [lindex $result 1] [lindex $result 2]]
+# Each chain gets one step a round, made where the estimates hold: at its
+# sinks, not along its long wires, which the estimates miss by up to 40 ps.
+# An early chain gets pad buffers in front of its sinks, a late one loses
+# pads, and the pads may take other cells for the finer steps; only a
+# chain without pads changes its own cells. The step is the one whose
+# change of estimated arrival comes nearest to 0.6 of what the extracted
+# arrival misses. The extracted wires then come back for every net that
+# kept its route.
+proc set_pads {chain pins count cell} {
+  global block
+  foreach pin $pins { [db_pin $pin] disconnect }
+  set old_nets {}
+  for {set i 0} {[$block findInst ${chain}_pad_$i] ne "NULL"} {incr i} {
+    set inst [$block findInst ${chain}_pad_$i]
+    lappend old_nets [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
   }
-  source constraints/environment.sdc
+  foreach net $old_nets {
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  set net [[[$block findInst ${chain}_[expr {[chain_length $chain] - 1}]] findITerm Y] getNet]
+  lassign [pin_location [lindex $pins 0]] x y
+  set driver [chain_driver $pins]
+  for {set i 0} {$i < $count} {incr i} {
+    set master [expr {$i == $count - 1 && $driver ne "" ? $driver : $cell}]
+    set inst [new_cell ${chain}_pad_$i $master $x $y]
+    [$inst findITerm A] connect $net
+    set net [new_clock_net ${chain}_pad_$i]
+    [$inst findITerm Y] connect $net
+  }
+  foreach pin $pins { [db_pin $pin] connect $net }
+}
+
+proc set_chain_cells {chain cell} {
+  global block
+  set count [chain_length $chain]
+  set keep_last [expr {[chain_length $chain pad_] == 0}]
+  for {set i 0} {$i < $count - $keep_last} {incr i} {
+    [$block findInst ${chain}_$i] swapMaster [[ord::get_db] findMaster $cell]
+  }
+}
+
+proc retune {chains} {
+  global build_dir block
+  write_spef $build_dir/10_eco_round.spef
+  without_derates
+  estimate_parasitics -placement
+  set pad_cells {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_L}
+  set chain_cells {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  foreach {chain pins error} $chains {
+    unset_dont_touch [get_cells ${chain}_*]
+    set now [cluster_arrival $pins]
+    set wanted [expr {$now - 0.6 * $error}]
+    set pads [chain_length $chain pad_]
+    set masters {}
+    for {set i 0} {$i < [chain_length $chain]} {incr i} { lappend masters [[$block findInst ${chain}_$i] getMaster] }
+    set pad_cell [expr {$pads ? [[[$block findInst ${chain}_pad_0] getMaster] getName] : "BUFx2_ASAP7_75t_R"}]
+
+    set options {}
+    if {$error < 0} {
+      foreach cell $pad_cells {
+        for {set k 1} {$k <= 4} {incr k} { lappend options [list pads [expr {$pads + $k}] $cell] }
+      }
+    } else {
+      for {set k 1} {$k <= $pads} {incr k} { lappend options [list pads [expr {$pads - $k}] $pad_cell] }
+    }
+    if {$pads} {
+      foreach cell $chain_cells { lappend options [list pads $pads $cell] }
+    } else {
+      foreach cell $chain_cells { lappend options [list cells $cell] }
+    }
+
+    set best [list [expr {abs($wanted - $now)}] none]
+    foreach option $options {
+      set_pads $chain $pins $pads $pad_cell
+      for {set i 0} {$i < [llength $masters]} {incr i} { [$block findInst ${chain}_$i] swapMaster [lindex $masters $i] }
+      if {[lindex $option 0] eq "pads"} {
+        set_pads $chain $pins [lindex $option 1] [lindex $option 2]
+      } else {
+        set_chain_cells $chain [lindex $option 1]
+      }
+      set miss [expr {abs([cluster_arrival $pins] - $wanted)}]
+      if {$miss < [lindex $best 0]} { set best [list $miss $option] }
+    }
+    set option [lindex $best 1]
+    set_pads $chain $pins $pads $pad_cell
+    for {set i 0} {$i < [llength $masters]} {incr i} { [$block findInst ${chain}_$i] swapMaster [lindex $masters $i] }
+    if {[lindex $option 0] eq "pads"} {
+      set_pads $chain $pins [lindex $option 1] [lindex $option 2]
+    } elseif {[lindex $option 0] eq "cells"} {
+      set_chain_cells $chain [lindex $option 1]
+    }
+    set_dont_touch [get_cells ${chain}_*]
+    puts [format "%s: %s, %+.1f ps wanted, %+.1f ps estimated" $chain $option \
+      [expr {$wanted - $now}] [expr {[cluster_arrival $pins] - $now}]]
+  }
+  with_derates
   read_spef $build_dir/10_eco_round.spef
 }
 
@@ -136,7 +222,7 @@ if {[llength $chains] || $clock_setup < 0 || $hold_slack < 0} {
 
   # Clock rounds: the estimates miss the extracted arrivals by up to 40 ps,
   # so each round is routed and extracted before the next is judged
-  for {set round 1} {$round <= 4 && [llength $chains]} {incr round} {
+  for {set round 1} {$round <= 6 && [llength $chains]} {incr round} {
     global_route -start_incremental
     retune $chains
     route_changes

@@ -119,7 +119,7 @@ estimate_parasitics -placement
 # chain buffer's delay is a first guess, the chains are timed as built.
 # Arrivals are nominal, as the schedule is written; the constraints bring
 # the derates back.
-unset_timing_derate
+without_derates
 set hang_cells {BUFx2_ASAP7_75t_R 32 BUFx4f_ASAP7_75t_L 26 BUFx12f_ASAP7_75t_L 24}
 set grouped {}
 dict for {group pins} $groups { foreach pin $pins { dict set grouped [get_full_name $pin] $group } }
@@ -183,10 +183,29 @@ dict for {gate_net_name pins} $by_gate {
 
   set result [hang_cluster clock_hang_delay_$index [list {*}$gate_xy $subtree] [list $gate_net] $subtree_at]
   report_hang histogram "[$gate getName] delayed" $subtree $result
+  incr index
 
   foreach {name cluster} $clusters {
     report_hang histogram $name [lindex $cluster 2] [hang_cluster $name $cluster [list $gate_net] $target]
   }
+}
+
+# host_clk and cfg_clk trees are short, near their west-edge pins. In scan
+# shift all three pins carry the one scan clock, and the ports of the two
+# domains are timed against its mean arrival, which the core_clk sinks
+# make. A delay chain at each root brings the two trees to that mean.
+foreach clock {host_clk cfg_clk} {
+  set port_net [$block findNet $clock]
+  set roots {}
+  foreach iterm [$port_net getITerms] { lappend roots [get_pins [$iterm getName]] }
+  set values {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] { lappend values [arrival $pin] }
+  set lag [expr {$core_mean - [mean $values]}]
+  lassign [pin_location [lindex $roots 0]] rx ry
+  set name clock_hang_delay_$index
+  incr index
+  set result [hang_cluster $name [list $rx $ry $roots] [list $port_net] [expr {[cluster_arrival $roots] + $lag}]]
+  report_hang $clock "$name at the root" $roots $result
 }
 
 detailed_placement
@@ -208,7 +227,25 @@ proc report_groups {stage} {
 estimate_parasitics -placement
 report_groups "after the groups"
 
-# Timing repair on the tree, both corners at once
+# A buffer at every input port that meets logic, so the neighbour's load
+# is one known pin
+set port_buffers 0
+foreach port [get_ports -quiet * -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in {core_clk host_clk cfg_clk}} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "input ports buffered: $port_buffers"
+
+# Timing repair on the tree, both corners and both modes at once
 read_constraints_on_tree
 estimate_parasitics -placement
 repair_design
@@ -218,7 +255,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_backend_timing 6_cts
 
-unset_timing_derate
+without_derates
 report_groups "after repair"
 
 save_stage 6_cts

@@ -14,24 +14,14 @@ set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ* ICG*
 
 # Capacity held back for the detailed router. M2 carries the pin access of
 # every row, so it keeps the most in hand. M6 is the only horizontal layer
-# over the macros, and the register port's nets from the west edge cross
-# the histogram macros on it, so it keeps little.
+# over the macros, and the nets into the inner pin channels of the
+# histogram arrays cross the outer macros on it, so it keeps little.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.15
-
-# Over the macros the upper layers serve no pin, so their tracks are all
-# given to the nets that cross the arrays; the histogram arrays at the west
-# end of the long arm overflowed on M6 without this
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set region [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
-  foreach layer {M5 M6 M7} { set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0 }
-}
 
 global_route -congestion_report_file $reports/7_congestion.rpt -congestion_iterations 100 -verbose
 

@@ -3,18 +3,32 @@
 source flow/common.tcl
 
 proc read_two_corners {} {
-  global lib_dir
+  global lib_dir corner_files
+  set corner_files {}
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
+    set files {}
     foreach vt {RVT LVT SLVT} {
       foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
       }
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+      lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
-    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+    lappend files $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib
+    foreach file $files { read_liberty -corner $corner $file }
+    dict set corner_files $corner $files
   }
+}
+
+# Scan shift is timed beside the functional mode, at both corners, so that
+# repair sees its hold checks too
+proc define_modes {} {
+  global corner_files
+  set_mode func
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [dict get $corner_files slow]
+  define_scene shift_fast -mode shift -liberty [dict get $corner_files fast]
+  set_mode func
 }
 
 # One corner alone, for views written a corner a session
@@ -34,9 +48,14 @@ proc read_one_corner {tag} {
 # constraints are read once the parasitics are there
 proc read_constraints_on_tree {} {
   set ::clock_tree_built 1
+  set_mode func
   set_propagated_clock [all_clocks]
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]
+  set_mode shift
+  read_sdc constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 proc load_backend_stage {name} {
@@ -44,6 +63,7 @@ proc load_backend_stage {name} {
   read_two_corners
   read_db $build_dir/$name.odb
   set_wire_values
+  define_modes
 }
 
 # Setup at SS and hold at FF, the cells and their thresholds
@@ -55,6 +75,8 @@ proc report_backend_timing {stage} {
   puts [format "%s: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" $stage \
     [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
     [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+  puts [format "%s: shift mode setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" $stage \
+    [worst_slack -scene shift_slow -max] [worst_slack -scene shift_fast -min] [worst_slack -scene shift_slow -min]]
   foreach group {core_clk host_clk cfg_clk} {
     set setup [find_timing_paths -path_delay max -corner slow -group_path_count 1 -path_group $group]
     set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1 -path_group $group]

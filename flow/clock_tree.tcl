@@ -32,6 +32,23 @@ proc pin_location {pin} {
   list [micron $x] [micron $y]
 }
 
+# Clock arrivals are judged nominal, as the schedule is written. Arrivals
+# are the latest over every scene, so the derates go in both modes, and
+# come back from the shared environment.
+proc without_derates {} {
+  foreach mode {shift func} {
+    set_mode $mode
+    unset_timing_derate
+  }
+}
+
+proc with_derates {} {
+  foreach mode {shift func} {
+    set_mode $mode
+    source constraints/environment.sdc
+  }
+}
+
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
@@ -118,6 +135,25 @@ proc net_driver {net} {
   return ""
 }
 
+# Where a net is driven, in microns, and the arrival there: its driver's
+# output, or the pin of the block for a port
+proc tap_point {net} {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    set at [driver_arrival $net]
+    if {$at eq ""} { return "" }
+    lassign [[$driver getInst] getLocation] x y
+    return [list [micron $x] [micron $y] $at]
+  }
+  foreach bterm [$net getBTerms] {
+    set at [arrival [get_ports [$bterm getName]]]
+    if {$at eq ""} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [micron [$box xMin]] [micron [$box yMin]] $at]
+  }
+  return ""
+}
+
 proc driver_arrival {net} {
   set driver [net_driver $net]
   if {$driver eq ""} { return "" }
@@ -133,25 +169,18 @@ proc driver_arrival {net} {
 proc hang_cluster {name cluster candidates target} {
   global hang_cells
   lassign $cluster cx cy pins
-  set load 0.0
-  foreach pin $pins {
-    set load [expr {$load + ([[[[db_pin $pin] getInst] getMaster] isBlock] ? 25.0 : 2.0)}]
-  }
-  set last_cell [expr {$load <= 10 ? "" : $load <= 60 ? "BUFx8_ASAP7_75t_L" : $load <= 110 ? "BUFx16f_ASAP7_75t_L" : "BUFx24_ASAP7_75t_L"}]
+  set last_cell [chain_driver $pins]
 
   set options {}
   foreach net $candidates {
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set at [driver_arrival $net]
-    if {$at eq ""} continue
-    lassign [[$driver getInst] getLocation] dx dy
-    set dx [micron $dx]
-    set dy [micron $dy]
+    set point [tap_point $net]
+    if {$point eq ""} continue
+    lassign $point dx dy at
     set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
     if {$distance > 250.0} continue
     set shortest [expr {max($distance > 60.0 ? 2 : 1, int(ceil($distance / 100.0)) + 1)}]
-    for {set count $shortest} {$count <= $shortest + 2} {incr count} {
+    set longest [expr {max($shortest + 2, int(ceil(($target - $at) / 30.0)) + 1)}]
+    for {set count $shortest} {$count <= $longest} {incr count} {
       dict for {cell delay} $hang_cells {
         lappend options [list $net $at $count $cell $dx $dy [expr {$count * $delay + 0.15 * $distance}]]
       }
@@ -186,6 +215,16 @@ proc hang_cluster {name cluster candidates target} {
     set best_error [expr {[cluster_arrival $pins] - $target}]
   }
   return [list $net $count $cell $best_error]
+}
+
+# The last cell of a chain, by the load of its sinks; empty where the
+# chain's own cell will do
+proc chain_driver {pins} {
+  set load 0.0
+  foreach pin $pins {
+    set load [expr {$load + ([[[[db_pin $pin] getInst] getMaster] isBlock] ? 25.0 : 2.0)}]
+  }
+  expr {$load <= 10 ? "" : $load <= 60 ? "BUFx8_ASAP7_75t_L" : $load <= 110 ? "BUFx16f_ASAP7_75t_L" : "BUFx24_ASAP7_75t_L"}
 }
 
 proc cluster_arrival {pins} {
@@ -232,8 +271,9 @@ proc build_chain {name pins tap count cell last_cell from to} {
 proc core_tree_nets {} {
   set nets {}
   foreach net [tree_nets [[ord::get_db_block] findNet core_clk]] {
+    # The port's own net stays as it is: its driver is the neighbour's
     set driver [net_driver $net]
-    if {$driver ne "" && [string match clock_hang* [[$driver getInst] getName]]} continue
+    if {$driver eq "" || [string match clock_hang* [[$driver getInst] getName]]} continue
     lappend nets $net
   }
   return $nets
