@@ -14,28 +14,43 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and M9 straps first, one stack from each strap to every rail of its
-# net that it crosses
+# Rails, then M7 straps under the M9 straps, M8 straps across both. Each
+# rail reaches an M7 strap of its net by a stack up to M7 alone, so no stack
+# passes through M8 and the M8 straps run whole. M7 straps stay 0.544 um wide,
+# the widest entry of its width table, since the kit allows M7 no wider than
+# 0.64 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set strap_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set landing_offset [expr {$mesh_offset + ($mesh_width - $landing_width) / 2}]
+add_pdn_stripe -grid core -layer $landing_layer -width $landing_width -spacing [expr {$mesh_pitch / 2 - $landing_width}] \
+  -pitch $mesh_pitch -offset $landing_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $strap_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $strap_spacing -pitch $mesh_pitch -offset $mesh_offset
+
 # The straps of one net can end up to a pitch short of the east core edge:
-# that net gets one more strap there, so no rail hangs far off a strap
+# that net gets one more M7 and M9 strap there, so no rail hangs far off a strap
 set core_box [$block getCoreArea]
 set core_width [micron [$core_box dx]]
 set last_strap [expr {$mesh_offset + floor(($core_width - $mesh_offset - $mesh_width / 2) / ($mesh_pitch / 2)) * $mesh_pitch / 2}]
 set short_net [expr {round(($last_strap - $mesh_offset) / ($mesh_pitch / 2)) % 2 ? "VSS" : "VDD"}]
 if {$core_width - $last_strap > $mesh_pitch / 4} {
+  set edge_strap [expr {$core_width - $mesh_width}]
+  add_pdn_stripe -grid core -layer $landing_layer -nets $short_net -width $landing_width -pitch [expr {2 * $core_width}] \
+    -offset [expr {$edge_strap + ($mesh_width - $landing_width) / 2}]
   add_pdn_stripe -grid core -layer M9 -nets $short_net -width $mesh_width -pitch [expr {2 * $core_width}] \
-    -offset [expr {$core_width - $mesh_width}]
+    -offset $edge_strap
 }
-add_pdn_connect -grid core -layers {M1 M2}
-# Cut pitches keep the stacked cuts apart as the kit's spacing rules want
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078}
 
-# Macros take their M4 supply pins from the core's M9 straps above them.
+# Cut pitches keep every via array on the deck's cut spacing: 45 nm for V2
+# to V7 and 57 nm for V8, whose cuts must also stay 40 nm squares
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macros take their M4 supply pins from the core's M7 straps above them.
 # Every SRAM is wider than the gap between two straps of a net, and the
 # register files stand on the strap pitch, so straps of both nets cross each.
 set macro_masters {}
@@ -44,18 +59,17 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.078 0.078}
 
-# Straps over areas without rows stay: the M8 straps join them below
+# Straps over areas without rows stay, to carry the mesh across them
 pdngen -skip_trim
 
-# M8 straps join the M9 straps of their net. pdngen would lay them over the
-# other net's stacks and cut those rails and pins off, so they are drawn here
-# with a window wherever a stack of the other net passes.
+# Stacks with pads that the kit forbids go, and single-cut stacks stand in
+# where that or pdngen left a macro pin without one
 source flow/notch.tcl
 source flow/mesh.tcl
+drop_narrow_stacks
 add_missing_macro_stacks
-add_m8_straps $mesh_width $mesh_pitch $mesh_offset
 
 # The notch belongs to the neighbour: cut back every supply shape that
 # reaches into it

@@ -29,10 +29,13 @@ proc clear_notch_supply {} {
         set shape [$box getWireShapeType]
         set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
         odb::dbSBox_destroy $box
-        if {$y1 < [lindex $notch 1]} {
+        # A strap is cut across its length, so that it keeps its full width
+        if {$x2 - $x1 > $y2 - $y1} {
+          if {$x1 < [lindex $notch 0]} {
+            odb::dbSBox_create $swire $layer $x1 $y1 [lindex $notch 0] $y2 $shape
+          }
+        } elseif {$y1 < [lindex $notch 1]} {
           odb::dbSBox_create $swire $layer $x1 $y1 $x2 [lindex $notch 1] $shape
-        } elseif {$x1 < [lindex $notch 0]} {
-          odb::dbSBox_create $swire $layer $x1 $y1 [lindex $notch 0] $y2 $shape
         }
       }
     }

@@ -26,6 +26,8 @@ set mesh_layers {M8 M9}
 set mesh_width 1.6
 set mesh_pitch 16.0
 set mesh_offset 0.0
+set landing_layer M7
+set landing_width 0.544
 
 # Routing
 set signal_layers {M2 M7}

@@ -263,7 +263,7 @@ foreach net [$block getNets] {
 }
 result [expr {[llength $high] == 0}] layers.signal "[llength $high] signal pins or nets above [lindex $signal_layers end]"
 set stray {}
-set supply_layers [concat $rail_layers $mesh_layers]
+set supply_layers [concat $rail_layers $landing_layer $mesh_layers]
 if {$stage eq "place"} {
 foreach name {VDD VSS} {
   set net [$block findNet $name]
