@@ -22,9 +22,21 @@ puts $chain_report "chain clock flops last"
 foreach chain $chains { puts $chain_report [join $chain " "] }
 close $chain_report
 
-# Electrical repair buffers the high-fanout nets, scan_enable among them
+# Port buffers, inputs and outputs alike, with the scan ports now joined
+buffer_ports -inputs -outputs
+# buffer_ports passes over scan_enable, whose case analysis holds it low in
+# func mode, so it gets its port buffer here
+set scan_port_net [[$block findBTerm scan_enable] getNet]
+insert_buffer -net [$scan_port_net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+  -buffer_name scan_enable_port_buffer -net_name scan_enable_port
+
+# Electrical repair buffers the high-fanout nets. scan_enable is released
+# from its case analysis for it, so that its slew at every SE pin is seen and
+# the net gets a tree, and held low again for timing repair.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports scan_enable]
+repair_design -slew_margin 25
+set_case_analysis 0 [get_ports scan_enable]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
