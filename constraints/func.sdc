@@ -54,10 +54,12 @@ set_input_delay {*}$core_outside -max 357 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 357 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-# Scan data moves only in shift mode. Here the chains of host_clk and
-# cfg_clk start and end on ports timed against core_clk, so the scan ports
-# are bounded to one core_clk period, as asynchronous ports
-set_max_delay 714 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# scan_in reaches only SI pins, which no flip-flop selects while scan_enable
+# is held low, so these paths carry nothing here. scan_in only has to settle
+# before the first shift edge, which comes no sooner than one scan_clk period
+# (4000 ps) after scan_enable rises, and shift mode times the same paths at
+# its own budget. They are bounded to that period, as asynchronous ports.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # scan_enable is held low, so no flip-flop takes its scan input: no hold check
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # scan_out is sampled only in shift mode, bounded as above

@@ -12,8 +12,11 @@ source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 1000 [get_ports {scan_enable scan_in[*]}]
 set_input_delay {*}$scan_outside -min 0 [get_ports {scan_enable scan_in[*]}]
+# The tester strobes every output a quarter period (1000 ps) before the
+# next edge, so an output may change from 1000 ps before that edge on. The
+# -min takes half of that, and leaves the rest to the strobe's placement.
 set_output_delay {*}$scan_outside -max 1000 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 500 [get_ports {scan_out[*]}]
 
 # Functional ports toggle freely while shifting, with the same budget
 set functional_inputs [get_ports {sample_data[*] sample_valid readout_tready reg_req reg_write reg_addr[*] reg_wdata[*]}]
@@ -21,7 +24,7 @@ set functional_outputs [get_ports {sample_ready decision_data[*] decision_valid 
 set_input_delay {*}$scan_outside -max 1000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set_output_delay {*}$scan_outside -max 1000 $functional_outputs
-set_output_delay {*}$scan_outside -min 0 $functional_outputs
+set_output_delay {*}$scan_outside -min 500 $functional_outputs
 
 # Resets stay asynchronous inputs, bounded to one scan_clk period
 set_max_delay 4000 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n cfg_rst_n}]
@@ -34,16 +37,23 @@ source constraints/crossing_points.sdc
 # they would be timed as same-clock paths and padded with hold delay, yet in
 # shift scan_enable selects the scan input at every flip-flop and no chain
 # crosses a domain, so only the receiving registers' D pins are cut and every
-# scan input stays timed.
+# scan input stays timed. The scan shift simulation (make scan-shift) proves
+# that the D pins carry nothing into the chains: it toggles every functional
+# input and reset at random on each shift cycle and checks every bit at
+# scan_out.
 set_false_path -to $synchronizer_inputs
 
 set register_data_pins {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered]] {
   if {[get_property $pin lib_pin_name] eq "D"} { lappend register_data_pins $pin }
 }
-# FIFO storage into host_clk registers, cut at their D pins as above
+# FIFO storage into host_clk registers, cut at their D pins as above; the
+# scan shift simulation (make scan-shift) covers it with every functional
+# input toggling while shifting
 set_false_path -from $fifo_storage -to $register_data_pins
-# cfg holding register into core_clk registers, cut at their D pins as above
+# cfg holding register into core_clk registers, cut at their D pins as above;
+# covered by the same scan shift simulation (make scan-shift)
 set_false_path -from $config_holding -to $register_data_pins
-# core status holding register into cfg_clk registers, cut at their D pins as above
+# core status holding register into cfg_clk registers, cut at their D pins as
+# above; covered by the same scan shift simulation (make scan-shift)
 set_false_path -from $status_holding -to $register_data_pins

@@ -9,35 +9,37 @@ gds = "build/flow/6_final.gds"
 
 # Port budgets in scan shift, our own: the tester drives and strobes every
 # pin a quarter of the scan clock's period from its edge, functional pins
-# included, since they toggle freely while shifting
+# included, since they toggle freely while shifting. An output may change
+# from the strobe on, a quarter period before the next edge; half of that
+# is taken as its hold budget.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
+output_ns = [0.5, 1.0]
 
 [[timing.port]]
 name = "sample_*"
 modes = ["shift"]
 input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
+output_ns = [0.5, 1.0]
 
 [[timing.port]]
 name = "decision_*"
 modes = ["shift"]
-output_ns = [0.0, 1.0]
+output_ns = [0.5, 1.0]
 
 [[timing.port]]
 name = "readout_*"
 modes = ["shift"]
 input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
+output_ns = [0.5, 1.0]
 
 [[timing.port]]
 name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
+output_ns = [0.5, 1.0]
 
 [[mode]]
 name = "func"
