@@ -4,3 +4,9 @@ synthesis,synthesis,91174,12395,,-3,,,,,estimate at a decision_data port
 floorplan,floorplan,91174,12714,62.9,,,,,,box 297.00 x 185.76 um; notch 118.80 x 83.70 um
 placement,placement,96933,14362,66.5,22.3,0.0,23.6,0.0995,,ideal clocks at SS with OCV and uncertainty; 16 chains stitched
 full1,signoff (routed),,15238,,-184.3,,-60.3,,drc 14 rules; router about 300,whole sign-off on the first routed layout; see signoff_full1.rst
+cts_first_route,detailed route,,,,,,,,5584 pins without access,macro pins 4 to 36 nm off the M4 tracks; route stopped in pin access
+cts,clock tree,102971,14982,,22.2,0.0,5.3,,,estimated wires; clock groups only: 16 scan_in ends miss the scan_in bound by up to 244 ps; hold at FF
+groute,global route,105147,15208,,27.1,0.0,6.7,628 tracks on 601 edges,,after repair; hold at FF; shift-mode hold -2.1 ps
+route,detailed route,105147,15208,,67.6,0.0,-20.0,,38149 (300 on signal nets),extracted; hold at FF before the ECO
+eco,ECO,105920,15267,,21.8,0.0,8.0,,38328 (478 on signal nets),extracted; 6 clock rounds; hold buffers 3.94% of cell area; SLVT 11.3%
+placement_grid_ports,placement,97000,14373,66.6,20.4,0.0,25.1,0.0995,0,M7 landing straps under the mesh (grid alone: no markers outside the stock rules); buffers at every port; scan_enable tree; drop mean 10.2 mV
