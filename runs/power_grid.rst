@@ -6,6 +6,11 @@ net every 16 um, and M8 straps of the same size and pitch (``make pdn``).
 Stacks from every M9 strap reach each rail of its net and each macro supply
 pin that it crosses. Nothing is drawn in the notch.
 
+This grid broke the kit's M7, M8 and V8 rules. It was redrawn with M7
+straps under the M9 straps, as "Grid rules, port buffers, scan_enable and
+scan constraints" (section Power grid) describes; the sections below record
+how the first grid came about.
+
 M8 over the rails
 -----------------
 
