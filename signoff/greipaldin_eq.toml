@@ -41,6 +41,51 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.5, 1.0]
 
+# Crossings between core_clk, host_clk and cfg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_transfer.acknowledge", "u_config_transfer.configuration_needed", "u_config_transfer.request", "u_readout_fifo.core_acknowledge", "u_readout_fifo.core_request", "u_readout_fifo.delivered_gray", "u_readout_fifo.host_acknowledge", "u_readout_fifo.host_request", "u_readout_fifo.read_gray", "u_readout_fifo.write_gray", "u_status_transfer.acknowledge", "u_status_transfer.request"]
+reason = "Gray pointers of the readout FIFO and the four-phase request and acknowledge levels, each through a two-stage bit_synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.release_first", "u_core_reset_sync.release_second"]
+reason = "raw reset into the reset synchronizer's asynchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_host_reset_sync.release_first", "u_host_reset_sync.release_second"]
+reason = "raw reset into the reset synchronizer's asynchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.release_first", "u_cfg_reset_sync.release_second"]
+reason = "raw reset into the reset synchronizer's asynchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_transfer.holding_config", "u_config_transfer.holding_command"]
+reason = "cfg holding register, stable while the request is high; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_transfer.holding"]
+reason = "core holding register, stable while the request is high; cfg loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readout_fifo.storage_data", "u_readout_fifo.storage_kind", "u_readout_fifo.storage_last"]
+reason = "FIFO words written on core_clk and read on host_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_readout_stream.*", "u_register_file.*"]
+to = ["scan_out"]
+reason = "the last flip-flop of the host_clk and cfg_clk chains drives scan_out, which only shift mode uses; in func mode the port is bounded as asynchronous"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
