@@ -46,8 +46,8 @@ if {$core_width - $last_strap > $mesh_pitch / 4} {
 # Cut pitches keep every via array on the deck's cut spacing: 45 nm for V2
 # to V7 and 57 nm for V8, whose cuts must also stay 40 nm squares
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers [list M2 $landing_layer] -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers [list $landing_layer M8] -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros take their M4 supply pins from the core's M7 straps above them.
@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers [list M4 $landing_layer] -cut_pitch {0.078 0.078}
 
 # Straps over areas without rows stay, to carry the mesh across them
 pdngen -skip_trim
