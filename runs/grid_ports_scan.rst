@@ -116,12 +116,28 @@ false paths in shift mode now name the scan shift simulation
 (``make scan-shift``), which toggles every functional input and reset at
 random while shifting and checks every bit at scan_out.
 
+After the clock tree
+--------------------
+
+The clock-tree stage of the back end (``make cts``) was run once on this
+placement in a scratch build folder. It reported:
+
+.. code-block:: text
+
+   6_cts: setup WNS 15.2 ps TNS 0.0 ps at SS, hold WNS 5.2 ps at FF, 14.2 ps at SS
+   6_cts: shift mode setup WNS 1888.8 ps at SS, hold WNS 5.2 ps at FF, 14.2 ps at SS
+
+On that database, with propagated clocks and estimated wires at SS, the
+worst SE slew was 177 ps, the worst hold slack from scan_enable in shift
+mode +77.2 ps, the worst output hold in shift mode +551.3 ps, and every
+signal port still had a buffer of its own.
+
 Not checked
 -----------
 
 Nothing was routed, so the routed drc, slack and electrical items of
-sign-off were not rerun. The hold of shift mode at the SE pins depends on
-the tree's delay against the clock tree's skew and was not timed here. The
+sign-off were not rerun. Shift-mode hold at the SE pins was read at SS only
+by our own session; the FF figure is the stage's own, over all endpoints. The
 M4.S.2, M5.S.2, V4.S and V6.S markers of the routed run lie between signal
 wires and the grid, and the grid alone shows none of them. The drop estimate
 still misses the 2% target at about 29% of the cells.
