@@ -30,7 +30,7 @@ step() {
 # a verdict line of signoff: only PARTIAL or OPEN (every miss listed) passes here
 signoff_verdict() {
   local log="$1"
-  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'
+  grep -E '^SIGNOFF ' "$log" | tail -n 1 | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'
 }
 
 function_checks() {
@@ -40,7 +40,7 @@ function_checks() {
 }
 
 early_checks() {
-  make early | tee build/ci/early.out
+  make --no-print-directory early | tee build/ci/early.out
   signoff_verdict build/ci/early.out
 }
 
