@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/greipaldin_eq.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: design.json bench bench-poppy function ci
+.PHONY: design.json bench bench-poppy function ci signoff route-check route-check-negative
 
 design.json:
 	python3 scripts/design_json.py
@@ -37,3 +37,14 @@ route-check: $(FLOW_BUILD)/8_route.odb
 route-check-negative:
 	! python3 scripts/route_check.py tests/cases/route_check/drc_one.rpt tests/cases/route_check/setup_met.rpt \
 	  tests/cases/route_check/hold_missed.rpt tests/cases/route_check/pending_empty
+
+# The whole sign-off: the flow from a clean checkout to GDS, the sign-off
+# command, then our own checks on its extracted parasitics. Every step runs,
+# and the target fails if any did.
+SIGNOFF_OUT := build/signoff/greipaldin_eq
+signoff:
+	$(MAKE) gds handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) own-checks OWN_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef OWN_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	  || status=1; \
+	exit $$status
