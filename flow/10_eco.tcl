@@ -222,7 +222,7 @@ if {[llength $chains] || $clock_setup < 0 || $hold_slack < 0} {
 
   # Clock rounds: the estimates miss the extracted arrivals by up to 40 ps,
   # so each round is routed and extracted before the next is judged
-  for {set round 1} {$round <= 6 && [llength $chains]} {incr round} {
+  for {set round 1} {$round <= 8 && [llength $chains]} {incr round} {
     global_route -start_incremental
     retune $chains
     route_changes

@@ -227,8 +227,8 @@ proc report_groups {stage} {
 estimate_parasitics -placement
 report_groups "after the groups"
 
-# A buffer at every input port that meets logic, so the neighbour's load
-# is one known pin
+# A buffer at every port that meets logic, so the neighbour sees one known
+# pin
 set port_buffers 0
 foreach port [get_ports -quiet * -filter "direction == input"] {
   set name [get_full_name $port]
@@ -243,7 +243,16 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
   insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
   incr port_buffers
 }
-puts "input ports buffered: $port_buffers"
+foreach port [get_ports -quiet * -filter "direction == output"] {
+  set name [get_full_name $port]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "ports buffered: $port_buffers"
 
 # Timing repair on the tree, both corners and both modes at once
 read_constraints_on_tree

@@ -151,6 +151,90 @@ scan_in an input delay from the mean clock arrival and also bound it by
 ``set_max_delay 714 -ignore_clock_latency``, so after the tree the input
 delay alone (357 ps plus about 330 ps of latency) exceeds the bound.
 
+Sign-off after the ECO
+----------------------
+
+The same three groups on the layout after the ECO (placement of 23:03,
+constraints as committed at that hour, 6 clock rounds):
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed
+   fail port_buffers: 7 ports meet logic with no buffer or pad between: scan_out[10], scan_out[3], ...
+   FAIL  slack        42 of 43 items passed
+   fail pending/*: nothing fails under the pending row greipaldin_eq:slack: remove the row
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=0.714 setup_slack_ns=0.0247 hold_slack_ns=0.007186
+
+Every setup and hold item passes in both modes at SS, TT and FF; the one
+slack failure is the pending list, which still names slack. The clock
+script on the same layout:
+
+.. code-block:: text
+
+   core_clk mean insertion 358.4 ps over 15318 unscheduled sinks (346.0 to 369.8 ps)
+   group buffer: planned -60 ps, measured -62.5 ps, worst sink -14.7 ps off
+   group histogram: planned -60 ps, measured -59.2 ps, worst sink +29.6 ps off
+   group decision carry: planned +40 ps, measured +45.6 ps, worst sink +5.6 ps off
+   PASS hold_buffers: 3.94% of the cell area in hold buffers, limit 7%
+   PASS slvt_share: 11.3% of the cells are SLVT, limit 32%
+
+The CTS stage now buffers output ports too (the scan_out ports above), and
+the ECO runs up to eight clock rounds.
+
+
+On the new placement
+--------------------
+
+The last run took the placement of 00:58 (port buffers, a scan_enable
+tree and a grid with M7 landing straps, from the stages before the clock
+tree) through every back-end stage with output port buffers and eight
+clock rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Overflow, router markers
+   * - clock tree
+     - 2.5 min
+     - +22
+     - +5
+     -
+   * - global route
+     - 1 min
+     - +13.6
+     - +6.4
+     - 555 tracks on 541 edges
+   * - detailed route
+     - 1.5 min
+     - +48.1 (extracted)
+     - -20.6
+     - 4,818 (242 on signal nets)
+   * - ECO
+     - 13 min
+     - +5.9 (extracted)
+     - +6.5
+     - 4,867 (291 on signal nets)
+
+.. code-block:: text
+
+   core_clk mean insertion 335.1 ps over 15318 unscheduled sinks (320.7 to 348.1 ps)
+   group buffer: planned -60 ps, measured -67.3 ps, worst sink -15.7 ps off
+   group histogram: planned -60 ps, measured -57.0 ps, worst sink +29.3 ps off
+   group decision carry: planned +40 ps, measured +36.7 ps, worst sink -3.3 ps off
+   PASS hold_buffers: 3.45% of the cell area in hold buffers, limit 7%
+   PASS slvt_share: 6.3% of the cells are SLVT, limit 32%
+
+The new grid leaves only minimum-area markers on the single-cut supply
+stacks (2,288 on M5 and 2,288 on M6). The ECO's steps stop short of a
+chain that is 10 to 15 ps off, because one pad buffer moves it by about
+20 ps, and the macro pair of updater 0 next to its gate stays late: the
+gate and its own delay chain share the net that the pair hangs on.
+
 Not checked
 -----------
 
