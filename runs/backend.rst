@@ -215,7 +215,7 @@ clock rounds:
      - -20.6
      - 4,818 (242 on signal nets)
    * - ECO
-     - 13 min
+     - 10 min
      - +5.9 (extracted)
      - +6.5
      - 4,867 (291 on signal nets)
@@ -228,6 +228,18 @@ clock rounds:
    group decision carry: planned +40 ps, measured +36.7 ps, worst sink -3.3 ps off
    PASS hold_buffers: 3.45% of the cell area in hold buffers, limit 7%
    PASS slvt_share: 6.3% of the cells are SLVT, limit 32%
+
+Sign-off's slack and electrical groups on this layout (``--out
+build/signoff/backend_run3``) pass every item; each fails only on its
+pending row, which no longer has anything to hold. The clocks group had
+not finished when this record was written.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+   fail pending/*: nothing fails under the pending row greipaldin_eq:electrical: remove the row
+   FAIL  slack        42 of 43 items passed
+   fail pending/*: nothing fails under the pending row greipaldin_eq:slack: remove the row
 
 The new grid leaves only minimum-area markers on the single-cut supply
 stacks (2,288 on M5 and 2,288 on M6). The ECO's steps stop short of a
