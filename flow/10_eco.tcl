@@ -119,7 +119,7 @@ proc set_pads {chain pins count cell} {
     set master [expr {$i == $count - 1 && $driver ne "" ? $driver : $cell}]
     set inst [new_cell ${chain}_pad_$i $master $x $y]
     [$inst findITerm A] connect $net
-    set net [new_clock_net ${chain}_pad_$i]
+    set net [new_clock_net ${chain}_pad_net_$i]
     [$inst findITerm Y] connect $net
   }
   foreach pin $pins { [db_pin $pin] connect $net }

@@ -261,7 +261,8 @@ proc build_chain {name pins tap count cell last_cell from to} {
     set master [expr {$i == $count - 1 && $last_cell ne "" ? $last_cell : $cell}]
     set inst [new_cell ${name}_$i $master [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
     [$inst findITerm A] connect $net
-    set net [new_clock_net ${name}_$i]
+    # A net may not share its buffer's name, or netlist readers refuse it
+    set net [new_clock_net ${name}_net_$i]
     [$inst findITerm Y] connect $net
   }
   foreach pin $pins { [db_pin $pin] connect $net }
