@@ -29,9 +29,9 @@ print-%:
 
 # the routed layout's router violations and slack, held to signoff/pending
 ROUTE_REPORTS := build/flow/reports
-route-check: $(FLOW_BUILD)/8_route.odb
-	python3 scripts/route_check.py $(ROUTE_REPORTS)/8_route_drc.rpt $(ROUTE_REPORTS)/8_route_setup.rpt \
-	  $(ROUTE_REPORTS)/8_route_hold.rpt signoff/pending
+route-check: $(FLOW_BUILD)/10_eco.odb
+	python3 scripts/route_check.py $(ROUTE_REPORTS)/10_eco_drc.rpt $(ROUTE_REPORTS)/10_eco_setup.rpt \
+	  $(ROUTE_REPORTS)/10_eco_hold.rpt signoff/pending
 
 # passes only if the check fails on a report with a violation and no pending row
 route-check-negative:

@@ -52,11 +52,11 @@ step flow make place
 step early early_checks
 step floorplan make check_floorplan
 step floorplan_negative make test_check_floorplan
-step route make route
+step route make eco
 step route_check make route-check
 step route_check_negative make route-check-negative
-step equivalence make eqcheck EQ_DATABASE=build/flow/8_route.odb
-step equivalence_negative make eqcheck-negative EQ_DATABASE=build/flow/8_route.odb
+step equivalence make eqcheck EQ_DATABASE=build/flow/10_eco.odb
+step equivalence_negative make eqcheck-negative EQ_DATABASE=build/flow/10_eco.odb
 
 echo
 echo "failed:${failures:- none}"
