@@ -92,8 +92,9 @@ marked so in its row.
      - The output buffer moves to the north edge of the west arm, the
        histogram arrays sit next to the lanes that feed them, and every
        region stays under about 60% cell density at placement.
-     - The first placement's regional density report and congestion map,
-       kept in runs/. Not built yet.
+     - The first placement's regional density report in runs/ (58.5% of
+       the lanes' free area, about 67% of row area). The global-route
+       congestion is in the back end's run record.
    * - R8
      - Acting on the previous cycle's tready sends a beat twice or loses
        one. Waiting for a registered tready moves one beat every two host
@@ -105,7 +106,8 @@ marked so in its row.
        deeper. The fan-out tree gets about 350 ps of the 420 ps left at SS.
      - ``backpressure`` (protocol checker, random tready), ``workload``
        (cycles per record with tready high), and the placed readout_tready
-       paths at SS, which are not built yet.
+       paths at SS (+120 ps at placement, and signoff's slack check on the
+       routed block in run final1).
    * - R9
      - The macros draw 88 mW and the logic about 60 to 100 mW at TT, which
        is about 4 W/mm2 over the block and more over the histogram arrays.
@@ -117,7 +119,8 @@ marked so in its row.
        assumed bump array of about 40 um per rail, which the integration
        notes state.
      - signoff's ir check and the drop estimate at the first placement.
-       Neither has run yet, because there is no layout.
+       The estimate gives 38.7 mV worst, over the target, and signoff's ir
+       check has not judged the block yet. Still open.
    * - R10
      - (12,000 + 15,730) / 0.63 is 44,016 um2, but the planned 300 x 188 um
        box less its notch was 46,248 um2. That is 60% utilization, and 5%
@@ -126,9 +129,8 @@ marked so in its row.
      - The derivation is corrected to about 44,000 um2 of L in a box of
        about 293 x 183 um. The outline is fixed at RTL freeze from the
        synthesized area.
-     - The utilization check ``scripts/check_floorplan`` on the placed L,
-       not built yet, and the die area goal that joins the limits at
-       freeze.
+     - The utilization check ``scripts/check_floorplan`` on the placed L
+       (62.9%), and the die area goal that joins the limits at freeze.
    * - S1
      - A clear written while a histogram dump is stalled on the readout
        ran at once and zeroed bins not yet sent. A dump takes at least
@@ -165,7 +167,7 @@ marked so in its row.
        both edges are synchronous before the reset fans out. Their delay is
        counted in the minimum reset length and in the recovery.
      - ``resets`` at the minimum length, and signoff's crossings check of
-       the reset scheme once the block is routed (not run yet).
+       the reset scheme, which passes on the placed netlist.
    * - S5
      - The insertion delay had an upper limit only. A tree with a 250 ps
        mean passed it, and the pattern checker's hold at the chip level
@@ -174,8 +176,8 @@ marked so in its row.
      - Unscheduled core_clk sinks must arrive between 320 and 380 ps at SS.
        The clock script checks both limits, and the integration notes give
        the measured mean.
-     - The clock script. Not built yet, since it comes with the clock-tree
-       stage.
+     - The clock script (``make clock-schedule``), which measured 321.6 to
+       347.4 ps at SS in run final1.
 
 Changes of architecture
 -----------------------

@@ -84,13 +84,13 @@ and 380 ps after the pin at SS. The macros and the carry register copies
 are clocked at planned offsets from the mean of those sinks, which the skew
 schedule gives. The measured means at SS are:
 
-==========  =================
-clock       mean insertion
-==========  =================
-core_clk    not measured yet
-host_clk    not measured yet
-cfg_clk     not measured yet
-==========  =================
+==========  ========================
+clock       mean insertion (final1)
+==========  ========================
+core_clk    335.7 ps (321.6 to 347.4 ps)
+host_clk    344.6 ps
+cfg_clk     346.1 ps
+==========  ========================
 
 Resets
 ------

@@ -8,34 +8,44 @@ east, the stored slicer inputs and histograms to the host over AXI4-Stream,
 all at 1.4 GHz (22.4 GBd). It is a flat, L-shaped ASAP7 block of about
 97,000 cells and 32 SRAM macros.
 
-<img src="runs/placed_layout.png" alt="Placed layout" width="360">
+<img src="runs/routed_layout.png" alt="Routed layout" width="360">
 
-The placed layout: the notch at the northeast belongs to the acquisition
-memory controller.
+The routed layout of run final1. The notch at the northeast belongs to the
+acquisition memory controller.
 
 ## Targets and results
 
-Figures are from the runs named in the last column, recorded in
-`runs/table.csv` and the run records in `runs/`, at the commit that last
-changed this table. The block is **not signed off**: it is placed, not yet
-routed, and `signoff` has judged the sources, the bench and the constraints
-only.
+Figures are from the runs named in the last column, which `runs/table.csv`
+lists and the run records in `runs/` describe. Run final1 is a whole
+`signoff run` on a clean rebuild of commit 6838eea, with our own checks on
+the same database; it has the same RTL as the freeze. The block is **not
+signed off**: that run ends in SIGNOFF FAIL, and every miss stands in
+`signoff/pending` with its figure.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| core_clk period at SS, 5% OCV | 714 ps | setup WNS +22.3 ps, ideal clocks | met at placement | placement |
-| throughput | 512 cycles a record | 512 | met | bench `workload` |
-| size | about 80,000 cells | 96,934 placed, 91,206 synthesized | inside the accepted range | placement, synthesis |
-| starting utilization of the L | 63% | 62.9% | met | floorplan |
-| regional density at placement (plan) | under about 60% | 67.0 to 67.8% | open | placement |
-| readout_tready path (R8) | meets 550 ps input budget | +101.7 ps | met before the tree | placement |
-| SLVT share | at most 32% | 4.8% | met at placement | placement |
-| hold buffers at FF | under 7% of cell area | not built | open | |
-| insertion delay, skew, schedule | 320 to 380 ps, 60 ps, 15 ps | not built | open | |
-| static IR drop | 2% per rail | first estimate only | open | power grid |
-| sign-off, both modes, SS and FF | SIGNOFF PASS | not run | open | |
+| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +18.6 ps | met | final1 |
+| hold at FF, both modes | 0 ps | +4.0 ps | met | final1 |
+| shift mode at SS | 4 ns | setup +1,931 ps | met | final1 |
+| throughput | 512 cycles a record | 512 | met | final1 (bench `workload`) |
+| size | about 80,000 cells | 91,174 synthesized, 104,618 routed | inside the accepted range | final1 |
+| starting utilization of the L | 63% | 62.9% | met | final1 (own check) |
+| regional density at placement (plan) | under about 60% | 58.5% of the lanes' free area; 67% of row area | met by the plan's count | placement |
+| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 321.6 to 347.4 ps, mean 335.7 ps | met | final1 (own check) |
+| unscheduled skew within a domain | 60 ps | core 25.9, host 4.2, cfg 4.2 ps | met | final1 (own check) |
+| scheduled groups within 15 ps | 15 ps | carry 1.6, buffer 17.0, histogram 31.3 ps | open | final1 (own check) |
+| hold buffers at FF | under 7% of cell area | 3.45% | met | final1 (own check) |
+| SLVT share | at most 32% | 6.3% | met | final1 (own check) |
+| port budgets and skew at port registers | as the specification | clocks check 16 of 16 | met | final1 |
+| slew, capacitance, port buffers | Liberty and SDC | electrical passes | met | final1 |
+| DRC, router, LVS | no marker | 10 drc, 240 router, 6 shorts | open | final1 |
+| static IR drop | 2% per rail | not judged (power did not run); own estimate 6.1% worst | open | final1, placement_grid_ports |
+| equivalence, structure, crossings, gatesim on the final netlist | pass | netlist did not load (a cell and a net shared a name, fixed since) | open | final1 |
 
-Open items with their figures stand in `signoff/pending`.
+RTL freeze: the RTL is frozen at commit ef33c83, the last change that a
+report or a failing test asked for. Bench, coverage (100% of lines, 99.5% of
+branches) and mutants pass on it. A later RTL change needs its reason from a
+report, a review or a failing test, given in the commit.
 
 ## Checking the design
 
@@ -45,13 +55,22 @@ runs, each as a step that passes or fails:
 - `signoff run signoff/greipaldin_eq.toml --only lock,design,bench,...`: the
   lock of the specification's limits, the design description and the
   testbench's runs;
-- the flow at full size through placement (`make place`);
-- `signoff run --early` on the placed DEF (constraints and taps);
-- `make check-floorplan` and its negative cases, which hold the placed
-  design and the flow's settings to the floorplan and scan targets.
+- the flow at full size through placement, `signoff run --early` on the
+  placed DEF (constraints and taps), and `make check_floorplan` with its
+  negative cases, which hold the placed design and the flow's settings to
+  the floorplan and scan targets;
+- the flow on through the clock tree, detailed routing and the post-route
+  ECO (`make eco`), whose router markers and slack are held to
+  `signoff/pending` (`make route-check`, with its negative case);
+- the equivalence check of the ECO's netlist against the RTL, and its
+  negative case.
 
-`make signoff` (outside CI) runs the whole flow, `signoff run` whole and our
-own scripts (`scripts/signoff/`).
+`make signoff` (outside CI) rebuilds the flow to GDS and the hand-off views
+(GDS, LEF, Liberty at SS and FF, the scan-inserted netlist, SPEF and the SDC
+of both modes, in `build/flow/handoff/`), runs `signoff run` whole and then
+our own checks (`scripts/signoff/`): the scan shift simulation, the
+four-state reset run in the simulator, the clock script, hold-buffer area,
+SLVT share, starting utilization and clock-path slew.
 
 This is a flat block with no hardened partitions, so flat timing across a
 hierarchy does not apply.
