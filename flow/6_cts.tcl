@@ -82,7 +82,7 @@ dict for {part members} $parts {
   }
   set count [llength $members]
   set tap [new_cell clock_tap_$part $tap_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set tap_net [new_clock_net clock_tap_$part]
+  set tap_net [new_clock_net clock_tap_net_$part]
   [$tap findITerm A] connect $trunk_net
   [$tap findITerm Y] connect $tap_net
   foreach sink $members {
