@@ -12,3 +12,4 @@ eco,ECO,105920,15267,,21.8,0.0,8.0,,38328 (478 on signal nets),extracted; 6 cloc
 placement_grid_ports,placement,97000,14373,66.6,20.4,0.0,25.1,0.0995,0,M7 landing straps under the mesh (grid alone: no markers outside the stock rules); buffers at every port; scan_enable tree; drop mean 10.2 mV
 eco_new_placement,ECO,104618,15098,,5.9,0.0,6.5,555 tracks on 541 edges (global route),4867 (291 on signal nets),placement of 00:58 with the new grid; extracted; 8 clock rounds; hold buffers 3.45%; SLVT 6.3%
 final1,signoff (routed; clean rebuild of 6838eea),104618,15098,,18.6,0.0,4.0,,drc 10; router 240; lvs 6 shorts,whole sign-off; slack and electrical pass; see signoff_final1.rst
+final2,signoff (routed; clean rebuild of b1c6dbe),104618,15098,,18.6,0.0,3.4,,drc 19; router 290; lvs 12 shorts,whole sign-off OPEN: every miss pending; see signoff_final2.rst

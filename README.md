@@ -16,16 +16,18 @@ acquisition memory controller.
 ## Targets and results
 
 Figures are from the runs named in the last column, which `runs/table.csv`
-lists and the run records in `runs/` describe. Run final1 is a whole
-`signoff run` on a clean rebuild of commit 6838eea, with our own checks on
-the same database; it has the same RTL as the freeze. The block is **not
-signed off**: that run ends in SIGNOFF FAIL, and every miss stands in
-`signoff/pending` with its figure.
+lists and the run records in `runs/` describe. Runs final1 and final2 are
+whole `signoff run`s on clean rebuilds of commits 6838eea and b1c6dbe, each
+with our own checks on the same database; both have the RTL of the freeze.
+The block is **not signed off**: final2 ends in SIGNOFF OPEN, with every
+miss in `signoff/pending` with its figure. Seven checks could not read its
+final netlist (a clock buffer and its net shared a name), which commit
+080a690 mends; no whole run has read the mended netlist yet.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +18.6 ps | met | final1 |
-| hold at FF, both modes | 0 ps | +4.0 ps | met | final1 |
+| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +18.6 ps | met | final2 |
+| hold at FF, both modes | 0 ps | +3.4 ps | met | final2 |
 | shift mode at SS | 4 ns | setup +1,931 ps | met | final1 |
 | throughput | 512 cycles a record | 512 | met | final1 (bench `workload`) |
 | size | about 80,000 cells | 91,174 synthesized, 104,618 routed | inside the accepted range | final1 |
@@ -36,11 +38,11 @@ signed off**: that run ends in SIGNOFF FAIL, and every miss stands in
 | scheduled groups within 15 ps | 15 ps | carry 1.6, buffer 17.0, histogram 31.3 ps | open | final1 (own check) |
 | hold buffers at FF | under 7% of cell area | 3.45% | met | final1 (own check) |
 | SLVT share | at most 32% | 6.3% | met | final1 (own check) |
-| port budgets and skew at port registers | as the specification | clocks check 16 of 16 | met | final1 |
-| slew, capacitance, port buffers | Liberty and SDC | electrical passes | met | final1 |
-| DRC, router, LVS | no marker | 10 drc, 240 router, 6 shorts | open | final1 |
-| static IR drop | 2% per rail | not judged (power did not run); own estimate 6.1% worst | open | final1, placement_grid_ports |
-| equivalence, structure, crossings, gatesim on the final netlist | pass | netlist did not load (a cell and a net shared a name, fixed since) | open | final1 |
+| port budgets and skew at port registers | as the specification | clocks check 16 of 16 | met | final2 |
+| slew, capacitance, port buffers | Liberty and SDC | electrical passes | met | final2 |
+| DRC, router, LVS | no marker | 19 drc, 290 router, 12 shorts | open | final2 |
+| static IR drop | 2% per rail | not judged (power did not run); own estimate 6.1% worst | open | final2, placement_grid_ports |
+| equivalence, structure, crossings, gatesim on the final netlist | pass | netlist did not load (fixed since, not rerun); CI proves the ECO netlist equal to the RTL | open | final2 |
 
 RTL freeze: the RTL is frozen at commit ef33c83, the last change that a
 report or a failing test asked for. Bench, coverage (100% of lines, 99.5% of
