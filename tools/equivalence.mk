@@ -42,7 +42,7 @@ $(EQ_DATABASE_NETLIST): $(EQ_DATABASE) tools/write_netlist.tcl
 	  || { tail -20 $(basename $@).log; exit 1; }
 
 # Reference: the RTL as word-level cells, macros as boxes, no scan outputs
-$(EQ_INPUTS)/reference.v: rtl/files.f $(EQ_RTL_FILES) tools/eqcheck.mk
+$(EQ_INPUTS)/reference.v: rtl/files.f $(EQ_RTL_FILES) tools/equivalence.mk
 	@mkdir -p $(@D)
 	$(SYNTH) ref --top greipaldin_eq -G SYMBOLS=$(SYMBOLS) $(addprefix --lib ,$(EQ_LIBRARIES)) \
 	  $(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) --findings $(EQ_DIR)/reference.findings \
@@ -106,3 +106,8 @@ eqcheck-negative: $(EQ_REFERENCE_INPUTS) $(EQ_INPUTS)/$(EQ_NAME).v tests/cases/e
 	  grep -h "Verdict\|Found difference for" $(EQ_DIR)/$(EQ_NAME)_flipped.out | sed 's/.*\[eqcheck\] //'; \
 	  if test $$status = 1; then echo "eqcheck-negative: the flipped gate was found"; \
 	  else echo "eqcheck-negative: expected exit 1 for the flipped gate, got $$status"; exit 1; fi
+
+# Tool-neutral names for the rest of the project
+.PHONY: equivalence equivalence-negative
+equivalence: eqcheck
+equivalence-negative: eqcheck-negative

@@ -2,7 +2,7 @@
 # Runs every line of tb/runs.txt in Poppy, four-state. A run that asks for
 # a random start (+verilator+rand+reset+2) gets the design in two states
 # from random values instead.
-# Usage: tools/bench_poppy.sh [-j JOBS] [RUN_FILTER]
+# Usage: tools/bench_four_state.sh [-j JOBS] [RUN_FILTER]
 set -u
 cd "$(dirname "$0")/.."
 
