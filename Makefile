@@ -10,4 +10,4 @@ include flow/flow.mk
 include project.mk
 include scripts/signoff/checks.mk
 include flow/backend.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk

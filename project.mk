@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/greipaldin_eq.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: design.json bench bench-poppy function ci signoff route-check route-check-negative
+.PHONY: design.json bench bench-four-state function ci signoff route-check route-check-negative
 
 design.json:
 	python3 scripts/design_json.py
@@ -12,8 +12,8 @@ design.json:
 bench:
 	tb/run_bench.sh -j 4
 
-bench-poppy:
-	tools/bench_poppy.sh -j 4
+bench-four-state:
+	tools/bench_four_state.sh -j 4
 
 # lock, design and bench (mutants once the bench passes), on the sources alone
 function:

@@ -55,8 +55,8 @@ step floorplan_negative make test_check_floorplan
 step route make eco
 step route_check make route-check
 step route_check_negative make route-check-negative
-step equivalence make eqcheck EQ_DATABASE=build/flow/10_eco.odb
-step equivalence_negative make eqcheck-negative EQ_DATABASE=build/flow/10_eco.odb
+step equivalence make equivalence EQ_DATABASE=build/flow/10_eco.odb
+step equivalence_negative make equivalence-negative EQ_DATABASE=build/flow/10_eco.odb
 
 echo
 echo "failed:${failures:- none}"
