@@ -98,12 +98,26 @@ sample buffer    fakeram_256x64      8      one row of four pairs, 134 um of
 output buffer    fakeram_256x64      8      one row of four pairs along the
                                             north edge of the west arm
 histograms 0, 1  fakeregfile_128x64  8      two pairs wide and two rows
-                                            high, about 45 x 67 um with its
+                                            high, about 48 x 67 um with its
                                             channels, at the west end of the
-                                            long arm
+                                            long arm, with equal bands of
+                                            rows under, between and over
+                                            the two rows
 histograms 2, 3  fakeregfile_128x64  8      one row of four pairs, 33.6 um
                                             high, under the output buffer
 ===============  ==================  =====  ================================
+
+The two rows of histograms 0 and 1 do not stand on the core's south edge.
+Each pair's pin channel is closed east and west by register files, which
+block M1 to M4, so the wires from its pins must leave it at its ends. With
+the rows stacked from the south edge, those ends met a 4 um gap and the
+core edge, and global routing overflowed there (runs up to final3). The
+rows now share the arm's height with three equal bands of rows, so each
+channel opens at both ends into logic.
+
+Every macro stands on the routing tracks: its M4 pins on M4 tracks, and an
+M5 track 4 nm outside its pin edge, so that a via from M5 lands outside the
+macro and its M4 pad stays clear of the supply bars that end 48 nm inside.
 
 The sample buffer row is 17 um plus its channels longer than the notch's
 117 um south edge, so it runs on under the west arm. The west arm above the
@@ -128,7 +142,7 @@ readout                   261    west, upper part, beside  M4 and M6
                                  the output buffer
 register port             83     west, lower part          M4 and M6
 other clocks and resets   4      west                      M4
-scan                      33     south                     M5 and M7
+scan                      33     south                     M5
 ========================  =====  ========================  ====================
 
 The west edge carries 348 pins in 183 um, about one pin every 0.5 um, which

@@ -124,12 +124,17 @@ place_pair_row $output_macros $margin [expr {$core_top - $sram_height}] $sram_ch
 
 # Histograms of updaters 0 and 1 at the west end of the long arm, one row
 # each. The register-file channel in the settings puts every register file
-# of a row that starts on the core edge under M9 straps of both nets.
-set row_y $margin
+# of a row that starts on the core edge under M9 straps of both nets. The
+# two rows share the arm's height with three equal bands of rows, under,
+# between and over them, so that each pin channel opens at both ends into
+# rows of logic: the wires from the pins leave the channel there on M2 and
+# M4, which the register files block.
+set band [expr {($arm_top - $margin - 2 * $regfile_height) / 3}]
+set row_y [expr {$margin + $band}]
 foreach updater {0 1} {
   set names [macros_of "gen_histogram\\\[$updater\\\].u_histogram.*" fakeregfile_128x64]
   place_pair_row $names $margin $row_y $regfile_channel
-  set row_y [expr {$row_y + $regfile_height + 2 * $macro_halo}]
+  set row_y [expr {$row_y + $regfile_height + $band}]
 }
 
 # Histograms of updaters 2 and 3 in the west arm, under the output buffer
@@ -139,6 +144,7 @@ set names [concat \
 place_pair_row $names $margin \
   [expr {$core_top - $sram_height - 2 * $macro_halo - $regfile_height}] $regfile_channel
 
+puts "macros moved onto the tracks: [macros_on_tracks]"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }

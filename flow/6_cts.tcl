@@ -11,7 +11,7 @@ read_sdc constraints/func.sdc
 source $build_dir/schedule.tcl
 set block [ord::get_db_block]
 
-puts "macros moved onto the M4 tracks: [macros_on_m4_tracks]"
+puts "macros moved onto the tracks: [macros_on_tracks]"
 detailed_placement
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

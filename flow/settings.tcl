@@ -18,7 +18,9 @@ set regfile_channel 7.28
 
 # Pins
 set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
+# Pins on the south edge stay off M7, where the landing straps reach the
+# die edge every 8 um
+set pin_layers_vertical {M5}
 
 # Power grid
 set rail_layers {M1 M2}

@@ -184,7 +184,8 @@ dict for {y members} $rows {
   foreach macro $members {
     lassign [box_of [$macro getBBox]] x1 y1 x2 y2
     foreach {value edge} [list $x1 $cx1 $x2 $cx2 $y1 $cy1 $y2 $cy2 $y2 [lindex $notch_inner 1]] {
-      if {abs($value - $edge) < 0.01} { set flush 1 }
+      # macros move by under one M5 pitch (48 nm) onto the routing tracks
+      if {abs($value - $edge) < 0.048} { set flush 1 }
     }
   }
   if {!$flush} { lappend loose $y }
