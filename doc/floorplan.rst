@@ -163,7 +163,8 @@ the macro arrays. The target is 2% per rail, which is 14 mV at 0.7 V. The
 kit's reference grid gives 1.3% at 1.6 W/mm2 with bumps 50 um apart, which
 scales to about 2.3% here, so the grid is designed for this block:
 
-* M8 and M9 straps about 2 um wide, at most 20 um apart on each net
+* M8 and M9 straps about 2 um wide, at most 20 um apart on each net (built
+  at 1.92 um every 8 um on each net; see runs/power_grid.rst)
 * multi-cut via stacks where the straps cross the rails
 * feed points at an assumed bump array of about 40 um per rail over the
   block, which the integration notes state

@@ -117,8 +117,7 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. Its grid is on M8 and M9 with
-straps about 2 um wide at most 20 um apart on each net, and signals stay on
-M1 to M7. The grid was designed for feed points at a bump array of about
+straps 1.92 um wide, 8 um apart on each net, and signals stay on M1 to M7. The grid was designed for feed points at a bump array of about
 40 um per rail over the block, and the chip must supply at least that. The
 static IR-drop target is 2% per rail (14 mV at 0.7 V) from those feed
 points down to the cells, at the workload's power. This is the block's own
@@ -127,8 +126,12 @@ adds to it.
 
 The power at TT is estimated at 88 mW for the 32 macros (3.0 mW for each
 256x64 and 2.5 mW for each 128x64 macro) and 60 to 100 mW for the logic, so
-150 to 190 mW a copy. The measured figure from the workload's activity is
-not available yet.
+150 to 190 mW a copy. Sign-off's power check on the workload's activity
+measured 263.6 mW at TT in run final3, 212.5 mW of it in the macros, whose
+Liberty views carry internal power besides the figures above. The feed
+points that sign-off's drop check uses are those of a 40 um array of 16 um
+pads on M9, VSS shifted by half a pitch (signoff/power_sources.toml, written
+by scripts/power_sources.py from the grid).
 
 The notch
 ---------

@@ -22,25 +22,35 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-set strap_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-set landing_offset [expr {$mesh_offset + ($mesh_width - $landing_width) / 2}]
+# M8 and M9 carry the current from the bumps across the block. The kit's
+# sheet resistance there is that of M7 (0.4 ohm a square), so they take
+# straps at twice the landing straps' density: one strap of each net every
+# half mesh pitch. A strap of the other net runs between each two.
+set strap_pitch [expr {$mesh_pitch / 2}]
+set strap_spacing [expr {$strap_pitch / 2 - $mesh_width}]
+# pdngen's offset places a strap's centre line, so the landing straps take
+# the mesh's offset and lie centred under M9 straps. (They stood 0.53 um
+# east of centre up to run final3, which put a VDD landing strap right over
+# the pin edge of some register files.)
+set landing_offset $mesh_offset
 add_pdn_stripe -grid core -layer $landing_layer -width $landing_width -spacing [expr {$mesh_pitch / 2 - $landing_width}] \
   -pitch $mesh_pitch -offset $landing_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $strap_spacing -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $strap_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $strap_spacing -pitch $strap_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $strap_spacing -pitch $strap_pitch -offset $mesh_offset
 
-# The straps of one net can end up to a pitch short of the east core edge:
-# that net gets one more M7 and M9 strap there, so no rail hangs far off a strap
+# The landing straps of one net can end up to a mesh pitch short of the
+# east core edge: that net gets one more landing strap there, so no rail
+# hangs far off a landing strap
 set core_box [$block getCoreArea]
 set core_width [micron [$core_box dx]]
-set last_strap [expr {$mesh_offset + floor(($core_width - $mesh_offset - $mesh_width / 2) / ($mesh_pitch / 2)) * $mesh_pitch / 2}]
+set last_strap [expr {$mesh_offset + floor(($core_width - $mesh_offset - $landing_width / 2) / ($mesh_pitch / 2)) * $mesh_pitch / 2}]
 set short_net [expr {round(($last_strap - $mesh_offset) / ($mesh_pitch / 2)) % 2 ? "VSS" : "VDD"}]
 if {$core_width - $last_strap > $mesh_pitch / 4} {
-  set edge_strap [expr {$core_width - $mesh_width}]
+  set edge_strap [expr {$core_width - $landing_width}]
   add_pdn_stripe -grid core -layer $landing_layer -nets $short_net -width $landing_width -pitch [expr {2 * $core_width}] \
-    -offset [expr {$edge_strap + ($mesh_width - $landing_width) / 2}]
-  add_pdn_stripe -grid core -layer M9 -nets $short_net -width $mesh_width -pitch [expr {2 * $core_width}] \
     -offset $edge_strap
+  puts [format "Landing straps of %s end %.2f um short of the east edge: one more at %.2f um" \
+    $short_net [expr {$core_width - $last_strap}] $edge_strap]
 }
 
 # Cut pitches keep every via array on the deck's cut spacing: 45 nm for V2
@@ -65,11 +75,13 @@ add_pdn_connect -grid macros -layers [list M4 $landing_layer] -cut_pitch {0.078 
 pdngen -skip_trim
 
 # Stacks with pads that the kit forbids go, and single-cut stacks stand in
-# where that or pdngen left a macro pin without one
+# where that or pdngen left a macro pin without one; the register files get
+# stacks of their own
 source flow/notch.tcl
 source flow/mesh.tcl
 drop_narrow_stacks
 add_missing_macro_stacks
+restack_register_files
 
 # The notch belongs to the neighbour: cut back every supply shape that
 # reaches into it

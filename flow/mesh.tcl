@@ -128,3 +128,91 @@ proc add_missing_macro_stacks {} {
   }
   puts "Stacks added where pdngen put none: $added"
 }
+
+# The register files' supply pins are M4 bars across the macro, a VSS bar
+# every 0.768 um and a VDD bar between each two. pdngen's stacks from the M7
+# straps down to every bar left an M6 pad on a third of the M6 tracks at
+# each strap, and M6 is the only layer that runs east to west over a
+# register file, which the wires from its pin channel take. Their M5 pads,
+# wider than the strap, also came within 57 nm of the pin-access vias on
+# the M5 track outside the pin edge, where a strap runs 0.36 um inside it.
+# So each register file's stacks are drawn anew: single-cut stacks, two
+# for each crossing of a strap over every other bar of its net, kept
+# 0.25 um clear of the pin edge. The single cut on V5 of pdngen's stacks
+# stays the narrowest point, so the drop through a bar's stacks hardly
+# changes.
+proc restack_register_files {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set vias [lmap name {VIA45 VIA56 VIA67} { $tech findVia $name }]
+  set bar_pitch [um 0.768]
+  set bar_height [um 0.096]
+  set bar_inset [um 0.048]
+  set clearance [um 0.25]
+  set margin [um 0.1]
+  set step [um 0.2]
+  set dropped 0
+  set added 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} { lappend macros $inst }
+  }
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    # pdngen's stacks and their fill over the register files go
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          if {[[$via getBottomLayer] getName] ni {M4 M5 M6}} continue
+          lassign [$box getViaXY] x y
+        } else {
+          if {[[$box getTechLayer] getName] ni {M5 M6}} continue
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        foreach inst $macros {
+          set outline [$inst getBBox]
+          if {$x < [$outline xMin] || $x > [$outline xMax] || $y < [$outline yMin] || $y > [$outline yMax]} continue
+          odb::dbSBox_destroy $box
+          incr dropped
+          break
+        }
+      }
+    }
+    # single-cut stacks on every other bar of the net
+    set first [expr {$name eq "VSS" ? 0 : $bar_pitch / 2}]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach inst $macros {
+      set outline [$inst getBBox]
+      set bx1 [expr {[$outline xMin] + $bar_inset}]
+      set bx2 [expr {[$outline xMax] - $bar_inset}]
+      if {[$inst getOrient] eq "MY"} {
+        set bx2 [expr {min($bx2, [$outline xMax] - $clearance)}]
+      } else {
+        set bx1 [expr {max($bx1, [$outline xMin] + $clearance)}]
+      }
+      set crossings 0
+      foreach strap [strap_boxes $net M7] {
+        lassign $strap sx1 sy1 sx2 sy2
+        if {$sy1 > [$outline yMin] || $sy2 < [$outline yMax]} continue
+        set cx1 [expr {max($sx1, $bx1) + $margin}]
+        set cx2 [expr {min($sx2, $bx2) - $margin}]
+        if {$cx2 < $cx1} continue
+        incr crossings
+        for {set bar 0} {[$outline yMin] + $first + $bar * $bar_pitch + $bar_height <= [$outline yMax]} {incr bar 2} {
+          set cy [expr {[$outline yMin] + $first + $bar * $bar_pitch + $bar_height / 2}]
+          set placed 0
+          for {set cx $cx1} {$cx <= $cx2 && $placed < 2} {incr cx $step} {
+            foreach via $vias { odb::dbSBox_create $swire $via $cx $cy STRIPE }
+            incr placed
+            incr added
+          }
+        }
+      }
+      if {$crossings == 0} { error "[$inst getName]: no M7 strap of $name crosses it clear of the pin edge" }
+    }
+  }
+  puts "Register-file stacks: $dropped vias and fill of pdngen's dropped, $added single-cut stacks added"
+}

@@ -25,7 +25,7 @@ set pin_layers_vertical {M5}
 # Power grid
 set rail_layers {M1 M2}
 set mesh_layers {M8 M9}
-set mesh_width 1.6
+set mesh_width 1.92
 set mesh_pitch 16.0
 set mesh_offset 0.0
 set landing_layer M7

@@ -34,8 +34,8 @@ result [expr {abs($notch_width_share - 0.40) < 0.02 && abs($notch_height_share -
 result [expr {[lindex $signal_layers end] eq "M7"}] settings.signal_layers "signals on [join $signal_layers -], top M7"
 result [expr {$mesh_layers eq {M8 M9} && $rail_layers eq {M1 M2}}] settings.supply_layers \
   "rails on $rail_layers, mesh on $mesh_layers"
-result [expr {$mesh_width <= 2.2 && $mesh_pitch <= 20.0}] settings.mesh \
-  "straps $mesh_width um wide, $mesh_pitch um apart per net"
+result [expr {$mesh_width <= 2.2 && $mesh_pitch / 2 <= 20.0}] settings.mesh \
+  "M8 and M9 straps $mesh_width um wide, [expr {$mesh_pitch / 2}] um apart per net"
 result [expr {$scan_chain_count >= 14 && $scan_chain_count <= 18}] settings.chains "$scan_chain_count chains, about 16"
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
