@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG := signoff/greipaldin_eq.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: design.json bench bench-four-state function ci signoff route-check route-check-negative
+.PHONY: design.json bench bench-four-state function ci signoff route-check route-check-negative \
+  power-sources power-sources-check power-sources-negative
 
 design.json:
 	python3 scripts/design_json.py
@@ -38,13 +39,28 @@ route-check-negative:
 	! python3 scripts/route_check.py tests/cases/route_check/drc_one.rpt tests/cases/route_check/setup_met.rpt \
 	  tests/cases/route_check/hold_missed.rpt tests/cases/route_check/pending_empty
 
+# Feed points of the assumed bump array for sign-off's drop check, from the
+# grid stage; the check fails if the committed file no longer matches
+POWER_SOURCES := signoff/power_sources.toml
+power-sources: $(FLOW_BUILD)/2_pdn.odb
+	python3 scripts/power_sources.py $(FLOW_BUILD)/2_pdn.def $(POWER_SOURCES)
+
+power-sources-check: $(FLOW_BUILD)/2_pdn.odb
+	python3 scripts/power_sources.py $(FLOW_BUILD)/2_pdn.def $(POWER_SOURCES) --check
+
+# passes only if the check fails on each bad input
+power-sources-negative:
+	sh tests/cases/power_sources/run.sh
+
 # The whole sign-off: the flow from a clean checkout to GDS, the sign-off
 # command, then our own checks on its extracted parasitics. Every step runs,
 # and the target fails if any did.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_OUT := build/signoff/greipaldin_eq
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD); status=$$?; \
 	$(MAKE) own-checks OWN_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef OWN_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	  || status=1; \
 	exit $$status

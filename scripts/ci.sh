@@ -52,6 +52,8 @@ step flow make place
 step early early_checks
 step floorplan make check_floorplan
 step floorplan_negative make test_check_floorplan
+step power_sources make power-sources-check
+step power_sources_negative make power-sources-negative
 step route make eco
 step route_check make route-check
 step route_check_negative make route-check-negative

@@ -1,5 +1,7 @@
 # Sign-off configuration of the flat block; the limits come from the specification
-include = "signoff/greipaldin_eq.limits.toml"
+# The feed points of the assumed bump array for the drop check are generated
+# from the grid (scripts/power_sources.py) into their own file.
+include = ["signoff/greipaldin_eq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
