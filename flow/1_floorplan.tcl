@@ -145,6 +145,26 @@ place_pair_row $names $margin \
   [expr {$core_top - $sram_height - 2 * $macro_halo - $regfile_height}] $regfile_channel
 
 puts "macros moved onto the tracks: [macros_on_tracks]"
+
+# Inside each macro's pin edge, between the end of its M4 obstruction and
+# its pins, the router dropped vias from M5 on the track 44 nm in, whose M4
+# pads broke spacing to the obstruction and to the supply bars. An M5
+# obstruction over that strip leaves the pins the track 4 nm outside.
+set strips 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {[$box xMax] - [um 0.070]}]
+    set x2 [expr {[$box xMax] - [um 0.034]}]
+  } else {
+    set x1 [expr {[$box xMin] + [um 0.034]}]
+    set x2 [expr {[$box xMin] + [um 0.070]}]
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] $x1 [$box yMin] $x2 [$box yMax]
+  incr strips
+}
+puts "M5 strips inside the macros' pin edges: $strips"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }

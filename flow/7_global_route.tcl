@@ -30,7 +30,10 @@ estimate_parasitics -global_routing
 report_backend_timing 7_groute_before_repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin 5 -hold_margin 3
+# Hold read 20 to 30 ps worse at FF once the routed wires were extracted
+# (runs final3 and the grid trials), and the post-route ECO's hold buffers
+# then rerouted macro pin nets; the margin fixes most of it here instead.
+repair_timing -setup -hold -setup_margin 5 -hold_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
 check_placement -verbose
