@@ -112,8 +112,15 @@ proc set_pads {chain pins count cell} {
   foreach net $old_nets {
     if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
   }
-  set net [[[$block findInst ${chain}_[expr {[chain_length $chain] - 1}]] findITerm Y] getNet]
-  lassign [pin_location [lindex $pins 0]] x y
+  set last [$block findInst ${chain}_[expr {[chain_length $chain] - 1}]]
+  set net [[$last findITerm Y] getNet]
+  # Pads stand at the chain's last buffer, which the rounds leave in place.
+  # Placed at a macro's clock pin, on a pin edge without rows, they were
+  # legalized to other sites each round, and one output-buffer chain swung
+  # from -49 to +68 to -66 ps in the last three rounds of the grid trials.
+  lassign [$last getLocation] x y
+  set x [micron $x]
+  set y [micron $y]
   set driver [chain_driver $pins]
   for {set i 0} {$i < $count} {incr i} {
     set master [expr {$i == $count - 1 && $driver ne "" ? $driver : $cell}]
