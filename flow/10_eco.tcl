@@ -74,6 +74,7 @@ proc chains_off {stage} {
   without_derates
   set core_mean [mean [unscheduled_arrivals core_clk $grouped]]
   set chains {}
+  set ::worst_chain_error 0.0
   foreach inst [$block getInsts] {
     if {![regexp {^(clock_hang_(delay_)?\d+)_0$} [$inst getName] -> chain delay]} continue
     set tap_pins [loads_of [chain_end $chain]]
@@ -86,6 +87,7 @@ proc chains_off {stage} {
     }
     set error [expr {[mean [lmap pin $sinks { arrival $pin }]] - $target}]
     puts [format "%s: %s, %d sinks %+.1f ps off" $stage $chain [llength $sinks] $error]
+    set ::worst_chain_error [expr {max($::worst_chain_error, abs($error))}]
     if {abs($error) > 6.0} { lappend chains $chain $tap_pins $error }
   }
   with_derates
@@ -229,11 +231,22 @@ if {[llength $chains] || $clock_setup < 0 || $hold_slack < 0} {
 
   # Clock rounds: the estimates miss the extracted arrivals by up to 40 ps,
   # so each round is routed and extracted before the next is judged
+  # The chains share their upstream nets, so a step on one moves the others
+  # too, and in the grid trials the rounds began to swing after the fourth
+  # (worst chain 16.0, 20.1, 53.0, 66.2, 69.8 ps). The rounds end when one
+  # leaves the worst chain further off than the round before.
+  set previous $::worst_chain_error
   for {set round 1} {$round <= 8 && [llength $chains]} {incr round} {
     global_route -start_incremental
     retune $chains
     route_changes
     set chains [chains_off "10_eco_round_$round"]
+    if {$::worst_chain_error > $previous} {
+      puts [format "10_eco: round %d left the worst chain %.1f ps off, %.1f ps before it: the clock rounds end" \
+        $round $::worst_chain_error $previous]
+      break
+    }
+    set previous $::worst_chain_error
   }
 
   # Setup and hold on the extracted wires
