@@ -88,3 +88,41 @@ The worst cells lie in the lanes midway between four bumps, where the
 power density is highest, so the grid does not meet the 2% of R9 yet. Not
 checked: signoff's own ir check (TT, the workload's activity, the kit's
 resistances), the M8 bars against the kit's spacing rules, and VSS.
+
+Drop at sign-off, and the denser mesh
+-------------------------------------
+
+Sign-off's own drop check (TT, the workload's activity, the kit's
+resistances: 0.4 ohm a square on M7, M8 and M9 alike, 11.8 ohm a cut on V4
+and V5, 8.2 on V6 and V7, 6.3 on V8) first ran in run final3, whose power
+check measured 263.6 mW, 212.5 mW of it in the macros. It feeds a net over
+all its M9 pins unless the configuration names sources, and read 2.66% on
+VDD and 10.74% on VSS so. With the feed points of the assumed bump array
+(``scripts/power_sources.py``) on the same database it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst
+     - Cells, worst and mean
+     - Cell pins over 2% (14 mV)
+   * - VDD
+     - 5.25% (36.8 mV) at register file 0 of histogram 3
+     - 22.5 mV, 5.2 mV
+     - 1,082 of 306,596
+   * - VSS
+     - 11.77% (82.4 mV) at (176.31, 103.68) um
+     - 82.4 mV, 7.6 mV
+     - 27,664 of 306,596
+
+Two causes, read from the voltage files: the mesh itself (one 1.6 um strap
+per net every 16 um on M8 and on M9 is about 4 ohm a square at these
+resistances, and each bump carries about 12 mA), and the west arm's east
+end, which hung on the rails, since its M9 strap stops short of the notch
+and the M8 straps there missed its landing strap. The grid stage now draws
+M8 and M9 straps 1.92 um wide every 8 um on each net and centres the
+landing straps under M9, which brings the M8 straps onto the landing strap
+at the notch. The register files get two single-cut stacks on every other
+bar of each net, whose single V5 cut, like pdngen's stacks, sets their
+resistance. The next whole run gives the figures.

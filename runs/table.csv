@@ -13,3 +13,9 @@ placement_grid_ports,placement,97000,14373,66.6,20.4,0.0,25.1,0.0995,0,M7 landin
 eco_new_placement,ECO,104618,15098,,5.9,0.0,6.5,555 tracks on 541 edges (global route),4867 (291 on signal nets),placement of 00:58 with the new grid; extracted; 8 clock rounds; hold buffers 3.45%; SLVT 6.3%
 final1,signoff (routed; clean rebuild of 6838eea),104618,15098,,18.6,0.0,4.0,,drc 10; router 240; lvs 6 shorts,whole sign-off; slack and electrical pass; see signoff_final1.rst
 final2,signoff (routed; clean rebuild of b1c6dbe),104618,15098,,18.6,0.0,3.4,,drc 19; router 290; lvs 12 shorts,whole sign-off OPEN: every miss pending; see signoff_final2.rst
+final3,signoff (routed; clean rebuild of 0bb14b9),104618,15098,,16.7,0.0,6.4,591 (global route),drc 19; router 290; lvs 12 shorts,whole sign-off; the final netlist loads; power 263.6 mW; ir 2.66% VDD and 10.74% VSS fed over all M9 pins; see signoff_final3.rst
+final3_bumps,signoff --only power and ir (final3's database),,,,,,,,,feed points at the assumed bumps: 5.25% VDD and 11.77% VSS; see power_grid.rst
+trial_stacks,ECO,,,,10.3,0.0,6.4,41 (global route),47 on signal nets (flow's count),bands of rows at histograms 0 and 1; macros on the tracks; register-file stacks of our own; see routing_channels.rst
+trial_mesh,ECO,106063,15405,,17.9,0.0,6.2,15 (global route),138 on signal nets (flow's count),M8 and M9 every 8 um per net; see routing_channels.rst
+trial_margin,ECO,106329,15259,,17.0,0.0,16.3,,46 on signal nets (flow's count),south pins on M5; hold margin 20 ps at global route; SLVT 8.5%
+trial_strips,ECO,107248,15451,,9.8,0.0,14.1,,16 on signal nets (flow's count),M5 strips inside the macros' pin edges; SLVT 16.7%; output-buffer chain 1 -69.8 ps off after the clock rounds
