@@ -84,9 +84,9 @@ reason = "FIFO words written on core_clk and read on host_clk only behind the sy
 
 [[crossing]]
 scheme = "other"
-from = ["u_readout_stream.*", "u_register_file.*"]
+from = ["u_readout_stream.*", "u_status_transfer.*"]
 to = ["scan_out"]
-reason = "the last flip-flop of the host_clk and cfg_clk chains drives scan_out, which only shift mode uses; in func mode the port is bounded as asynchronous"
+reason = "the last flip-flop of the host_clk and cfg_clk chains drives scan_out, which only shift mode uses; in func mode the port is bounded as asynchronous. The chains are stitched by location, so their last flip-flops follow the placement: here a readout stream register (host_clk) and a status transfer register (cfg_clk), build/flow/reports/4_scan_chains.rpt"
 
 [[mode]]
 name = "func"

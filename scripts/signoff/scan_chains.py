@@ -11,7 +11,8 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;", re.M)
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+# the repair also drives data with clock inverters (CKINVDC), an inverter all the same
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 def plain(name):
