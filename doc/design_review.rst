@@ -118,9 +118,13 @@ marked so in its row.
        net, multi-cut stacks down to the rails, and feed points at an
        assumed bump array of about 40 um per rail, which the integration
        notes state.
-     - signoff's ir check and the drop estimate at the first placement.
-       The estimate gives 38.7 mV worst, over the target, and signoff's ir
-       check has not judged the block yet. Still open.
+     - signoff's ir check, fed at the assumed bump array
+       (``signoff/power_sources.toml``), and the drop estimate at the first
+       placement. Run final3 read 5.25% (VDD) and 11.77% (VSS) at the bumps;
+       with M8 and M9 straps every 8 um per net and the landing straps
+       centred, run final4 read 3.58% and 6.29%, the worst at the register
+       files and in the west arm east of histogram 3 (runs/power_grid.rst,
+       runs/signoff_final4.rst). Still open.
    * - R10
      - (12,000 + 15,730) / 0.63 is 44,016 um2, but the planned 300 x 188 um
        box less its notch was 46,248 um2. That is 60% utilization, and 5%
