@@ -84,13 +84,16 @@ and 380 ps after the pin at SS. The macros and the carry register copies
 are clocked at planned offsets from the mean of those sinks, which the skew
 schedule gives. The measured means at SS are:
 
-==========  ========================
-clock       mean insertion (final1)
-==========  ========================
-core_clk    335.7 ps (321.6 to 347.4 ps)
-host_clk    344.6 ps
-cfg_clk     346.1 ps
-==========  ========================
+==========  ============================  ============================
+clock       mean insertion (final1)       mean insertion (final4)
+==========  ============================  ============================
+core_clk    335.7 ps (321.6 to 347.4 ps)  347.9 ps (338.1 to 360.9 ps)
+host_clk    344.6 ps                      352.6 ps
+cfg_clk     346.1 ps                      353.1 ps
+==========  ============================  ============================
+
+The hand-off views of a layout (``make handoff``) carry that layout's
+figures; those of run final4 are the ones above.
 
 Resets
 ------

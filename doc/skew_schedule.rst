@@ -102,10 +102,10 @@ at the chip level depends on the block's clock not arriving early. The
 clock script checks every row of this table and writes the measured
 offsets, which the integration notes and this page then give.
 
-=================  ========  ==================================
-group              planned   measured in run final1
-=================  ========  ==================================
-buffer             -60 ps    -65.5 ps, worst sink 17.0 ps off
-histogram          -60 ps    -54.9 ps, worst sink 31.3 ps off
-decision carry     +40 ps    +38.4 ps, worst sink 1.6 ps off
-=================  ========  ==================================
+=================  ========  ==================================  ==================================
+group              planned   measured in run final1              measured in run final4
+=================  ========  ==================================  ==================================
+buffer             -60 ps    -65.5 ps, worst sink 17.0 ps off    -68.8 ps, worst sink 21.9 ps off
+histogram          -60 ps    -54.9 ps, worst sink 31.3 ps off    -62.4 ps, worst sink 17.2 ps off
+decision carry     +40 ps    +38.4 ps, worst sink 1.6 ps off     +38.7 ps, worst sink 1.4 ps off
+=================  ========  ==================================  ==================================

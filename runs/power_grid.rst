@@ -126,3 +126,13 @@ landing straps under M9, which brings the M8 straps onto the landing strap
 at the notch. The register files get two single-cut stacks on every other
 bar of each net, whose single V5 cut, like pdngen's stacks, sets their
 resistance. The next whole run gives the figures.
+
+Run final4 measured 3.58% (VDD) and 6.29% (VSS) with that grid
+(runs/signoff_final4.rst). One more trial followed, on the flow of commit
+6cf1151: landing straps under every M9 strap (every 8 um per net instead
+of 16) and register-file stacks on every bar, up to three for each strap
+crossing. Global route showed 101 units of overflow (29 in final4), detailed
+route 16 markers as before, setup +44.2 ps and hold -11.8 ps; but the
+ECO's last detailed route ended with 20,192 violations, 9,764 of them on
+signal nets (7,517 M1 spacing), spread over the lanes. Its drop was not
+measured, and the change was not taken. The drop stays open.

@@ -2,7 +2,7 @@ Whole sign-off runs final4 and final5
 =====================================
 
 Run final4 is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone:
-the flow from the empty build folder up to the clock stage at commit
+the flow from the empty build folder through the finish stage at commit
 d55f29f, then, with the clone pulled to 9af9a86 (the same flow but for the
 ECO's clock rounds, which 1810cd1 stops when a round makes the worst chain
 worse, and records), the ECO, GDS, hand-off views, the whole ``signoff
@@ -72,3 +72,25 @@ Read from ``ir/VSS.voltage.csv`` and ``ir/VDD.voltage.csv`` of final4:
   lies over the edge of register file 3 of histogram 3, so the rows east
   of it reach VSS only at the landing strap 16 um away;
 * smaller spots by the sample buffer row (x = 230 to 280 um, y = 50 um).
+
+Final5
+------
+
+The same layout, at commit 7b5411e (pending rows from final4, the cfg_clk
+chain's end in the crossing list, our chain trace taking CKINVDC for an
+inverter), with ``--record``, which wrote ``runs/signoff.csv``.
+
+Verdict: SIGNOFF OPEN, not signed off. Excerpt::
+
+    PASS  crossings, routing, lvs, slack, electrical, clocks, equiv, rtl, structure,
+          gatesim, parasitics, power, corners, sdc, constrained, exceptions, ...
+    OPEN  ir           drop/VDD: 3.578 % (at most 2), 25 mV at gen_histogram[2]...gen_level[3]...u_macro
+                       drop/VSS: 6.2939 % (at most 2), 44.1 mV at clock_hang_1_pad_1 (99.522, 139.86)
+    OPEN  drc          rule/V0.M1.AUX.3: 1 at (191.06, 27.41)
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: setup_slack_ns=0.028259 hold_slack_ns=0.014119 power_mw=266.25 cell_area_um2=15448
+    SIGNOFF OPEN greipaldin_eq (not signed off): 26 passed; open: ir, drc
+
+Own checks: 7 of 8 pass, the scan shift simulation among them (16 chains);
+the clock script fails on the buffer group (worst sink 21.9 ps off) and the
+histogram group (17.2 ps off), as in final4.

@@ -19,3 +19,6 @@ trial_stacks,ECO,,,,10.3,0.0,6.4,41 (global route),47 on signal nets (flow's cou
 trial_mesh,ECO,106063,15405,,17.9,0.0,6.2,15 (global route),138 on signal nets (flow's count),M8 and M9 every 8 um per net; see routing_channels.rst
 trial_margin,ECO,106329,15259,,17.0,0.0,16.3,,46 on signal nets (flow's count),south pins on M5; hold margin 20 ps at global route; SLVT 8.5%
 trial_strips,ECO,107248,15451,,9.8,0.0,14.1,,16 on signal nets (flow's count),M5 strips inside the macros' pin edges; SLVT 16.7%; output-buffer chain 1 -69.8 ps off after the clock rounds
+final4,signoff (routed; clean rebuild of d55f29f's flow; ECO at 1810cd1),107212,15448,,28.3,0.0,14.1,29 (global route),drc 1; router 0; lvs passes,whole sign-off FAIL on configuration only (crossing list; stale routing row); ir 3.58% VDD and 6.29% VSS at the bumps; power 266.2 mW; see signoff_final4.rst
+trial_landing_every_strap,ECO,107822,15378,,6.6,0.0,16.3,101 (global route),9764 on signal nets (flow's count),landing under every M9 strap and register-file stacks on every bar; the ECO's last detailed route did not close; not taken; see power_grid.rst
+final5,signoff (final4's layout; configuration at 7b5411e),107212,15448,,28.3,0.0,14.1,,drc 1; router 0; lvs passes,whole sign-off OPEN: 26 pass; ir and drc pending; recorded runs/signoff.csv; see signoff_final4.rst

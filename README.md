@@ -10,39 +10,41 @@ all at 1.4 GHz (22.4 GBd). It is a flat, L-shaped ASAP7 block of about
 
 <img src="runs/routed_layout.png" alt="Routed layout" width="360">
 
-The routed layout of run final1. The notch at the northeast belongs to the
+The routed layout of run final4. The notch at the northeast belongs to the
 acquisition memory controller.
 
 ## Targets and results
 
 Figures are from the runs named in the last column, which `runs/table.csv`
-lists and the run records in `runs/` describe. Runs final1 and final2 are
-whole `signoff run`s on clean rebuilds of commits 6838eea and b1c6dbe, each
-with our own checks on the same database; both have the RTL of the freeze.
-The block is **not signed off**: final2 ends in SIGNOFF OPEN, with every
-miss in `signoff/pending` with its figure. Seven checks could not read its
-final netlist (a clock buffer and its net shared a name), which commit
-080a690 mends; no whole run has read the mended netlist yet.
+lists and the run records in `runs/` describe. Run final4 is a whole
+`make signoff` from an empty build folder (the flow of commit 1810cd1),
+and run final5 the whole `signoff run` and our own checks again on the
+same layout at commit 7b5411e, whose changes touch no stage of the flow;
+`runs/signoff.csv` holds final5's recorded figures. Both have the RTL of
+the freeze. The block is **not signed off**: final5 ends in
+SIGNOFF OPEN (26 checks pass; ir and drc open), with every miss in `signoff/pending` with its figure.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +18.6 ps | met | final2 |
-| hold at FF, both modes | 0 ps | +3.4 ps | met | final2 |
-| shift mode at SS | 4 ns | setup +1,931 ps | met | final1 |
-| throughput | 512 cycles a record | 512 | met | final1 (bench `workload`) |
-| size | about 80,000 cells | 91,174 synthesized, 104,618 routed | inside the accepted range | final1 |
-| starting utilization of the L | 63% | 62.9% | met | final1 (own check) |
+| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +28.3 ps | met | final4 |
+| hold at FF, both modes | 0 ps | +14.1 ps | met | final4 |
+| shift mode at SS | 4 ns | setup +1,556 ps | met | final4 |
+| throughput | 512 cycles a record | 512 | met | final4 (bench `workload`) |
+| size | about 80,000 cells | 91,174 synthesized, 107,212 routed | inside the accepted range | final4 |
+| starting utilization of the L | 63% | 62.9% | met | final4 (own check) |
 | regional density at placement (plan) | under about 60% | 58.5% of the lanes' free area; 67% of row area | met by the plan's count | placement |
-| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 321.6 to 347.4 ps, mean 335.7 ps | met | final1 (own check) |
-| unscheduled skew within a domain | 60 ps | core 25.9, host 4.2, cfg 4.2 ps | met | final1 (own check) |
-| scheduled groups within 15 ps | 15 ps | carry 1.6, buffer 17.0, histogram 31.3 ps | open | final1 (own check) |
-| hold buffers at FF | under 7% of cell area | 3.45% | met | final1 (own check) |
-| SLVT share | at most 32% | 6.3% | met | final1 (own check) |
-| port budgets and skew at port registers | as the specification | clocks check 16 of 16 | met | final2 |
-| slew, capacitance, port buffers | Liberty and SDC | electrical passes | met | final2 |
-| DRC, router, LVS | no marker | 19 drc, 290 router, 12 shorts | open | final2 |
-| static IR drop | 2% per rail | not judged (power did not run); own estimate 6.1% worst | open | final2, placement_grid_ports |
-| equivalence, structure, crossings, gatesim on the final netlist | pass | netlist did not load (fixed since, not rerun); CI proves the ECO netlist equal to the RTL | open | final2 |
+| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 338.1 to 360.9 ps, mean 347.9 ps | met | final4 (own check) |
+| unscheduled skew within a domain | 60 ps | core 22.7, host 4.4, cfg 2.3 ps | met | final4 (own check) |
+| scheduled groups within 15 ps | 15 ps | carry 1.4, buffer 21.9, histogram 17.2 ps | open | final4 (own check) |
+| hold buffers at FF | under 7% of cell area | 4.47% | met | final4 (own check) |
+| SLVT share | at most 32% | 16.7% | met | final4 (own check) |
+| port budgets and skew at port registers | as the specification | clocks check 16 of 16 | met | final4 |
+| slew, capacitance, port buffers | Liberty and SDC | electrical passes | met | final4 |
+| router markers, LVS | none | 0 markers; lvs passes | met | final4 |
+| DRC | no marker | 1 (V0.M1.AUX.3) | open | final4 |
+| static IR drop at the assumed bumps | 2% per rail | 3.58% VDD, 6.29% VSS | open | final4 |
+| equivalence, structure, crossings, gatesim on the final netlist | pass | pass | met | final4, final5 |
+| power at the workload (TT) | none set | 266.2 mW, 212.3 mW of it in the macros | recorded | final4 |
 
 RTL freeze: the RTL is frozen at commit ef33c83, the last change that a
 report or a failing test asked for. Bench, coverage (100% of lines, 99.5% of
@@ -61,13 +63,17 @@ runs, each as a step that passes or fails:
   placed DEF (constraints and taps), and `make check_floorplan` with its
   negative cases, which hold the placed design and the flow's settings to
   the floorplan and scan targets;
+- `make power-sources-check`: the feed points of the assumed bump array in
+  `signoff/power_sources.toml` (generated by `scripts/power_sources.py`)
+  still match the grid, with its negative cases;
 - the flow on through the clock tree, detailed routing and the post-route
   ECO (`make eco`), whose router markers and slack are held to
   `signoff/pending` (`make route-check`, with its negative case);
 - the equivalence check of the ECO's netlist against the RTL, and its
   negative case.
 
-`make signoff` (outside CI) rebuilds the flow to GDS and the hand-off views
+`make signoff` (outside CI; `SIGNOFF_RECORD=--record` renews
+`runs/signoff.csv`) rebuilds the flow to GDS and the hand-off views
 (GDS, LEF, Liberty at SS and FF, the scan-inserted netlist, SPEF and the SDC
 of both modes, in `build/flow/handoff/`), runs `signoff run` whole and then
 our own checks (`scripts/signoff/`): the scan shift simulation, the
