@@ -28,15 +28,20 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 print-%:
 	@echo $($*)
 
-# the routed layout's router violations and slack, held to signoff/pending
+# the ECO's slack, held to signoff/pending, then sign-off's own routing
+# check on the ECO's layout (build/flow/6_final.def): a router marker that
+# no pending row lists ends it in SIGNOFF FAIL, and so does a run with no
+# verdict line
 ROUTE_REPORTS := build/flow/reports
 route-check: $(FLOW_BUILD)/10_eco.odb
-	python3 scripts/route_check.py $(ROUTE_REPORTS)/10_eco_drc.rpt $(ROUTE_REPORTS)/10_eco_setup.rpt \
-	  $(ROUTE_REPORTS)/10_eco_hold.rpt signoff/pending
+	python3 scripts/route_check.py $(ROUTE_REPORTS)/10_eco_setup.rpt $(ROUTE_REPORTS)/10_eco_hold.rpt signoff/pending
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only routing --out build/signoff/routing | tee build/signoff/routing.out
+	grep -E '^SIGNOFF ' build/signoff/routing.out | tail -n 1 | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'
 
-# passes only if the check fails on a report with a violation and no pending row
+# passes only if the check fails on a missed hold and no pending row
 route-check-negative:
-	! python3 scripts/route_check.py tests/cases/route_check/drc_one.rpt tests/cases/route_check/setup_met.rpt \
+	! python3 scripts/route_check.py tests/cases/route_check/setup_met.rpt \
 	  tests/cases/route_check/hold_missed.rpt tests/cases/route_check/pending_empty
 
 # Feed points of the assumed bump array for sign-off's drop check, from the

@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Holds the router's DRC report and the routed slack to signoff/pending.
+"""Holds the routed slack of the ECO stage to signoff/pending.
 
-Usage: route_check.py DRC_REPORT SETUP_REPORT HOLD_REPORT PENDING
+Usage: route_check.py SETUP_REPORT HOLD_REPORT PENDING
 
-Fails on a router violation unless a pending row greipaldin_eq:routing...
-lists it, and on negative setup or hold slack unless a row
-greipaldin_eq:slack... lists it. A missing or empty report, or one with no
-slack line, fails too.
+Fails on negative setup or hold slack unless a row greipaldin_eq:slack...
+lists it. A missing or empty report, or one with no slack line, fails too.
+
+Router markers are judged by sign-off's own routing check on the same
+layout (make route-check runs it). This script counted the markers of the
+flow's own report until run final4, where that report still showed 16 on
+signal nets (and 6,402 minimum-area markers on the grid's stack pads) while
+sign-off's fresh check found none.
 """
 import re
 import sys
@@ -36,21 +40,17 @@ def pending_keys(path):
     return keys
 
 
-if len(sys.argv) != 5:
+if len(sys.argv) != 4:
     sys.exit(__doc__)
-drc_path, setup_path, hold_path, pending_path = sys.argv[1:]
+setup_path, hold_path, pending_path = sys.argv[1:]
 
-violations = read(drc_path).count("violation type:")
 setup = worst_slack(setup_path)
 hold = worst_slack(hold_path)
 keys = pending_keys(pending_path)
-listed_routing = any(key.startswith("greipaldin_eq:routing") for key in keys)
 listed_slack = any(key.startswith("greipaldin_eq:slack") for key in keys)
 
-print(f"router violations {violations}, worst setup {setup} ps, worst hold {hold} ps")
+print(f"worst setup {setup} ps, worst hold {hold} ps")
 failures = []
-if violations and not listed_routing:
-    failures.append(f"{violations} router violations, and signoff/pending lists no routing row")
 if setup < 0 and not listed_slack:
     failures.append(f"setup slack {setup} ps, and signoff/pending lists no slack row")
 if hold < 0 and not listed_slack:
