@@ -74,3 +74,9 @@ macro_mw.fakeregfile_128x64 = 2.5
 [[goal]]
 figure = "bench_cycles_per_record"
 max = 512
+
+# Outline fixed at RTL freeze: the 297.00 x 185.76 um bounding box of the L
+# that 63% starting utilization gives for the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 55171
