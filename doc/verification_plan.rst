@@ -96,3 +96,98 @@ Coverage and mutants
 From RTL freeze on, line and branch coverage of the RTL over all runs must
 be at least 90% each. Mutants are run from the first landing whose
 testbench passes. A mutant that survives gets a better test, not a waiver.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The mutant check of sign-off 1.6d, run with ``--only bench,mutants`` and its
+default seed on the ten runs above, caught 28 of the 30 mutants drawn over
+the whole design and 15 of the 20 drawn in control logic. The bars are 26
+and 14. None of the seven survivors can be caught by a testbench that judges
+the ports against the specification. Four of them change no port in any
+cycle as long as every reset keeps the minimum length of the interface
+specification. Two change ``decision_data`` only while ``decision_valid`` is
+low, and one changes only the time of the first status snapshot after a core
+reset. We therefore added no run for them and give the reason for each
+below.
+
+======  ============================  ============================================  =================================
+number  place                         change                                        outcome at the ports
+======  ============================  ============================================  =================================
+2       rtl/readout_fifo.sv:231       ``host_settle`` loses the host reset          none within the reset rules
+26      rtl/histogram_updater.sv:101  ``b_read`` of updater 1 loses the core reset  none
+99      rtl/equalizer_lane.sv:57      the clock gate of lane 0 is always enabled    ``decision_data`` while not valid
+100     rtl/status_transfer.sv:42     ``guard`` loses the core reset                time of the first snapshot after
+                                                                                    a core reset
+105     rtl/readout_stream.sv:125     ``skid_report[0]`` reads as 1 for             none
+                                      ``output_report``
+106     rtl/equalizer_lane.sv:51      ``busy`` of lane 9 loses the core reset       ``decision_data`` while not valid
+109     rtl/record_control.sv:513     ``record_return`` is no longer cleared by     none
+                                      a reset or a FIFO flush
+======  ============================  ============================================  =================================
+
+Mutant 2. The settle counter of the host side runs only in the four host_clk
+cycles after the core has acknowledged a host flush. Without its reset it
+can start once more on the first edge of a host reset, and from any value
+it is back at zero within five edges, where it stays because the acknowledge
+synchronizer that would start it again is cleared by the same reset. A pulse
+of 4 host_clk cycles on ``host_rst_n`` holds the synchronized reset high for
+six edges, so the counter is zero at every release, as in the design. The
+only register it drives, ``host_request``, keeps its own reset. Only a reset
+shorter than the minimum could show the difference.
+
+Mutant 26. ``b_read`` does nothing but load the word read from the macro
+into the increment stage. Every use of that word, an update in the increment
+stage or a dump read at its fixed latency, follows a cycle with ``b_read``
+high, so it is always loaded afresh. Without its reset, ``b_read`` takes
+``a_valid`` or ``read_enable``, which are both low from the first edge of a
+core reset, so it is low from the second edge on and equal to the design's
+at the release.
+
+Mutants 99 and 106. Both make a lane's clock run in cycles where the design
+stops it, lane 0 always and lane 9 for up to nine cycles after a core reset.
+A lane is a pipeline without feedback, so the values that a block meets at
+each stage depend only on its own inputs, and the extra edges move only
+values that no block uses. The one port that changes is ``decision_data``
+in cycles with ``decision_valid`` low, where the resolver passes on the maps
+of an idle lane. The specification (Decision output) defines
+``decision_data`` only in valid beats, and the design does not hold it in
+the other cycles either, so the testbench has no value to expect there.
+
+Mutant 100. The guard keeps the core's status holding register unchanged for
+64 core_clk cycles after a core reset, in case the cfg side is still
+capturing a request that the reset cut. Without it, the core reloads the
+register and raises a new request in the first cycle after the release. In
+a simulation without delays the cfg side still captures the whole register,
+either the snapshot from before the reset or the new one, and both are
+complete snapshots well within the 2 us that the interface specification
+allows. What the guard prevents is a capture while the register changes,
+which mixes old and new bits only in a real flip-flop. No run of the
+testbench can show it, so we list it as a weakness. The guard rests on the
+design of the crossing and not on a test.
+
+Mutant 105. ``output_report`` matters only on a beat with ``readout_tlast``
+high, where it decides whether the core counts the packet as delivered.
+Every packet has 256 or 512 beats, filler beats included, and the skid
+buffer starts at entry 0 with the first beat of a packet after a host reset.
+A core reset does not move it, because the filler beats complete the cut
+packet. The last beat of a packet therefore always passes through entry 1,
+and the report of entry 0 never reaches the delivered count.
+
+Mutant 109. ``record_return`` carries each record read for the three cycles
+of the output buffer's latency. A core reset lasts at least six core_clk
+edges and a FIFO flush for a host reset at least three, and during either
+``fifo_write_enable`` is held low and no new record read is issued. A read
+still in flight when one of them begins has therefore left the line before
+the write enable is free again, and the data register that it may still
+load is written afresh before the next FIFO write.
+
+Open finding. While these mutants were studied, a random sequence of core
+and host resets (5 seeds, 40 to 80 resets each, with back-to-back host
+resets and resets during dumps) was run against the design with a port
+trace. Its own model of DROPPED_COUNT disagreed with the design after core
+and host resets that overlap. The sequence is not part of the bench, and
+it is not yet settled whether the model misreads the rule of the interface
+specification (register map, DROPPED_COUNT and core reset) or the design
+breaks it, so this stays open until a directed run of overlapping resets
+decides it.
