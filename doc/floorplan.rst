@@ -153,25 +153,90 @@ Power grid
 ----------
 
 The cell rails are on M1 and M2, the mesh is on M8 (horizontal) and M9
-(vertical), and via stacks join them, so M3 to M7 stay free for signals.
-The macros' M4 supply pins are reached by stacks from M9.
+(vertical), and M7 landing straps under the mesh carry the current down to
+the rails and the macros. M3 to M6 keep only the via stacks, so they stay
+free for signals. The grid is built by ``flow/2_pdn.tcl`` with the
+procedures in ``flow/mesh.tcl``, and its sizes are in ``flow/settings.tcl``.
 
-At the workload's power the 32 macros draw 88 mW (16 at 3.0 mW and 16 at
-2.5 mW) and the logic is estimated at 60 to 100 mW at TT, about 45 mW of it
-clock. Over 0.044 mm2 that is 3.4 to 4.3 W/mm2, and up to twice that over
-the macro arrays. The target is 2% per rail, which is 14 mV at 0.7 V. The
-kit's reference grid gives 1.3% at 1.6 W/mm2 with bumps 50 um apart, which
-scales to about 2.3% here, so the grid is designed for this block:
+The target is 2% per rail, 14 mV at 0.7 V, at the workload's power with
+the macros' own Liberty power plus the specification's assumed 3.0 mW per
+256x64 and 2.5 mW per 128x64 macro. In run final4 that was 266 mW, of which
+the macros drew 212 mW (6.9 mW a RAM, 6.4 mW a register file) and the cells
+54 mW. We split the 14 mV as follows: about 4 mV for the bumps and the
+M8/M9 mesh, 3.5 mV for a rail between two stacks, 3 mV for a stack, and
+4 mV for a macro's connection from M8 down to its supply bars.
 
-* M8 and M9 straps about 2 um wide, at most 20 um apart on each net (built
-  at 1.92 um every 8 um on each net; see runs/power_grid.rst)
-* multi-cut via stacks where the straps cross the rails
-* feed points at an assumed bump array of about 40 um per rail over the
-  block, which the integration notes state
+Mesh and bumps
+~~~~~~~~~~~~~~
 
-A 40 um bump cell covers 1,600 um2, so each bump of a rail carries about
-7 mW, or 10 mA at 0.7 V. The first drop analysis runs at the first
-placement, before routing.
+M8 and M9 straps are 1.92 um wide, one of each net every 8 um, fed at the
+assumed bump array of 40 um per rail with 16 um pads on M9, which the
+integration notes state as a requirement on the chip's grid. A 40 um bump
+cell covers 1,600 um2, so each bump of a rail carries about 10 mA. The kit's
+M7 to M9 have 0.4 ohm a square, so the mesh has to be this dense.
+
+Rails and landing straps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rail is M1 and M2 in parallel, each 18 nm wide, which is 27.9 ohm/um. At
+the workload of run final4 the current per um of rail (8 um windows) was
+1.5 uA/um at the median, 3.6 uA/um at the 90th percentile, 7 uA/um at the
+99th and up to 33 uA/um in the rows of the clock pads and root buffers. A
+rail fed every S um from both ends drops r j S^2/8 in the middle, and a row
+end L um past its last stack drops r j L^2/2. With 3.5 mV at 3.6 uA/um,
+S is at most 16.7 um and L at most 8.3 um. So:
+
+* each net has an M7 landing strap every 16 um, VDD and VSS 8 um apart
+  (``landing_max_gap`` 16.7)
+* every row reaches a landing strap of each net within 8.3 um of its ends
+  (``landing_max_end``). Where a macro's edge or the notch leaves a row
+  further than that, ``channel_landing_straps`` puts a strap of its own
+  into the row, a third of the way across the open stretch. In the
+  floorplan of RTL freeze that adds three VSS straps: east of histogram
+  array 0, west of the sample buffer row and in the west arm east of
+  histogram 3, where the strap at x = 97.08 um lies over the register
+  file's edge and the rows reached VSS only 16 um away.
+* in the rows along each macro row (5.4 um deep) and within 12 um of the
+  core_clk pin, where the clock pads, pin registers and root buffers draw
+  up to 33 uA/um, ``band_landing_straps`` adds short straps under the other
+  M9 straps, so that each net has a stack every 4 and 12 um there and no
+  rail point is more than 6 um from one.
+
+A stack from a rail to a landing strap has seven cuts on V2, V3, V4 and V6.
+pdngen gives it a single V5 cut (11.8 ohm, over half of the stack), so
+``widen_rail_stacks`` draws six there, which takes the stack from about
+20 to 10 ohm. At 16 um of rail at 7 uA/um that is 1.1 mV.
+
+Macros
+~~~~~~
+
+A macro's supply pins are M4 bars across it, one bar of each net every
+0.768 um: 44 per net on a register file (8.36 x 33.6 um) and 55 on a RAM
+(16.72 x 42 um). Sign-off's drop check draws each macro's current from the
+middle of every bar, so the bars are fed near the middle. Each net gets an
+M5 strap and an M7 strap on top of it, 0.544 um wide and 0.45 um off the
+middle (``macro_supply_straps``). The cut counts follow from the current:
+
+========================  =============================  ===========  ========
+path                      current                        resistance   drop
+========================  =============================  ===========  ========
+V4 on each bar, 7 cuts    9.1 mA / 44 = 0.21 mA          1.7 ohm      0.35 mV
+bar to its middle         0.21 mA                        2.3 ohm      0.48 mV
+link every 1.536 um,      9.1 mA x 1.536 / 33.6          1.4 ohm      0.60 mV
+2 x 7 cuts on V5 and V6   = 0.42 mA
+M5 and M7 to the M8       0.27 mA/um over 8 um           0.39 ohm/um  0.84 mV
+straps, every 8 um
+V7 at each M8 strap,      2.2 mA                         0.05 ohm     0.1 mV
+175 cuts
+========================  =============================  ===========  ========
+
+That is about 2.4 mV for a register file and less for a RAM, whose current
+(9.9 mA) spreads over more bars. One cut on V4 would have put 2.5 mV on
+every bar, and the stacks that pdngen drew at the M7 straps crossing a
+macro, one or two single-cut stacks on every other bar near one edge, put
+21 mV between the mesh and the middle of the bars (run final4). The links'
+M6 pads block one M6 track in twelve at the straps, so the wires from a
+macro's pin channel can still cross it on M6.
 
 Clocks
 ------

@@ -60,28 +60,27 @@ add_pdn_connect -grid core -layers [list M2 $landing_layer] -cut_pitch {0.078 0.
 add_pdn_connect -grid core -layers [list $landing_layer M8] -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros take their M4 supply pins from the core's M7 straps above them.
-# Every SRAM is wider than the gap between two straps of a net, and the
-# register files stand on the strap pitch, so straps of both nets cross each.
-set macro_masters {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
-}
-define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers [list M4 $landing_layer] -cut_pitch {0.078 0.078}
-
 # Straps over areas without rows stay, to carry the mesh across them
 pdngen -skip_trim
 
-# Stacks with pads that the kit forbids go, and single-cut stacks stand in
-# where that or pdngen left a macro pin without one; the register files get
-# stacks of their own
+# Rows that end far from a landing strap, beside a macro or at the notch,
+# get one of their own, and the grid is drawn again with it
 source flow/notch.tcl
 source flow/mesh.tcl
-drop_narrow_stacks
-add_missing_macro_stacks
-restack_register_files
+set channel_straps [channel_landing_straps $landing_layer $landing_max_end $landing_max_gap 2.0]
+if {[llength $channel_straps]} {
+  pdngen -ripup
+  foreach strap $channel_straps {
+    lassign $strap net x
+    add_pdn_stripe -grid core -layer $landing_layer -nets $net -width $landing_width -pitch [expr {2 * $core_width}] \
+      -offset $x
+  }
+  pdngen -skip_trim
+}
+
+widen_rail_stacks
+band_landing_straps $landing_width $mesh_pitch $mesh_offset $band_depth $macro_halo $root_reach
+macro_supply_straps $landing_width $macro_strap_offset 0.2 $macro_link_pitch
 
 # The notch belongs to the neighbour: cut back every supply shape that
 # reaches into it

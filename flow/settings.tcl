@@ -30,6 +30,16 @@ set mesh_pitch 16.0
 set mesh_offset 0.0
 set landing_layer M7
 set landing_width 0.544
+# Rows reach a landing strap of each net within these distances, and each
+# macro's supply straps stand this far either side of its middle, linked
+# every macro_link_pitch (doc/floorplan.rst, power grid)
+set landing_max_end 8.3
+set landing_max_gap 16.7
+set band_depth 5.4
+set root_reach 12.0
+set macro_strap_offset 0.45
+set macro_strap_layers {M5}
+set macro_link_pitch 1.536
 
 # Routing
 set signal_layers {M2 M7}

@@ -264,6 +264,15 @@ foreach net [$block getNets] {
 }
 result [expr {[llength $high] == 0}] layers.signal "[llength $high] signal pins or nets above [lindex $signal_layers end]"
 set stray {}
+proc over_macro {box} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] &&
+        [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} { return 1 }
+  }
+  return 0
+}
 set supply_layers [concat $rail_layers $landing_layer $mesh_layers]
 if {$stage eq "place"} {
 foreach name {VDD VSS} {
@@ -273,11 +282,14 @@ foreach name {VDD VSS} {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} continue
       set layer [[$box getTechLayer] getName]
-      if {$layer ni $supply_layers} { dict incr stray "$name on $layer" }
+      if {$layer in $supply_layers} continue
+      # the macros' own supply straps stay over their macro
+      if {$layer in $macro_strap_layers && [over_macro $box]} continue
+      dict incr stray "$name on $layer"
     }
   }
 }
-result [expr {[dict size $stray] == 0}] layers.supply "supply straps and rails on $supply_layers only[expr {[dict size $stray] ? ", others: $stray" : ""}]"
+result [expr {[dict size $stray] == 0}] layers.supply "supply straps and rails on $supply_layers only, and $macro_strap_layers over macros[expr {[dict size $stray] ? ", others: $stray" : ""}]"
 }
 
 # Scan chains: from the placement on
