@@ -4,9 +4,10 @@ Greipaldin-EQ skew schedule
 Most core_clk sinks hang on one balanced tree. Three groups leave it and are
 clocked at a planned offset from the mean arrival of the unscheduled sinks,
 because a small offset there saves a pipeline stage or the hold buffers on
-the macro inputs. This is the planned schedule. The clock-tree stage will
-implement it and measure it, and the offsets measured after routing will be
-added here.
+the macro inputs. The clock-tree stage builds each group as a tree of its
+own, a trim stage sets its arrivals on the extracted wires after detailed
+routing, and the clock script measures them on the signed layout (table at
+the end of this page).
 
 Groups
 ------
@@ -82,6 +83,44 @@ select and the wire along the arm mostly provide. A few hold buffers on
 those 8 endpoints would not matter. At the edge of the tolerance the group
 is 55 ps late, still inside the bound. We will confirm the value against
 the placed timing of the carry paths before the clock tree is built.
+
+How the groups are built
+------------------------
+
+Each group hangs on one net of the core_clk trunk (its tap), through one
+root delay chain and a root buffer, and has a balanced tree of its own
+below the root (``flow/clock_tree.tcl``, called from ``flow/6_cts.tcl``):
+
+* buffer group: the tree builder's tree on the group net, one leaf buffer
+  for each macro;
+* histogram group: a tree to the four updater clock gates, balanced at the
+  gates. Behind each gate a branch buffer feeds one leaf for each register
+  file, which drives both of its clock pins, and a return buffer behind a
+  delay chain clocks the gate's own registers at the core_clk mean. A
+  branch delay matches the four branches to the latest;
+* decision carry: one leaf for the copies, on the latest trunk net from
+  which the group still meets its offset.
+
+The tap is the latest trunk net from which the group's tree, without a root
+delay, still arrives 5 ps before its target, and the root delay then sets
+the offset. So the structure sets the spread, and the root sets the offset.
+The group trees are SLVT and their leaves LVT, so that the trim can move a
+leaf either way by its flavour alone. The root and branch delays are fitted
+again after timing repair, against the mean that repair leaves.
+
+Detailed routing spreads a tree more than the placement estimate shows (the
+buffer tree went from 7 to 33 ps in run clock_groups). ``make trim``
+(``flow/9_clock_trim.tcl``) therefore runs between the finish and ECO
+stages on the extracted wires. Each round reads every sink, moves each root
+delay to the middle of its group's spread, and gives every leaf with a sink
+more than 5 ps off its schedule the flavour that brings it nearest. Flavour
+swaps keep the footprint and the wires. What is still outside then gets a
+longer or shorter chain or another leaf size, and only those cells are
+legalized and routed again. The stage ends when every sink is inside the
+window, which is a third of the 15 ps limit, so that the ECO's repair or a
+rebuild can move a group by a few ps without taking it past the limit.
+runs/clock_groups.rst records how this structure replaced the padded
+chains of runs final1 to final4.
 
 Limits
 ------

@@ -1,6 +1,6 @@
 # Clock trees: a trunk from the core_clk pin into the three parts of the L,
-# balanced trees below it, the scheduled groups hung back at their offsets,
-# then timing repair at both corners
+# balanced trees below it, a balanced tree of its own for each scheduled
+# group behind one root delay, then timing repair at both corners
 
 source flow/backend.tcl
 source flow/clock_tree.tcl
@@ -27,13 +27,19 @@ set tree_skew 30
 set setup_margin 10
 set hold_margin 5
 
-# Scheduled macros off the tree
+# Group trees are SLVT: an LVT tree across the L to the far buffer macros
+# took 220 ps, all the time that the group has ahead of the trunk delay
+set group_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set group_skew 5
+set delay_cells {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+
+# Scheduled sinks off the tree, each with the net it came from
 set groups [scheduled_groups]
-set macro_source {}
-foreach group {buffer histogram} {
-  foreach pin [dict get $groups $group] {
+set sink_source {}
+dict for {group pins} $groups {
+  foreach pin $pins {
     set iterm [db_pin $pin]
-    dict set macro_source [get_full_name $pin] [[$iterm getNet] getName]
+    dict set sink_source [get_full_name $pin] [[$iterm getNet] getName]
     $iterm disconnect
   }
 }
@@ -115,115 +121,158 @@ set_dont_touch [get_cells {clock_trunk_root clock_trunk_delay}]
 detailed_placement
 estimate_parasitics -placement
 
-# Scheduled groups, from the mean arrival of the unscheduled sinks. Each
-# chain buffer's delay is a first guess, the chains are timed as built.
-# Arrivals are nominal, as the schedule is written; the constraints bring
-# the derates back.
+# Scheduled groups. Arrivals are nominal, as the schedule is written; the
+# constraints bring the derates back.
 without_derates
-set hang_cells {BUFx2_ASAP7_75t_R 32 BUFx4f_ASAP7_75t_L 26 BUFx12f_ASAP7_75t_L 24}
+estimate_parasitics -placement
 set grouped {}
 dict for {group pins} $groups { foreach pin $pins { dict set grouped [get_full_name $pin] $group } }
-set core_mean [mean [unscheduled_arrivals core_clk $grouped]]
-puts [format "core_clk mean arrival %.1f ps before the groups" $core_mean]
-proc report_hang {group name pins result} {
-  lassign $result net count cell error
-  puts [format "group %s: %s, %d sinks on %s behind %d x %s, %+.1f ps off" \
-    $group $name [llength $pins] [$net getName] $count $cell $error]
-}
+lassign [tap_point $root_input] start_x start_y
 
-# Buffer group and decision carry hang on the core_clk tree
-set index 0
-foreach group {buffer {decision carry}} {
-  set target [expr {$core_mean + [dict get $schedule $group]}]
-  foreach cluster [clusters_of [dict get $groups $group] 30.0] {
-    set name clock_hang_$index
-    incr index
-    report_hang $group $name [lindex $cluster 2] [hang_cluster $name $cluster [core_tree_nets] $target]
-  }
-}
-
-# The histogram macros stay behind their updater's clock gate, which the
-# tree put too late for them. The gate moves up the tree until its latest
-# macro pair, right behind it, arrives on schedule, and a delay chain gives
-# the gate's own registers their time back. The gate is upsized, since
-# ICGx1 is too slow to drive the macros' branch.
-set target [expr {$core_mean + [dict get $schedule histogram]}]
-set gate_cell ICGx4_ASAP7_75t_L
+# Histogram gates. A gate's own registers stay on the tree behind it, now
+# behind a return buffer, and its macros go onto a branch buffer beside it,
+# with a leaf for each register file that drives both its clock pins. The
+# gates themselves become the sinks of the group's tree.
+set histogram [group_prefix histogram]
 set by_gate {}
 foreach pin [dict get $groups histogram] {
-  dict lappend by_gate [dict get $macro_source [get_full_name $pin]] $pin
+  dict lappend by_gate [dict get $sink_source [get_full_name $pin]] $pin
 }
+set gate_count 0
+set gate_clocks {}
+set branch_pins {}
 dict for {gate_net_name pins} $by_gate {
   set gate_net [$block findNet $gate_net_name]
-  set gate [[net_driver $gate_net] getInst]
-  $gate swapMaster [[ord::get_db] findMaster $gate_cell]
-  set clock_pin [get_pins [$gate getName]/CLK]
+  set output [net_driver $gate_net]
+  set gate [$output getInst]
   lassign [$gate getLocation] gx gy
-  set gate_xy [list [micron $gx] [micron $gy]]
-  set subtree {}
-  foreach iterm [$gate_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend subtree [get_pins [$iterm getName]] }
-  }
-  set subtree_at [cluster_arrival $subtree]
-
-  # Macro pairs, each behind one buffer at first
-  set clusters {}
-  foreach cluster [clusters_of $pins 20.0] {
-    set name clock_hang_$index
-    incr index
-    build_chain $name [lindex $cluster 2] $gate_net 1 BUFx12f_ASAP7_75t_L "" $gate_xy [lrange $cluster 0 1]
-    lappend clusters $name $cluster
-  }
-  set lead 0.0
-  foreach {name cluster} $clusters {
-    set lead [expr {max($lead, [cluster_arrival [lindex $cluster 2]] - [arrival $clock_pin])}]
-  }
-  set result [hang_cluster clock_hang_gate_$index [list {*}$gate_xy [list $clock_pin]] [core_tree_nets] [expr {$target - $lead}]]
-  report_hang histogram "[$gate getName] moved" [list $clock_pin] $result
-
-  set result [hang_cluster clock_hang_delay_$index [list {*}$gate_xy $subtree] [list $gate_net] $subtree_at]
-  report_hang histogram "[$gate getName] delayed" $subtree $result
-  incr index
-
-  foreach {name cluster} $clusters {
-    report_hang histogram $name [lindex $cluster 2] [hang_cluster $name $cluster [list $gate_net] $target]
-  }
+  set name ${histogram}_gate_$gate_count
+  $output disconnect
+  set out_net [new_clock_net ${name}_out]
+  $output connect $out_net
+  set return [new_cell ${name}_return [lindex $group_cells 0] [micron $gx] [micron $gy]]
+  [$return findITerm Y] connect $gate_net
+  set_delay_chain ${name}_return_delay $out_net [$return findITerm A] {}
+  set branch [new_cell ${name}_branch [lindex $group_cells 0] [micron $gx] [micron $gy]]
+  set branch_net [new_clock_net ${name}_branch_net]
+  [$branch findITerm Y] connect $branch_net
+  set_delay_chain ${name}_branch_delay $out_net [$branch findITerm A] {}
+  foreach pin $pins { [db_pin $pin] connect $branch_net }
+  build_leaves $name $branch_net $pins [lindex $group_cells 0]
+  # The gate goes to SLVT, in the same footprint, since its delay now lies
+  # ahead of its macros
+  swap_flavour $gate SL
+  set clock_iterm [$gate findITerm CLK]
+  $clock_iterm disconnect
+  lappend gate_clocks $clock_iterm
+  dict set branch_pins $gate_count $pins
+  incr gate_count
 }
 
+# Group roots at the trunk's start, ahead of the trunk delay, and a tree
+# below each
+foreach group {buffer histogram {decision carry}} {
+  set prefix [group_prefix $group]
+  set net [build_group_root $prefix $root_input $start_x $start_y]
+  if {$group eq "histogram"} {
+    foreach iterm $gate_clocks { $iterm connect $net }
+  } else {
+    foreach pin [dict get $groups $group] { [db_pin $pin] connect $net }
+  }
+  # The histogram tree is balanced at the gates, not at what lies behind
+  # them, since the branches behind are matched by their own delays
+  if {$group eq "histogram"} { group_tree $net -no_insertion_delay } else { group_tree $net }
+}
+
+# The leaves go to LVT, in the same footprints, so that the trim after
+# routing can move each sink either way by its flavour alone
+dict for {group pins} $groups {
+  foreach inst [leaf_cells $pins] { swap_flavour $inst L }
+}
+
+# Each group taps the latest net of the trunk from which it can still meet
+# its offset with a root delay, so that it shares as much of the trunk with
+# the registers as it can
+set trunk [lsort -real -decreasing -index 1 [lmap net [trunk_nets $root_input] { list $net [lindex [tap_point $net] 2] }]]
+set core_mean [mean [unscheduled_arrivals core_clk $grouped]]
+puts [format "core_clk mean arrival %.1f ps before the group roots" $core_mean]
+foreach group {buffer histogram {decision carry}} {
+  set prefix [group_prefix $group]
+  set root [$block findInst ${prefix}_root]
+  set target [expr {$core_mean + [dict get $schedule $group]}]
+  foreach entry $trunk {
+    set net [lindex $entry 0]
+    lassign [tap_point $net] x y
+    $root setLocation [um $x] [um $y]
+    set_delay_chain ${prefix}_delay $net [$root findITerm A] {}
+    if {[cluster_arrival [dict get $groups $group]] <= $target - 5.0} break
+  }
+  puts [format "group %s: tap on %s, %.1f ps without a root delay, %.1f ps planned" $group [$net getName] \
+    [cluster_arrival [dict get $groups $group]] $target]
+  dict set group_tap $group $net
+}
+
+# Root delays against the mean of the unscheduled sinks, the histogram
+# branches matched to the latest first, and the registers behind each return
+# buffer brought back to the mean; twice, since the return delays move it
+proc fit_groups {stage} {
+  global groups schedule grouped group_tap branch_pins block histogram
+  unset_dont_touch [get_cells -quiet clock_group_*]
+  set branch_means {}
+  dict for {index pins} $branch_pins {
+    lassign [gate_parts $histogram $index] return branch out_net
+    set_delay_chain ${histogram}_gate_${index}_branch_delay $out_net [$branch findITerm A] {}
+    dict set branch_means $index [cluster_arrival $pins]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $branch_means]]
+  dict for {index pins} $branch_pins {
+    lassign [gate_parts $histogram $index] return branch out_net
+    set error [fit_delay_chain ${histogram}_gate_${index}_branch_delay $out_net [$branch findITerm A] $pins $latest]
+    puts [format "%s: histogram branch %d %+.1f ps from the latest" $stage $index $error]
+  }
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set core_mean [mean [unscheduled_arrivals core_clk $grouped]]
+    dict for {group pins} $groups {
+      set prefix [group_prefix $group]
+      set root [$block findInst ${prefix}_root]
+      set error [fit_delay_chain ${prefix}_delay [dict get $group_tap $group] [$root findITerm A] $pins \
+        [expr {$core_mean + [dict get $schedule $group]}]]
+      puts [format "%s: group %s root delay %s, %+.1f ps off" $stage $group [llength [delay_chain_cells ${prefix}_delay]] $error]
+    }
+    foreach return [return_buffers] {
+      set name [$return getName]
+      set registers [registers_behind [[$return findITerm Y] getNet]]
+      set cells [delay_chain_cells ${name}_delay]
+      set source [expr {[llength $cells] ? [[[$block findInst ${name}_delay_0] findITerm A] getNet] : [[$return findITerm A] getNet]}]
+      set error [fit_delay_chain ${name}_delay $source [$return findITerm A] $registers $core_mean]
+      puts [format "%s: %s delay %d, %d registers %+.1f ps off" $stage $name \
+        [llength [delay_chain_cells ${name}_delay]] [llength $registers] $error]
+    }
+  }
+  set_dont_touch [get_cells clock_group_*]
+}
 # host_clk and cfg_clk trees are short, near their west-edge pins. In scan
 # shift all three pins carry the one scan clock, and the ports of the two
 # domains are timed against its mean arrival, which the core_clk sinks
-# make. A delay chain at each root brings the two trees to that mean.
+# make. A return buffer at each root, behind a delay chain, brings the two
+# trees to that mean.
 foreach clock {host_clk cfg_clk} {
   set port_net [$block findNet $clock]
-  set roots {}
-  foreach iterm [$port_net getITerms] { lappend roots [get_pins [$iterm getName]] }
-  set values {}
-  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] { lappend values [arrival $pin] }
-  set lag [expr {$core_mean - [mean $values]}]
-  lassign [pin_location [lindex $roots 0]] rx ry
-  set name clock_hang_delay_$index
-  incr index
-  set result [hang_cluster $name [list $rx $ry $roots] [list $port_net] [expr {[cluster_arrival $roots] + $lag}]]
-  report_hang $clock "$name at the root" $roots $result
+  set loads [$port_net getITerms]
+  lassign [pin_location [get_pins [[lindex $loads 0] getName]]] x y
+  set return [new_cell clock_${clock}_return [lindex $group_cells 0] $x $y]
+  set tree_net [new_clock_net clock_${clock}_tree]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$return findITerm Y] connect $tree_net
+  swap_flavour $return L
+  set_delay_chain clock_${clock}_return_delay $port_net [$return findITerm A] {}
 }
+fit_groups "group roots"
 
 detailed_placement
-set_dont_touch [get_cells clock_hang_*]
-
-proc report_groups {stage} {
-  global groups schedule grouped
-  set core_mean [mean [unscheduled_arrivals core_clk $grouped]]
-  set values [lsort -real [unscheduled_arrivals core_clk $grouped]]
-  puts [format "%s: core_clk unscheduled mean %.1f ps, %.1f to %.1f ps" $stage $core_mean [lindex $values 0] [lindex $values end]]
-  dict for {group pins} $groups {
-    set offsets {}
-    foreach pin $pins { lappend offsets [expr {[arrival $pin] - $core_mean}] }
-    set offsets [lsort -real $offsets]
-    puts [format "%s: group %s planned %+.0f ps, mean %+.1f ps, %+.1f to %+.1f ps" $stage $group \
-      [dict get $schedule $group] [mean $offsets] [lindex $offsets 0] [lindex $offsets end]]
-  }
-}
 estimate_parasitics -placement
 report_groups "after the groups"
 
@@ -260,11 +309,16 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
+
+# Repair moves the mean of the unscheduled sinks, so the root delays are
+# set again against the mean that it left
+without_derates
+fit_groups "after repair"
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_backend_timing 6_cts
-
-without_derates
 report_groups "after repair"
+with_derates
+report_backend_timing 6_cts
 
 save_stage 6_cts

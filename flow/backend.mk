@@ -10,7 +10,7 @@ FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 HANDOFF := $(FLOW_BUILD)/handoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts groute route finish eco gds handoff backend_clean
+.PHONY: cts groute route finish trim eco gds handoff backend_clean
 
 # Offsets of the scheduled groups, from the skew schedule document
 $(SCHEDULE): doc/skew_schedule.rst scripts/signoff/skew_schedule.py
@@ -32,12 +32,14 @@ $(eval $(call backend_stage,6_cts,$(FLOW_BUILD)/4_place.odb $(SCHEDULE),flow/6_c
 $(eval $(call backend_stage,7_groute,$(FLOW_BUILD)/6_cts.odb,flow/7_global_route.tcl))
 $(eval $(call backend_stage,8_route,$(FLOW_BUILD)/7_groute.odb,flow/8_detail_route.tcl))
 $(eval $(call backend_stage,9_finish,$(FLOW_BUILD)/8_route.odb,flow/9_finish.tcl))
-$(eval $(call backend_stage,10_eco,$(FLOW_BUILD)/9_finish.odb $(SCHEDULE),flow/10_eco.tcl flow/clock_tree.tcl))
+$(eval $(call backend_stage,9_clock_trim,$(FLOW_BUILD)/9_finish.odb $(SCHEDULE),flow/9_clock_trim.tcl flow/clock_tree.tcl))
+$(eval $(call backend_stage,10_eco,$(FLOW_BUILD)/9_clock_trim.odb $(SCHEDULE),flow/10_eco.tcl flow/clock_tree.tcl))
 
 cts: $(FLOW_BUILD)/6_cts.odb
 groute: $(FLOW_BUILD)/7_groute.odb
 route: $(FLOW_BUILD)/8_route.odb
 finish: $(FLOW_BUILD)/9_finish.odb
+trim: $(FLOW_BUILD)/9_clock_trim.odb
 eco: $(FLOW_BUILD)/10_eco.odb
 
 # The ECO stage writes the final DEF beside its database
@@ -71,4 +73,4 @@ $(HANDOFF)/greipaldin_eq.lef: $(STAMPS)/handoff.hash
 handoff: $(HANDOFF)/greipaldin_eq.lef
 
 backend_clean:
-	rm -f $(addprefix $(FLOW_BUILD)/,6_cts.odb 7_groute.odb 8_route.odb 9_finish.odb 10_eco.odb) $(FINAL_DEF) $(FINAL_GDS)
+	rm -f $(addprefix $(FLOW_BUILD)/,6_cts.odb 7_groute.odb 8_route.odb 9_finish.odb 9_clock_trim.odb 10_eco.odb) $(FINAL_DEF) $(FINAL_GDS)

@@ -70,29 +70,6 @@ proc unscheduled_arrivals {clock grouped} {
   return $values
 }
 
-# Sinks within a distance of each other form one cluster
-proc clusters_of {pins radius} {
-  set clusters {}
-  foreach pin $pins {
-    lassign [pin_location $pin] x y
-    set placed 0
-    for {set i 0} {$i < [llength $clusters]} {incr i} {
-      lassign [lindex $clusters $i] cx cy members
-      if {abs($cx - $x) + abs($cy - $y) <= $radius} {
-        lappend members $pin
-        set count [llength $members]
-        set cx [expr {$cx + ($x - $cx) / $count}]
-        set cy [expr {$cy + ($y - $cy) / $count}]
-        lset clusters $i [list $cx $cy $members]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} { lappend clusters [list $x $y [list $pin]] }
-  }
-  return $clusters
-}
-
 proc new_cell {name master x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -160,73 +137,6 @@ proc driver_arrival {net} {
   arrival [get_pins [$driver getName]]
 }
 
-# Hang a cluster of scheduled sinks on one of the candidate nets behind a
-# chain of buffers, so that their mean arrival meets the target. The first
-# buffer stands at the tap, so the tree net sees one short load, and the
-# last at the cluster, sized for its sinks (a macro clock pin is 25 fF).
-# The likeliest taps, lengths and cells are built and timed in turn, the
-# guesses scaled by what was timed, and the best one stays.
-proc hang_cluster {name cluster candidates target} {
-  global hang_cells
-  lassign $cluster cx cy pins
-  set last_cell [chain_driver $pins]
-
-  set options {}
-  foreach net $candidates {
-    set point [tap_point $net]
-    if {$point eq ""} continue
-    lassign $point dx dy at
-    set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
-    if {$distance > 250.0} continue
-    set shortest [expr {max($distance > 60.0 ? 2 : 1, int(ceil($distance / 100.0)) + 1)}]
-    set longest [expr {max($shortest + 2, int(ceil(($target - $at) / 30.0)) + 1)}]
-    for {set count $shortest} {$count <= $longest} {incr count} {
-      dict for {cell delay} $hang_cells {
-        lappend options [list $net $at $count $cell $dx $dy [expr {$count * $delay + 0.15 * $distance}]]
-      }
-    }
-  }
-
-  set scale 1.0
-  set best ""
-  set best_error 1e9
-  set last ""
-  for {set try 0} {$try < 12 && [llength $options]} {incr try} {
-    set ranked {}
-    foreach option $options {
-      lassign $option net at count cell dx dy delay
-      set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
-      lappend ranked [list [expr {abs($at + $scale * $delay - $target) + 0.01 * $distance + 0.5 * $count}] $option]
-    }
-    set option [lindex [lsort -real -index 0 $ranked] 0 1]
-    set options [lsearch -all -inline -not -exact $options $option]
-    lassign $option net at count cell dx dy delay
-    build_chain $name $pins $net $count $cell $last_cell [list $dx $dy] [list $cx $cy]
-    set last $option
-    set measured [cluster_arrival $pins]
-    set error [expr {$measured - $target}]
-    set scale [expr {max(0.3, ($measured - $at) / $delay)}]
-    if {abs($error) < abs($best_error)} { set best_error $error; set best $option }
-    if {abs($error) <= 2.0} break
-  }
-  lassign $best net at count cell dx dy
-  if {$last ne $best} {
-    build_chain $name $pins $net $count $cell $last_cell [list $dx $dy] [list $cx $cy]
-    set best_error [expr {[cluster_arrival $pins] - $target}]
-  }
-  return [list $net $count $cell $best_error]
-}
-
-# The last cell of a chain, by the load of its sinks; empty where the
-# chain's own cell will do
-proc chain_driver {pins} {
-  set load 0.0
-  foreach pin $pins {
-    set load [expr {$load + ([[[[db_pin $pin] getInst] getMaster] isBlock] ? 25.0 : 2.0)}]
-  }
-  expr {$load <= 10 ? "" : $load <= 60 ? "BUFx8_ASAP7_75t_L" : $load <= 110 ? "BUFx16f_ASAP7_75t_L" : "BUFx24_ASAP7_75t_L"}
-}
-
 proc cluster_arrival {pins} {
   detailed_placement
   estimate_parasitics -placement
@@ -235,47 +145,243 @@ proc cluster_arrival {pins} {
   mean $values
 }
 
-# Sinks moved onto a chain of buffers from the tap, spread evenly from the
-# tap's driver to the cluster
-proc build_chain {name pins tap count cell last_cell from to} {
-  set block [ord::get_db_block]
-  foreach pin $pins { [db_pin $pin] disconnect }
-
-  # The chain of an earlier try goes first
-  set old_nets {}
-  for {set i 0} {1} {incr i} {
-    set inst [$block findInst ${name}_$i]
-    if {$inst eq "NULL"} break
-    lappend old_nets [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-  }
-  foreach net $old_nets {
-    if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
-  }
-
-  lassign $from x1 y1
-  lassign $to x2 y2
-  set net $tap
-  for {set i 0} {$i < $count} {incr i} {
-    set share [expr {$count == 1 ? 1.0 : double($i) / ($count - 1)}]
-    set master [expr {$i == $count - 1 && $last_cell ne "" ? $last_cell : $cell}]
-    set inst [new_cell ${name}_$i $master [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
-    [$inst findITerm A] connect $net
-    # A net may not share its buffer's name, or netlist readers refuse it
-    set net [new_clock_net ${name}_net_$i]
-    [$inst findITerm Y] connect $net
-  }
-  foreach pin $pins { [db_pin $pin] connect $net }
+# Group trees. Each scheduled group hangs on one net of the core_clk trunk:
+# a root delay, a root buffer, and below it a balanced tree of its own, with
+# a leaf cell for each sink or register file.
+proc group_prefix {group} {
+  return clock_group_[string map {" " _} $group]
 }
 
-# Nets of the core_clk tree outside the clock gates, the hang chains left out
-proc core_tree_nets {} {
-  set nets {}
-  foreach net [tree_nets [[ord::get_db_block] findNet core_clk]] {
-    # The port's own net stays as it is: its driver is the neighbour's
-    set driver [net_driver $net]
-    if {$driver eq "" || [string match clock_hang* [[$driver getInst] getName]]} continue
-    lappend nets $net
+# Cells of a delay chain, NAME_0 onward, from a net to one input pin. The
+# chain of an earlier call goes first, and the cells stand at the pin's
+# cell, so their wires are short and the estimates hold for them.
+proc set_delay_chain {name source_net sink_iterm cells} {
+  set block [ord::get_db_block]
+  $sink_iterm disconnect
+  for {set i 0} {[$block findInst ${name}_$i] ne "NULL"} {incr i} {
+    set inst [$block findInst ${name}_$i]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
   }
-  return $nets
+  for {set i 0} {[$block findNet ${name}_net_$i] ne "NULL"} {incr i} {
+    odb::dbNet_destroy [$block findNet ${name}_net_$i]
+  }
+  lassign [[$sink_iterm getInst] getLocation] x y
+  set net $source_net
+  set i 0
+  foreach cell $cells {
+    set inst [new_cell ${name}_$i $cell [micron $x] [micron $y]]
+    [$inst findITerm A] connect $net
+    set net [new_clock_net ${name}_net_$i]
+    [$inst findITerm Y] connect $net
+    incr i
+  }
+  $sink_iterm connect $net
+}
+
+proc delay_chain_cells {name} {
+  set block [ord::get_db_block]
+  set cells {}
+  for {set i 0} {[$block findInst ${name}_$i] ne "NULL"} {incr i} {
+    lappend cells [[[$block findInst ${name}_$i] getMaster] getName]
+  }
+  return $cells
+}
+
+# Set a delay chain so that the mean arrival at PINS meets the target. The
+# delay of each cell is timed in place, a mix of two cells then comes
+# nearest, and two corrections take up what the mix missed. Returns the
+# error left, in ps.
+proc fit_delay_chain {name source_net sink_iterm pins target} {
+  global delay_cells
+  set_delay_chain $name $source_net $sink_iterm {}
+  set base [cluster_arrival $pins]
+  set unit {}
+  foreach cell $delay_cells {
+    set_delay_chain $name $source_net $sink_iterm [lrepeat 4 $cell]
+    dict set unit $cell [expr {([cluster_arrival $pins] - $base) / 4.0}]
+  }
+  set cells {}
+  set_delay_chain $name $source_net $sink_iterm $cells
+  set error [expr {$base - $target}]
+  for {set try 0} {$try < 3 && abs($error) > 1.0} {incr try} {
+    set want [expr {$target - $base}]
+    set best ""
+    set best_miss 1e9
+    foreach first $delay_cells {
+      foreach second $delay_cells {
+        for {set m 0} {$m <= 16} {incr m} {
+          for {set n 0} {$m + $n <= 16} {incr n} {
+            set miss [expr {abs($m * [dict get $unit $first] + $n * [dict get $unit $second] - $want) + 0.3 * ($m + $n)}]
+            if {$miss < $best_miss} {
+              set best_miss $miss
+              set best [concat [lrepeat $m $first] [lrepeat $n $second]]
+            }
+          }
+        }
+      }
+    }
+    set cells $best
+    set_delay_chain $name $source_net $sink_iterm $cells
+    set error [expr {[cluster_arrival $pins] - $target}]
+    # Scale the unit delays by what the chain gave against the mix
+    set planned 0.0
+    foreach cell $cells { set planned [expr {$planned + [dict get $unit $cell]}] }
+    if {$planned > 1.0} {
+      set scale [expr {($target + $error - $base) / $planned}]
+      dict for {cell delay} $unit { dict set unit $cell [expr {$delay * $scale}] }
+    }
+  }
+  return $error
+}
+
+# A group's root: the root buffer at a point, fed through its delay chain
+# from the tap net, driving the group's own net
+proc build_group_root {prefix tap_net x y} {
+  global group_cells
+  set root [new_cell ${prefix}_root [lindex $group_cells 0] $x $y]
+  set net [new_clock_net ${prefix}_net]
+  [$root findITerm Y] connect $net
+  set_delay_chain ${prefix}_delay $tap_net [$root findITerm A] {}
+  return $net
+}
+
+# Balanced tree from a group net to the loads on it
+proc group_tree {net args} {
+  global group_cells group_skew
+  detailed_placement
+  clock_tree_synthesis -clk_nets [$net getName] -root_buf [lindex $group_cells 0] \
+    -buf_list $group_cells -max_skew $group_skew -no_gate_clones {*}$args
+  set_propagated_clock [all_clocks]
+}
+
+# Return buffer, branch buffer and output net of a histogram gate
+proc gate_parts {prefix index} {
+  set block [ord::get_db_block]
+  list [$block findInst ${prefix}_gate_${index}_return] [$block findInst ${prefix}_gate_${index}_branch] \
+    [$block findNet ${prefix}_gate_${index}_out]
+}
+
+# Return buffers: registers held back to the core_clk mean behind a delay
+# chain, those of the histogram gates and the host_clk and cfg_clk roots
+proc return_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_.*_return$} [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+proc registers_behind {net} {
+  set pins {}
+  foreach below [tree_nets $net] {
+    foreach iterm [$below getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock]} { lappend pins [get_pins [$iterm getName]] }
+    }
+  }
+  return $pins
+}
+
+# The unscheduled core_clk mean, and the offset of every scheduled sink
+# from its schedule
+proc group_errors {} {
+  global groups schedule grouped
+  set core_mean [mean [unscheduled_arrivals core_clk $grouped]]
+  set errors {}
+  dict for {group pins} $groups {
+    set target [expr {$core_mean + [dict get $schedule $group]}]
+    foreach pin $pins { dict set errors [get_full_name $pin] [expr {[arrival $pin] - $target}] }
+  }
+  list $core_mean $errors
+}
+
+proc report_groups {stage} {
+  global groups schedule grouped block
+  set values [lsort -real [unscheduled_arrivals core_clk $grouped]]
+  lassign [group_errors] core_mean errors
+  puts [format "%s: core_clk unscheduled mean %.1f ps, %.1f to %.1f ps" $stage $core_mean [lindex $values 0] [lindex $values end]]
+  dict for {group pins} $groups {
+    set offsets {}
+    set worst 0.0
+    foreach pin $pins {
+      set error [dict get $errors [get_full_name $pin]]
+      lappend offsets [expr {$error + [dict get $schedule $group]}]
+      if {abs($error) > abs($worst)} { set worst $error }
+    }
+    set offsets [lsort -real $offsets]
+    puts [format "%s: group %s planned %+.0f ps, mean %+.1f ps, %+.1f to %+.1f ps, worst sink %+.1f ps off" $stage $group \
+      [dict get $schedule $group] [mean $offsets] [lindex $offsets 0] [lindex $offsets end] $worst]
+  }
+  foreach return [return_buffers] {
+    set registers [registers_behind [[$return findITerm Y] getNet]]
+    puts [format "%s: %s, %d registers %+.1f ps from the mean" $stage [$return getName] [llength $registers] \
+      [expr {[timed_mean $registers] - $core_mean}]]
+  }
+}
+
+# Mean arrival as the timer has it, without placing or estimating anew
+proc timed_mean {pins} {
+  mean [lmap pin $pins { arrival $pin }]
+}
+
+# Nets of the trunk from its start down to the taps of the parts, through
+# the buffers that the tree builder put on it
+proc trunk_nets {start} {
+  set found {}
+  set queue [list $start]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $net
+    if {[string match clock_tap_net_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match clock_group_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend queue $output }
+    }
+  }
+  return $found
+}
+
+# One leaf buffer for each cell among the loads, at its pins, fed from a net
+proc build_leaves {prefix net pins cell} {
+  set by_cell {}
+  foreach pin $pins { dict lappend by_cell [[[db_pin $pin] getInst] getName] $pin }
+  set index 0
+  dict for {name members} $by_cell {
+    set x 0.0
+    set y 0.0
+    foreach pin $members {
+      lassign [pin_location $pin] px py
+      set x [expr {$x + $px / [llength $members]}]
+      set y [expr {$y + $py / [llength $members]}]
+    }
+    set leaf [new_cell ${prefix}_leaf_$index $cell $x $y]
+    [$leaf findITerm A] connect $net
+    set leaf_net [new_clock_net ${prefix}_leaf_net_$index]
+    [$leaf findITerm Y] connect $leaf_net
+    foreach pin $members {
+      [db_pin $pin] disconnect
+      [db_pin $pin] connect $leaf_net
+    }
+    incr index
+  }
+}
+
+# Cells that drive the sinks of a group
+proc leaf_cells {pins} {
+  set cells {}
+  foreach pin $pins {
+    set driver [net_driver [[db_pin $pin] getNet]]
+    if {$driver ne "" && [lsearch -exact $cells [$driver getInst]] < 0} { lappend cells [$driver getInst] }
+  }
+  return $cells
+}
+
+proc swap_flavour {inst vt} {
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_(R|L|SL)$} [[$inst getMaster] getName] _$vt]]
 }

@@ -22,3 +22,6 @@ trial_strips,ECO,107248,15451,,9.8,0.0,14.1,,16 on signal nets (flow's count),M5
 final4,signoff (routed; clean rebuild of d55f29f's flow; ECO at 1810cd1),107212,15448,,28.3,0.0,14.1,29 (global route),drc 1; router 0; lvs passes,whole sign-off FAIL on configuration only (crossing list; stale routing row); ir 3.58% VDD and 6.29% VSS at the bumps; power 266.2 mW; see signoff_final4.rst
 trial_landing_every_strap,ECO,107822,15378,,6.6,0.0,16.3,101 (global route),9764 on signal nets (flow's count),landing under every M9 strap and register-file stacks on every bar; the ECO's last detailed route did not close; not taken; see power_grid.rst
 final5,signoff (final4's layout; configuration at 7b5411e),107212,15448,,28.3,0.0,14.1,,drc 1; router 0; lvs passes,whole sign-off OPEN: 26 pass; ir and drc pending; recorded runs/signoff.csv; see signoff_final4.rst
+clock_groups_cts,clock tree,102020,14926,,17.2,0.0,5.0,,,estimated wires; each scheduled group on its own tree behind one tap and root delay; groups at -60.0/-56.7/+40.2 ps with worst sinks +4.2/-8.8/+0.3 ps off (buffer/histogram/carry); 4 threads; see clock_groups.rst
+clock_groups_trim,clock trim,106766,15452,,11.4,0.0,11.1,,6418 (16 on signal nets; flow's count),extracted; one round: 31 cells changed flavour and 5 leaves size; every group sink within 5 ps at its end (buffer group spread 33 ps before it); see clock_groups.rst
+clock_groups,ECO,106766,15452,,11.4,0.0,11.1,,6418 (16 on signal nets; flow's count),extracted; ECO passed through; own clock check passes: buffer -60.4 (worst +4.9) histogram -60.7 (-4.9) carry +38.1 (-2.1) ps; core_clk 333.9 to 351.1 ps; hold buffers 4.11%; SLVT 16.0%; see clock_groups.rst

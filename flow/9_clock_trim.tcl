@@ -1,0 +1,251 @@
+# Clock trim on the extracted wires of the finished database. Every sink of
+# the scheduled groups is held to a window around its schedule, and the
+# registers behind the histogram gates to one around the core_clk mean, in
+# rounds that move only what lies outside and end when nothing does.
+
+source flow/backend.tcl
+source flow/clock_tree.tcl
+set_thread_count $thread_count
+load_backend_stage 9_finish
+source $build_dir/schedule.tcl
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ* ICG*}
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+# A third of the specification's 15 ps, so that the ECO's routing behind
+# this stage keeps every sink well inside the limit
+set window 5.0
+set rounds 6
+set leaf_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set chain_cell BUFx4f_ASAP7_75t_L
+
+set groups [scheduled_groups]
+set grouped {}
+dict for {group pins} $groups { foreach pin $pins { dict set grouped [get_full_name $pin] $group } }
+set histogram [group_prefix histogram]
+
+# Shorts left by the router only warn here; the route's violation count
+# judges them. The extraction reaches the timer through the SPEF.
+proc extract {} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+  write_spef $build_dir/9_clock_trim.spef
+  read_spef $build_dir/9_clock_trim.spef
+}
+
+# Registers behind each return buffer, by the name of its delay chain
+proc returns {} {
+  set found {}
+  foreach return [return_buffers] {
+    dict set found [$return getName]_delay [registers_behind [[$return findITerm Y] getNet]]
+  }
+  return $found
+}
+
+# Flavour steps on a delay chain, one cell at a time, while a step brings
+# the mean arrival at PINS nearer to WANT. The wires stay as routed, so the
+# timer's answer is exact. Returns the miss left.
+proc flavour_chain {name pins want} {
+  global block
+  set miss [expr {[timed_mean $pins] - $want}]
+  set cells {}
+  for {set i 0} {[$block findInst ${name}_$i] ne "NULL"} {incr i} { lappend cells [$block findInst ${name}_$i] }
+  for {set step 0} {$step < 2 * [llength $cells] && abs($miss) > 1.0} {incr step} {
+    set best ""
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      foreach vt {R L SL} {
+        if {[string match *_$vt $master]} continue
+        swap_flavour $inst $vt
+        set trial [expr {[timed_mean $pins] - $want}]
+        if {abs($trial) < abs($miss) - 0.3} { set miss $trial; set best [list $inst $vt] }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    if {$best eq ""} break
+    swap_flavour {*}$best
+  }
+  return $miss
+}
+
+# A leaf in the flavour, and if asked the size, whose sinks come nearest
+# to their schedule; a new size costs 1.5 ps in the choice, since the cell
+# then moves and its nets are routed again
+proc trim_leaf {inst pins error sizes} {
+  global leaf_sizes
+  set master [[$inst getMaster] getName]
+  regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> size flavour
+  set want [expr {[timed_mean $pins] - $error}]
+  set best [list [expr {abs($error)}] $master]
+  foreach other [expr {$sizes ? $leaf_sizes : [list $size]}] {
+    foreach vt {R L SL} {
+      set candidate ${other}_ASAP7_75t_$vt
+      if {$candidate eq $master} continue
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      set miss [expr {abs([timed_mean $pins] - $want) + ($other ne $size ? 1.5 : 0.0)}]
+      if {$miss < [lindex $best 0]} { set best [list $miss $candidate] }
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  return [expr {[lindex $best 1] ne $master && ![string match ${size}_* [lindex $best 1]]}]
+}
+
+# Sinks and gate registers outside the window, as the timer reads them now
+proc outside {stage} {
+  global groups window
+  lassign [group_errors] core_mean errors
+  set count 0
+  dict for {name error} $errors { if {abs($error) > $window} { incr count } }
+  dict for {name registers} [returns] {
+    if {abs([timed_mean $registers] - $core_mean) > $window} { incr count }
+  }
+  report_groups $stage
+  return $count
+}
+
+# One round. Flavour steps go first, on the routed wires: group roots to
+# the middle of their sinks' spread, the gates' return delays, then every
+# leaf that is still outside. What they leave outside is taken by longer
+# or shorter chains and by other leaf sizes, which are routed afterwards.
+proc trim_round {structural} {
+  global groups schedule window chain_cell block
+  set moved 0
+  set changed {}
+  lassign [group_errors] core_mean errors
+  dict for {group pins} $groups {
+    set values [lsort -real [lmap pin $pins { dict get $errors [get_full_name $pin] }]]
+    set center [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
+    if {abs($center) <= $window / 2.0} continue
+    set prefix [group_prefix $group]
+    set now [timed_mean $pins]
+    set miss [flavour_chain ${prefix}_delay $pins [expr {$now - $center}]]
+    incr moved
+    if {$structural && abs($miss) > $window / 2.0} {
+      lappend changed {*}[resize_chain ${prefix}_delay [[$block findInst ${prefix}_root] findITerm A] $miss]
+    }
+  }
+
+  lassign [group_errors] core_mean errors
+  dict for {name registers} [returns] {
+    set error [expr {[timed_mean $registers] - $core_mean}]
+    if {abs($error) <= $window} continue
+    set miss [flavour_chain $name $registers $core_mean]
+    incr moved
+    if {$structural && abs($miss) > $window / 2.0} {
+      set return [$block findInst [string range $name 0 end-6]]
+      lappend changed {*}[resize_chain $name [$return findITerm A] $miss]
+    }
+  }
+
+  lassign [group_errors] core_mean errors
+  dict for {group pins} $groups {
+    foreach inst [leaf_cells $pins] {
+      set sinks {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks [get_pins [$iterm getName]] }
+      }
+      set values [lmap pin $sinks { dict get $errors [get_full_name $pin] }]
+      if {[tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]] <= $window} continue
+      $inst setDoNotTouch 0
+      if {[trim_leaf $inst $sinks [mean $values] $structural]} { lappend changed $inst }
+      incr moved
+    }
+  }
+  list $moved $changed
+}
+
+# A chain a whole cell longer or shorter for each unit of its cells' mean
+# delay that the flavour steps could not take. The chain is built anew at
+# its input pin, so it is placed and routed again.
+proc resize_chain {name sink_iterm miss} {
+  global block chain_cell
+  set cells [delay_chain_cells $name]
+  set sink_pin [get_pins [[$sink_iterm getInst] getName]/[[$sink_iterm getMTerm] getName]]
+  set unit 15.0
+  if {[llength $cells]} {
+    set source_net [[[$block findInst ${name}_0] findITerm A] getNet]
+    set unit [expr {max(5.0, ([arrival $sink_pin] - [arrival [get_pins ${name}_0/A]]) / [llength $cells])}]
+  } else {
+    set source_net [$sink_iterm getNet]
+  }
+  set count [expr {int(round(-$miss / $unit))}]
+  if {$count == 0} { return {} }
+  if {$count > 0} {
+    set cells [concat $cells [lrepeat $count $chain_cell]]
+  } else {
+    set cells [lrange $cells 0 end-[expr {-$count}]]
+  }
+  set_delay_chain $name $source_net $sink_iterm $cells
+  puts [format "%s: %d cells, %+d for %+.1f ps" $name [llength $cells] $count $miss]
+  set insts {}
+  for {set i 0} {[$block findInst ${name}_$i] ne "NULL"} {incr i} { lappend insts [$block findInst ${name}_$i] }
+  return $insts
+}
+
+# Fillers out for room once a round changes cells; decap cells stay where
+# the router saw them
+set room 0
+proc make_room {} {
+  global block room
+  if {$room} return
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+  }
+  set room 1
+}
+
+# Only new and resized cells move in legalization
+proc place_changed {changed} {
+  global block
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend held $inst; $inst setPlacementStatus LOCKED }
+  }
+  foreach inst $changed { $inst setPlacementStatus PLACED }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
+extract
+read_constraints_on_tree
+report_backend_timing 9_clock_trim_before
+without_derates
+unset_dont_touch [get_cells -quiet clock_group_*]
+
+# Rounds: flavour steps alone first, which need no routing; what they
+# leave outside goes to a routed round
+set left [outside 9_clock_trim_before]
+for {set round 1} {$round <= $rounds && $left} {incr round} {
+  lassign [trim_round 0] moved changed
+  set left [outside 9_clock_trim_round_${round}_flavours]
+  puts "9_clock_trim: round $round, $moved moves by flavour, $left outside the window"
+  if {!$left} break
+  make_room
+  global_route -start_incremental
+  lassign [trim_round 1] moved changed
+  if {[llength $changed]} { place_changed $changed }
+  global_route -end_incremental
+  if {[llength $changed]} {
+    detailed_route -output_drc $reports/9_clock_trim_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    extract
+  }
+  set left [outside 9_clock_trim_round_$round]
+  puts "9_clock_trim: round $round, $moved moves, [llength $changed] cells placed and routed, $left outside the window"
+  if {!$moved} break
+}
+if {$left} { puts "9_clock_trim: $left sinks or gate registers still outside the window after $rounds rounds" }
+
+if {$room} {
+  filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+}
+set_dont_touch [get_cells clock_group_*]
+save_stage 9_clock_trim
+
+read_constraints_on_tree
+report_backend_timing 9_clock_trim
