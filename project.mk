@@ -69,3 +69,16 @@ signoff:
 	$(MAKE) own-checks OWN_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef OWN_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	  || status=1; \
 	exit $$status
+
+# Pictures for runs/ (generated, committed with their scripts): the routed
+# layout without the mesh, and each rail's drop from a sign-off run's
+# voltage files (PICTURE_RUN, the whole run by default)
+MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+PICTURE_RUN ?= $(SIGNOFF_OUT)
+.PHONY: pictures
+pictures:
+	python3 scripts/layout_picture.py $(FINAL_DEF) runs/routed_layout.png $(addprefix --lef ,$(MACRO_LEFS))
+	for net in VDD VSS; do \
+	  python3 scripts/drop_map.py $(PICTURE_RUN)/ir/$$net.voltage.csv $(FINAL_DEF) runs/drop_$$net.png \
+	    --net $$net $(addprefix --lef ,$(MACRO_LEFS)) || exit 1; \
+	done
