@@ -151,7 +151,10 @@ bit  name             meaning
 COUNTER_CLEAR sets RECORD_COUNT, DROPPED_COUNT and CMD_REJECTED to zero.
 A core reset clears DROPPED_COUNT only when the host side is in reset at
 the same time, as at power-up, so that a core reset alone keeps the count
-of packets that earlier host resets dropped.
+of packets that earlier host resets dropped. Because both resets reach the
+core through synchronizers, a host reset that starts less than 16 core_clk
+cycles after core_rst_n is released may count either way, and one that
+starts later never clears the count.
 
 The RO registers from 0x0010 on are a snapshot of the core's state that the
 status transfer renews continuously. A snapshot is at most 2 us old while

@@ -182,12 +182,19 @@ still in flight when one of them begins has therefore left the line before
 the write enable is free again, and the data register that it may still
 load is written afresh before the next FIFO write.
 
-Open finding. While these mutants were studied, a random sequence of core
-and host resets (5 seeds, 40 to 80 resets each, with back-to-back host
-resets and resets during dumps) was run against the design with a port
-trace. Its own model of DROPPED_COUNT disagreed with the design after core
-and host resets that overlap. The sequence is not part of the bench, and
-it is not yet settled whether the model misreads the rule of the interface
-specification (register map, DROPPED_COUNT and core reset) or the design
-breaks it, so this stays open until a directed run of overlapping resets
-decides it.
+Overlapping resets. While these mutants were studied, a random sequence of
+core and host resets (5 seeds, 40 to 80 resets each) disagreed with a model
+of DROPPED_COUNT after resets that overlap. The directed run
+``reset_overlap`` then drove the two reset pins off the clock edges in every
+order: host reset around a core reset and the reverse, both at minimum
+length with the second starting in each cycle of the first, and resets
+20 ns and 300 ns apart, each with a dump in flight and a packet waiting in
+the FIFO. On the frozen RTL every overlapping case cleared the count, as
+the interface specification says, but a host reset that started 20 ns
+after ``core_rst_n`` rose cleared it too. The design cleared the count on
+any host reset that reached the core before CORE_READY, which can be long
+after the core reset (500 ns with cfg_rst_n held low). The RTL now clears
+it only within 16 core_clk cycles after the core's own reset, which covers
+the synchronizers' latency for pins that overlap by a fraction of a cycle,
+and the interface specification gives that tolerance. The run passes on
+the changed RTL.

@@ -200,8 +200,7 @@ package greipaldin_eq_model;
     function new();
       settings = new();
       reset_registers();
-      core_reset();
-      dropped_count = 0;
+      core_reset(1);
     endfunction
 
     // register file
@@ -261,7 +260,9 @@ package greipaldin_eq_model;
           for (int b = 0; b < BINS; b++) histogram[h][l][b] = 0;
     endfunction
 
-    function void core_reset();
+    // A core reset keeps DROPPED_COUNT unless host_rst_n was low at some
+    // time while core_rst_n was low.
+    function void core_reset(bit host_in_reset = 0);
       load_accumulators();
       clear_histograms();
       counting = 0;
@@ -269,6 +270,7 @@ package greipaldin_eq_model;
       stop_pending = 0;
       restart_pending = 1;
       record_count = 0;
+      if (host_in_reset) dropped_count = 0;
     endfunction
 
     // Commands of an idle block, in the order the register file carries them

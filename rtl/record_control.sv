@@ -564,9 +564,19 @@ module record_control
   end
 
   // The dropped count survives a core reset alone. It starts from zero when
-  // the host side was in reset too, before the core has its configuration.
+  // the host side was in reset at the same time. The core sees a host reset
+  // a few cycles late through the FIFO's synchronizers, so one that it sees
+  // within JOINT_WINDOW cycles after its own reset still counts as joint.
+  localparam int JOINT_WINDOW = 16;
+  logic [4:0] joint_countdown;
+
   always_ff @(posedge clk) begin
-    if ((reset || !status_core_ready) && fifo_host_resetting) status_dropped_count <= '0;
+    if (reset)                      joint_countdown <= 5'(JOINT_WINDOW);
+    else if (joint_countdown != '0) joint_countdown <= joint_countdown - 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if ((reset || joint_countdown != '0) && fifo_host_resetting) status_dropped_count <= '0;
     else if (counter_clear)                                   status_dropped_count <= '0;
     else if (fifo_dropped) status_dropped_count <= status_dropped_count + 32'(fifo_dropped_packets);
   end

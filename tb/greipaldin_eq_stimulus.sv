@@ -105,12 +105,15 @@ package greipaldin_eq_stimulus;
 
   // A readout packet that the bench waits for. After a host reset it may be
   // dropped, and after a core reset it may be dropped or cut short by filler.
+  // A drop of a packet that was waiting when core and host resets overlapped
+  // counts nowhere, because that overlap clears DROPPED_COUNT.
   class expected_packet;
     int kind;
     string name;
     bit [255:0] beats [];
     bit host_droppable;
     bit core_cuttable;
+    bit count_cleared;
 
     function new(int packet_kind, string packet_name, int length);
       kind = packet_kind;
@@ -118,6 +121,7 @@ package greipaldin_eq_stimulus;
       beats = new[length];
       host_droppable = 0;
       core_cuttable = 0;
+      count_cleared = 0;
     endfunction
   endclass
 

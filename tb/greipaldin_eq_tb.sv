@@ -283,8 +283,10 @@ module greipaldin_eq_tb;
   function automatic void drop_head();
     expected_packet head;
     head = expected_queue.pop_front();
-    if (head.host_droppable && head.core_cuttable) dropped_uncertain++;
-    else if (head.host_droppable) model.dropped_count++;
+    if (head.host_droppable && !head.count_cleared) begin
+      if (head.core_cuttable) dropped_uncertain++;
+      else model.dropped_count++;
+    end
     $display("NOTE %t: %s was dropped", $realtime, head.name);
   endfunction
 
@@ -434,10 +436,13 @@ module greipaldin_eq_tb;
   endtask
 
   // The status registers are a snapshot at most 2 us old, so they are read
-  // until they agree with the model or that age has clearly passed.
+  // until they agree with the model or that age has clearly passed. Packets
+  // that a host reset or a core reset may have dropped leave DROPPED_COUNT
+  // within a range, and the model takes the value read.
   task automatic check_status();
     bit [31:0] value;
     bit [31:0] expected;
+    bit [31:0] dropped;
     string detail;
     realtime deadline;
     deadline = $realtime + 3000.0;
@@ -446,9 +451,17 @@ module greipaldin_eq_tb;
       for (int a = ADDR_STATUS; a <= ADDR_LEVEL23; a++) begin
         read_register(a, value);
         expected = model.read_register(a);
+        if (a == ADDR_DROPPED_COUNT) begin
+          dropped = value;
+          if (value >= expected && value <= expected + dropped_uncertain) continue;
+        end
         if (value !== expected) detail = {detail, $sformatf(" %h:%h/%h", a, value, expected)};
       end
-      if (detail == "") return;
+      if (detail == "") begin
+        model.dropped_count = dropped;
+        dropped_uncertain = 0;
+        return;
+      end
       if ($realtime > deadline) begin
         error($sformatf("status registers (address:read/model)%s", detail));
         return;
@@ -465,30 +478,53 @@ module greipaldin_eq_tb;
     end
   endfunction
 
+  // pin levels that decide whether a core reset clears DROPPED_COUNT
+  bit core_pin_low;
+  bit host_pin_low;
+  bit host_in_core_reset;
+
   function automatic void core_reset_begin();
     core_reset_active = 1;
+    core_pin_low = 1;
+    host_in_core_reset = host_pin_low;
     source_abort = 1;
     mark_pending(0, 1);
   endfunction
 
   function automatic void core_reset_end();
-    model.core_reset();
+    core_pin_low = 0;
+    model.core_reset(host_in_core_reset);
     stored_queue.delete();
     processing = null;
     mark_pending(0, 1);
+    if (host_in_core_reset) begin
+      foreach (expected_queue[i]) expected_queue[i].count_cleared = 1;
+      dropped_uncertain = 0;
+    end
   endfunction
 
   // A packet with beats already taken is the one being read out, so it is
   // dropped for certain. Packets still waiting may be dropped or come whole.
   function automatic void host_reset_begin();
     host_reset_active = 1;
+    host_pin_low = 1;
+    if (core_pin_low) host_in_core_reset = 1;
     mark_pending(1, 0);
     if (receiving && expected_queue.size() != 0) drop_head();
     receiving = 0;
   endfunction
 
-  task automatic pulse_core_reset(bit aligned = 1);
+  function automatic void host_reset_end();
+    host_pin_low = 0;
+    mark_pending(1, 0);
+    receiving = 0;
+  endfunction
+
+  // An unaligned pulse starts delay_ns after the call and lasts length_ns,
+  // or the minimum of 4 cycles when length_ns is zero.
+  task automatic pulse_core_reset(bit aligned = 1, real delay_ns = 0.0, real length_ns = 0.0);
     if (aligned) @(posedge core_clk);
+    else if (delay_ns > 0.0) #(delay_ns);
     core_reset_begin();
     if (aligned) begin
       core_rst_n <= 1'b0;
@@ -496,7 +532,7 @@ module greipaldin_eq_tb;
       core_rst_n <= 1'b1;
     end else begin
       core_rst_n = 1'b0;
-      #(4.0 * core_period);
+      #(length_ns > 0.0 ? length_ns : 4.0 * core_period);
       core_rst_n = 1'b1;
     end
     core_reset_end();
@@ -506,8 +542,9 @@ module greipaldin_eq_tb;
     core_reset_active = 0;
   endtask
 
-  task automatic pulse_host_reset(bit aligned = 1);
+  task automatic pulse_host_reset(bit aligned = 1, real delay_ns = 0.0, real length_ns = 0.0);
     if (aligned) @(posedge host_clk);
+    else if (delay_ns > 0.0) #(delay_ns);
     host_reset_begin();
     if (aligned) begin
       host_rst_n <= 1'b0;
@@ -515,11 +552,10 @@ module greipaldin_eq_tb;
       host_rst_n <= 1'b1;
     end else begin
       host_rst_n = 1'b0;
-      #4.0;
+      #(length_ns > 0.0 ? length_ns : 4.0);
       host_rst_n = 1'b1;
     end
-    mark_pending(1, 0);
-    receiving = 0;
+    host_reset_end();
     @(posedge host_clk);
     if (readout_tvalid !== 1'b0) error("readout_tvalid is not low after the host reset");
     host_reset_active = 0;
@@ -880,17 +916,6 @@ module greipaldin_eq_tb;
     pulse_all_resets();
     queue_channel_records(2);
     wait_idle();
-    // A packet that both resets cut may or may not count as dropped by the
-    // host reset, so the count is only bounded here.
-    if (dropped_uncertain != 0) begin
-      wait_core_cycles(3000);
-      read_register(ADDR_DROPPED_COUNT, value);
-      if (value < model.dropped_count || value > model.dropped_count + dropped_uncertain)
-        error($sformatf("DROPPED_COUNT is %0d after the joint reset, expected %0d to %0d", value,
-                        model.dropped_count, model.dropped_count + dropped_uncertain));
-      model.dropped_count = value;
-      dropped_uncertain = 0;
-    end
     check_status();
     issue_command(CMD_HIST_DUMP);
     wait_idle();
@@ -1037,6 +1062,73 @@ module greipaldin_eq_tb;
     issue_command(CMD_HIST_DUMP);
     wait_idle();
     check_status();
+  endtask
+
+  // A host reset alone drops a record packet that waits with tready low
+  task automatic drop_stalled_record();
+    tready_hold_low = 1;
+    queue_channel_records(1);
+    wait_records_idle();
+    while (readout_tvalid !== 1'b1) @(posedge host_clk);
+    pulse_host_reset();
+    tready_hold_low = 0;
+    issue_command(CMD_HIST_DUMP);
+    wait_idle();
+  endtask
+
+  // One pair of reset pulses, timed from a common start, while a dump is
+  // read out with its words filling the FIFO and a record packet behind it
+  task automatic reset_pair(string name, real host_delay, real host_length, real core_delay, real core_length);
+    bit [31:0] count_before;
+    phase = {"before ", name};
+    issue_command(CMD_COUNTER_CLEAR);
+    drop_stalled_record();
+    check_status();
+    count_before = model.dropped_count;
+
+    phase = name;
+    issue_command(CMD_HIST_DUMP);
+    queue_channel_records(1);
+    wait_readout_beats(100);
+    tready_hold_low = 1;
+    wait_records_idle();
+    repeat (10) @(posedge host_clk);
+    fork
+      pulse_host_reset(0, host_delay, host_length);
+      pulse_core_reset(0, core_delay, core_length);
+    join
+    tready_hold_low = 0;
+    wait_idle();
+    check_status();
+    $display("NOTE %t: DROPPED_COUNT %0d before, %0d after %s", $realtime, count_before, model.dropped_count, name);
+  endtask
+
+  // DROPPED_COUNT through core and host resets that overlap in either order
+  // and at their minimum lengths, and through pairs that just miss each other
+  task automatic test_reset_overlap();
+    real core_minimum;
+    core_minimum = 4.0 * core_period;
+    channel.set(48, 12, 28, 4);
+
+    reset_pair("host reset around a core reset", 0.0, 12.0, 4.0, 4.0);
+    reset_pair("host reset, then a core reset that outlasts it", 0.0, 6.0, 3.0, 8.0);
+    reset_pair("core reset around a host reset", 4.0, 4.0, 0.0, 12.0);
+    reset_pair("core reset, then a host reset that outlasts it", 3.0, 8.0, 0.0, 6.0);
+
+    // both at their minimum lengths, the second from each cycle of the first
+    for (int cycle = 0; cycle < 6; cycle++)
+      reset_pair($sformatf("core reset from core cycle %0d of a host reset", cycle),
+                 0.0, 4.0, cycle * core_period, core_minimum);
+    reset_pair("core reset from the last host reset cycle", 0.0, 4.0, 3.6, core_minimum);
+    for (int cycle = 1; cycle < 4; cycle++)
+      reset_pair($sformatf("host reset from core cycle %0d of a core reset", cycle),
+                 cycle * core_period, 4.0, 0.0, core_minimum);
+    reset_pair("host reset from the last core reset cycle", core_minimum - 0.4, 4.0, 0.0, core_minimum);
+
+    // Pin levels that do not overlap. A core reset alone keeps the count.
+    reset_pair("core reset 20 ns after a host reset", 0.0, 4.0, 24.0, core_minimum);
+    reset_pair("host reset 20 ns after a core reset", core_minimum + 20.0, 4.0, 0.0, core_minimum);
+    reset_pair("host reset 300 ns after a core reset", core_minimum + 300.0, 4.0, 0.0, core_minimum);
   endtask
 
   // One record with two bins of one word at every spacing for every updater.
@@ -1325,6 +1417,7 @@ module greipaldin_eq_tb;
       "random_start": test_random_start();
       "transfer_resets": test_transfer_resets();
       "readout_resets": test_readout_resets();
+      "reset_overlap": test_reset_overlap();
       "histogram_forwarding": test_histogram_forwarding();
       "wide_values": test_wide_values();
       "idle_commands": test_idle_commands();
