@@ -413,6 +413,16 @@ proc band_landing_straps {width pitch offset depth halo root_reach} {
         lassign $best distance middle my1 my2
         set sy1 [expr {min($sy1 - [um 0.2], $my1)}]
         set sy2 [expr {max($sy2 + [um 0.2], $my2)}]
+
+        # every rail of the net that the strap crosses gets its stack, also
+        # beyond the band where the strap reaches out to the M8 strap
+        set ys {}
+        foreach rail $rails {
+          lassign $rail rx1 ry1 rx2 ry2
+          set y [expr {($ry1 + $ry2) / 2}]
+          if {$y < $sy1 || $y > $sy2 || $rx1 > $x - $half || $rx2 < $x + $half} continue
+          lappend ys $y
+        }
         lassign $notch nx1 ny1 nx2 ny2
         if {$x + $half > $nx1 && $x - $half < $nx2 && $sy2 > $ny1 && $sy1 < $ny2} continue
         lappend taken [list $x $sy1 $sy2]
