@@ -22,9 +22,7 @@ set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ* ICG*
 set root_cell BUFx12f_ASAP7_75t_SL
 set tap_cell BUFx16f_ASAP7_75t_SL
 set tree_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-# Two delay cells ahead of the trunk root: with one, the registers came out
-# at 322 to 338 ps, too near the window's lower edge
-set trunk_delay_cells {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set trunk_delay_cell BUFx4f_ASAP7_75t_L
 set tree_skew 30
 set setup_margin 10
 set hold_margin 5
@@ -109,24 +107,17 @@ set_dont_touch [get_cells $trunk_cells]
 clock_tree_synthesis -root_buf [lindex $tree_cells 0] -buf_list $tree_cells -max_skew $tree_skew
 set_propagated_clock [all_clocks]
 
-# Delay cells ahead of the trunk root centre the registers in their
-# insertion window, while the scheduled groups tap the clock ahead of them
+# A delay cell ahead of the trunk root centres the registers in their
+# insertion window, while the scheduled groups tap the clock ahead of it
 set root_input [[$root findITerm A] getNet]
-set chain_net $root_input
+set trunk_delay [new_cell clock_trunk_delay $trunk_delay_cell [expr {[micron [$pin_box xMin]] - 6.0}] [expr {[micron [$pin_box yMin]] - 3.0}]]
+set delayed_net [new_clock_net clock_trunk_delayed]
 unset_dont_touch [get_cells clock_trunk_root]
 [$root findITerm A] disconnect
-set index 0
-foreach cell $trunk_delay_cells {
-  set delay [new_cell clock_trunk_delay_$index $cell [expr {[micron [$pin_box xMin]] - 6.0 - 2.0 * $index}] [expr {[micron [$pin_box yMin]] - 3.0}]]
-  set delayed_net [new_clock_net clock_trunk_delayed_$index]
-  [$delay findITerm A] connect $chain_net
-  [$delay findITerm Y] connect $delayed_net
-  set_dont_touch [get_cells clock_trunk_delay_$index]
-  set chain_net $delayed_net
-  incr index
-}
-[$root findITerm A] connect $chain_net
-set_dont_touch [get_cells clock_trunk_root]
+[$trunk_delay findITerm A] connect $root_input
+[$trunk_delay findITerm Y] connect $delayed_net
+[$root findITerm A] connect $delayed_net
+set_dont_touch [get_cells {clock_trunk_root clock_trunk_delay}]
 detailed_placement
 estimate_parasitics -placement
 
