@@ -136,3 +136,70 @@ route 16 markers as before, setup +44.2 ps and hold -11.8 ps; but the
 ECO's last detailed route ended with 20,192 violations, 9,764 of them on
 signal nets (7,517 M1 spacing), spread over the lanes. Its drop was not
 measured, and the change was not taken. The drop stays open.
+
+Macro straps, channel and band straps
+-------------------------------------
+
+The voltage files of run final4 showed three causes. Each register file's
+bars were fed by one or two single-cut stacks at an M7 strap near one edge,
+and the drop check draws a macro's current from the middle of every bar:
+0.4 mA went through 31.8 ohm of single cuts and 19 ohm of bar, about 21 mV.
+Rows east of histogram 3 reached VSS only 14 um away, since the strap at
+x = 97.08 um lies over the register file's edge. And the rows of the clock
+pads and root buffers draw up to 33 uA/um, against 1.5 uA/um at the median.
+The grid stage now draws each macro's own M5 and M7 straps near its middle
+with via arrays sized from its current, puts landing straps into rows that
+end more than 8.3 um from one, adds short straps along the macro rows and
+around the core_clk pin, and gives every rail stack six V5 cuts in place of
+one. doc/floorplan.rst (power grid) derives the counts and distances.
+
+Each grid was judged first on final4's placement, with its special nets put
+into final4's DEF (runs hyb and hyb2, ``signoff run --only power,ir``), and
+then laid out whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - VDD worst
+     - VSS worst
+     - Routing
+   * - final4
+     - stacks at the crossing straps
+     - 25.0 mV (3.58%), register file
+     - 44.1 mV (6.29%), west arm
+     - 0 markers
+   * - hyb
+     - macro straps, channel straps, six V5 cuts (final4's placement)
+     - 16.5 mV (2.36%), clock pad below the sample buffer
+     - 16.3 mV (2.33%), clock root
+     - not laid out
+   * - g1
+     - as hyb, laid out
+     - not measured
+     - not measured
+     - 6,400 Rect Only on M6: the two arrays of each macro link had M6
+       pads of different size
+   * - hyb2
+     - as hyb, links with one M6 pad, band straps (final4's placement)
+     - 34.0 mV (4.86%) at the notch corner
+     - 10.7 mV (1.52%)
+     - not laid out
+   * - g3
+     - as hyb2, band straps kept clear of the notch, with the clock groups
+       of run clock_groups
+     - 14.3 mV (2.04%) at (176.74, 108.81) um
+     - 11.6 mV (1.65%)
+     - routing passes (sign-off's check)
+
+In hyb2 the rows at the notch corner had lost the VDD strap at x =
+174.46 um, which an end limit of 8.0 um had added and the derived 8.3 um
+no longer did, and the clock root's rows hung 8 um off their last strap.
+The band straps around the clock pin now move sideways, up to 8 um, until
+they clear the notch and the other straps. In g3 the one rail over 2%, at
+y = 108.81 um, ran under a band strap that reached past its band to its
+M8 strap but had no stack there. A band strap now stacks onto every rail of
+its net that it crosses (commit 3227776). The macros read 10.7 mV at most
+(register file 0 of histogram 0, VSS), of which the mesh and bumps are
+most. Release run final6 gives the figures of the committed grid.

@@ -25,3 +25,7 @@ final5,signoff (final4's layout; configuration at 7b5411e),107212,15448,,28.3,0.
 clock_groups_cts,clock tree,102020,14926,,17.2,0.0,5.0,,,estimated wires; each scheduled group on its own tree behind one tap and root delay; groups at -60.0/-56.7/+40.2 ps with worst sinks +4.2/-8.8/+0.3 ps off (buffer/histogram/carry); 4 threads; see clock_groups.rst
 clock_groups_trim,clock trim,106766,15452,,11.4,0.0,11.1,,6418 (16 on signal nets; flow's count),extracted; one round: 31 cells changed flavour and 5 leaves size; every group sink within 5 ps at its end (buffer group spread 33 ps before it); see clock_groups.rst
 clock_groups,ECO,106766,15452,,11.4,0.0,11.1,,6418 (16 on signal nets; flow's count),extracted; ECO passed through; own clock check passes: buffer -60.4 (worst +4.9) histogram -60.7 (-4.9) carry +38.1 (-2.1) ps; core_clk 333.9 to 351.1 ps; hold buffers 4.11%; SLVT 16.0%; see clock_groups.rst
+hyb,drop estimate (final4's placement and routing; new grid's supply nets),107212,15448,,,,,,,VDD 2.36% (16.5 mV) VSS 2.33% (16.3 mV); macro straps and channel straps; see power_grid.rst
+g1,detailed route (grid of hyb),107759,15552,,42.8,0.0,-16.4,57 (global route),6419 (6400 Rect Only on M6 at the macro links),not taken; see power_grid.rst
+hyb2,drop estimate (final4's placement and routing; grid with band straps),107212,15448,,,,,,,VDD 4.86% (34.0 mV at the notch corner) VSS 1.52% (10.7 mV); see power_grid.rst
+g3,ECO (grid with band straps; clock groups of clock_groups),106502,15467,,37.2,0.0,13.9,67 (global route),router 0 (sign-off's routing check),VDD 2.04% (14.3 mV) VSS 1.65% (11.6 mV); core_clk 322.3 to 338.0 ps; groups within 4.7 ps; see power_grid.rst
