@@ -82,3 +82,9 @@ pictures:
 	  python3 scripts/drop_map.py $(PICTURE_RUN)/ir/$$net.voltage.csv $(FINAL_DEF) runs/drop_$$net.png \
 	    --net $$net $(addprefix --lef ,$(MACRO_LEFS)) || exit 1; \
 	done
+
+# Pin table for the integration notes, from the final DEF (generated, committed)
+PIN_TABLE_RUN ?=
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py $(FINAL_DEF) doc/pins.rst --run "$(PIN_TABLE_RUN)"

@@ -6,142 +6,341 @@ analyzer ASIC carries four copies of it, one per acquisition channel. Each
 copy takes stored records from its acquisition memory controller at 16
 samples per cycle of core_clk, sends 16 PAM4 decisions a cycle to the
 pattern checker, and gives the host the equalized slicer inputs and the
-histograms over AXI4-Stream. The bounding box is about 293 x 183 um, and the
-acquisition memory controller sits in the notch at its northeast corner
-(see Greipaldin-EQ floorplan and clocking for the sizes).
+histograms over AXI4-Stream. The die is 297.00 x 185.76 um (the outline
+fixed at RTL freeze), and the acquisition memory controller sits in the
+notch of 118.80 x 83.70 um at its northeast corner. The current routed
+layout, run g3, has 108,280 cells and 32 SRAM macros.
+
+Run g3 is the current layout and not the release. Figures that the release
+run will give are marked (release: TBD).
 
 Ports
 -----
 
 The formats, the register map and the handshakes are given in the
-Greipaldin-EQ interface specification. Here are the ports by interface,
-with the edge on which they are placed and their budgets outside the block.
+Greipaldin-EQ interface specification. Every input is registered at its pin
+and every output comes from a flip-flop, except ``readout_tready``, which
+enables the readout's output register stage in the same cycle, the resets,
+which enter through reset synchronizers, and ``scan_enable``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 12 18 20
+   :widths: 18 44 12 26
 
    * - interface
      - ports
      - clock
-     - edge
-     - budget outside
+     - side
    * - sample input
      - ``sample_data[127:0]``, ``sample_valid``, ``sample_ready``
      - core_clk
      - notch's inner edges
-     - input 290 ps, ready output 290 ps
    * - decision stream
      - ``decision_data[31:0]``, ``decision_valid``
      - core_clk
-     - east end of the long arm
-     - output 360 ps
+     - east, below the notch
    * - readout
      - ``readout_tdata[255:0]``, ``readout_tvalid``, ``readout_tlast``,
        ``readout_tuser[1:0]``, ``readout_tready``
      - host_clk
-     - west
-     - output 500 ps, tready input 550 ps
+     - west, upper part
    * - register port
      - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]``
      - cfg_clk
-     - west
-     - 5 ns each way
+     - west, lower part
    * - core clock and reset
      - ``core_clk``, ``core_rst_n``
      -
      - notch's inner corner
-     -
    * - other clocks and resets
      - ``host_clk``, ``host_rst_n``, ``cfg_clk``, ``cfg_rst_n``
      -
      - west
-     -
    * - scan
      - ``scan_enable``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - scan_clk
      - south
-     - shift mode only
+   * - supply
+     - ``VDD``, ``VSS``
+     -
+     - M9 over the block
 
-Budgets are at SS with OCV and count from the mean clock arrival at the
-block's registers. The neighbours are assumed to drive every input with a
-BUFx2 and to load every output with 5 fF. Every input is registered at its
-pin and every output comes from a flip-flop, except ``readout_tready``,
-which enables the readout's output register stage in the same cycle.
+Pin placement
+~~~~~~~~~~~~~
+
+The table below is written by ``scripts/pin_table.py`` from the final DEF of
+a run. Pin positions change from one layout to the next, so the release
+run's table replaces it (release: TBD).
+
+.. include:: pins.rst
+
+Port timing
+-----------
+
+The budgets are the neighbour's share of the cycle, at SS with 5% OCV, and
+they count from the mean clock arrival at the block's registers, not from
+the clock pin. An input must reach its pin within the maximum after that
+mean edge and must not change before the minimum. An output leaves the
+block no later than the period less its maximum and does not change before
+the minimum after the mean edge. The neighbours are assumed to drive every
+input with a BUFx2 and to load every output with 5 fF.
+
+==================  =========  ===================  ===================
+port                clock      input, max / min     output, max / min
+==================  =========  ===================  ===================
+sample input        core_clk   290 ps / 0
+``sample_ready``    core_clk                        290 ps / 0
+decision stream     core_clk                        360 ps / 0
+readout outputs     host_clk                        500 ps / 0
+``readout_tready``  host_clk   550 ps / 0
+register port       cfg_clk    5 ns / 0             5 ns / 0
+==================  =========  ===================  ===================
+
+In the functional mode ``scan_enable`` is held low. ``scan_in`` is bounded
+as an asynchronous input to 4 ns and ``scan_out`` to 714 ps, and neither
+has a hold check. Each reset is bounded to one period of its own clock
+(714 ps, 1 ns and 10 ns) and has no hold check, because its release is
+synchronized inside.
+
+In shift mode every port has the same budget of a quarter of the scan
+clock's period. Inputs, functional ones included, get 1 ns / 0 and outputs
+1 ns / 0.5 ns, counted from the mean scan_clk arrival. The functional
+inputs may toggle freely while shifting, and the functional outputs toggle
+too, so the neighbours must ignore them. The resets stay asynchronous,
+bounded to 4 ns.
+
+In run g3 the flow's own timing on the extracted wires met every path,
+the ports among them. The functional mode had +27.6 ps of setup slack at SS
+and +13.8 ps of hold slack at FF, and the shift mode +1,833 ps of setup
+slack at SS and +13.8 ps of hold slack at FF. Sign-off's slack and clock checks on the release run
+give the final figures (release: TBD).
 
 Clocks
 ------
 
-core_clk (1.4 GHz) is synchronous with the acquisition memory controller
-and the pattern checker. host_clk (1.0 GHz) and cfg_clk (100 MHz) are
-asynchronous to it and to each other. In shift mode the tester drives all
-three clock pins with the 250 MHz scan clock.
+==========  =========  ========  ===============  ===================================  ==========
+clock       frequency  period    uncertainty,     pin (run g3)                         mode
+                                 setup / hold
+==========  =========  ========  ===============  ===================================  ==========
+core_clk    1.4 GHz    714 ps    20 / 8 ps        notch's south edge, x = 178.800, M5  functional
+host_clk    1.0 GHz    1.0 ns    30 / 8 ps        west, y = 121.104, M6                functional
+cfg_clk     100 MHz    10 ns     300 / 8 ps       west, y = 12.204, M4                 functional
+scan_clk    250 MHz    4 ns      120 / 8 ps       all three clock pins                 shift
+==========  =========  ========  ===============  ===================================  ==========
 
-The core_clk neighbours balance against the block's insertion delay. The
-tree is built so that every unscheduled core_clk sink arrives between 320
-and 380 ps after the pin at SS. The macros and the carry register copies
-are clocked at planned offsets from the mean of those sinks, which the skew
-schedule gives. The measured means at SS are:
+core_clk is synchronous with the acquisition memory controller and the
+pattern checker. host_clk and cfg_clk are asynchronous to it and to each
+other, and cross only inside the block.
 
-==========  ============================  ============================
-clock       mean insertion (final1)       mean insertion (final4)
-==========  ============================  ============================
-core_clk    335.7 ps (321.6 to 347.4 ps)  347.9 ps (338.1 to 360.9 ps)
-host_clk    344.6 ps                      352.6 ps
-cfg_clk     346.1 ps                      353.1 ps
-==========  ============================  ============================
+Insertion delay
+~~~~~~~~~~~~~~~
 
-The hand-off views of a layout (``make handoff``) carry that layout's
-figures; those of run final4 are the ones above.
+The insertion delay is the arrival at the register clock pins after the
+clock pin, without OCV derates. host_clk and cfg_clk have delay chains at
+their roots that bring their registers' mean to the core_clk mean, so the
+three domains have about the same insertion. The figures for core_clk are those of
+the unscheduled sinks, which are every core_clk register except the
+scheduled groups below.
+
+.. list-table:: Insertion delay, minimum / mean / maximum
+   :header-rows: 1
+   :widths: 14 10 26 25 25
+
+   * - domain
+     - sinks
+     - SS, run g3
+     - SS, release run
+     - FF, release run
+   * - core_clk
+     - 15,323
+     - 352.2 / 362.4 / 370.1 ps
+     - (release: TBD)
+     - (release: TBD)
+   * - host_clk
+     - 832
+     - 357.9 / 362.0 / 365.0 ps
+     - (release: TBD)
+     - (release: TBD)
+   * - cfg_clk
+     - 549
+     - 359.8 / 362.1 / 363.5 ps
+     - (release: TBD)
+     - (release: TBD)
+
+The SS figures of run g3 come from its ECO stage (core_clk, and the
+host_clk and cfg_clk means as offsets of -0.4 and -0.3 ps from it) and from
+the project's clock check on g3's layout and extracted parasitics, which
+gives the same core_clk figures and the ranges of the other two. No run has
+measured the insertion at FF. The flow and the clock check time the clock
+trees at SS only, and the FF hold reports show the clock arrival on single
+paths, which is not a distribution.
+
+The core_clk neighbours must balance against the mean. The chip's clock tree
+should treat each copy's core_clk pin as a sink with an insertion of the
+measured mean, 362.4 ps at SS in run g3 and (release: TBD) at FF, so that
+the neighbours' registers see their edge when the block's registers see
+theirs on average. The specification holds that mean between 320 and 380 ps
+at SS, and the lower limit is there for the neighbours' hold. The spread
+around the mean (18.0 ps in run g3, limit 60 ps) is the block's own, and
+its port budgets already cover it. The host fabric and the register
+requester balance against the host_clk and cfg_clk means in the same way.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Three groups of core_clk sinks are clocked at planned offsets from the
+unscheduled mean, as the Greipaldin-EQ skew schedule explains.
+
+==============  =========================================  ========  ==================================
+group           sinks                                      planned   measured in run g3 (SS)
+==============  =========================================  ========  ==================================
+buffer          clock pins of the 16 ``fakeram_256x64``    -60 ps    -61.1 ps, worst sink +4.2 ps off
+                macros
+histogram       both clock pins of the 16                  -60 ps    -59.3 ps, worst sink +6.6 ps off
+                ``fakeregfile_128x64`` macros
+decision carry  the eight carry register copies in the     +40 ps    +38.0 ps, worst sink -2.1 ps off
+                decision resolver
+==============  =========================================  ========  ==================================
+
+A neighbour sees nothing of the schedule. No scheduled sink launches or
+captures a port, every port register is an unscheduled sink, and the port
+budgets count from the unscheduled mean. The groups only move time between
+stages inside the block.
 
 Resets
 ------
 
 ``core_rst_n``, ``host_rst_n`` and ``cfg_rst_n`` are active low, asserted
-asynchronously and released inside the block on their own clock. Each
-must be held for at least 4 cycles of its clock, and the clock must run
-during that time. The resets can be used alone or together, and what each
-does alone is given in the interface specification. Every domain must be
-reset after scan shift.
+asynchronously and released inside the block on their own clock. The
+domain's clock must run during its reset, and the core's recovery also needs
+cfg_clk running, because it waits for the configuration transfer.
+
+============  =========  ===================  ==============================================
+reset         clock      minimum length       after the release
+============  =========  ===================  ==============================================
+core_rst_n    core_clk   4 cycles (2.86 ns)   ``sample_ready`` stays low until the core
+                                              holds the register file's configuration
+host_rst_n    host_clk   4 cycles (4 ns)      the next packet starts with its first beat
+cfg_rst_n     cfg_clk    4 cycles (40 ns)     registers at their reset values, and the
+                                              core receives the default configuration
+============  =========  ===================  ==============================================
+
+At power-up the three resets must be asserted together and each held for
+at least 4 cycles of cfg_clk (40 ns). A port may still move a transfer on
+the first 3 rising edges of its clock after its reset falls, and a transfer
+that moves there is lost. Every domain must be reset after scan shift.
 
 After a core reset the acquisition memory controller must abandon the
 record it was sending and start again at beat 0 of a record, because the
-sample input carries no record marker. ``sample_ready`` stays low until
-the core has recovered and holds the register file's configuration, so the
-controller can simply wait for it.
+sample input carries no record marker. It can simply wait for
+``sample_ready``.
 
-On the readout, a packet cut by a core reset is completed with filler beats
-(``readout_tuser`` 3), and the host can tell it from a complete packet by
-that field. A host reset drops the packet being read out and counts it in
-DROPPED_COUNT.
+A packet that a core reset cuts on the readout is completed with filler
+beats (``readout_tuser`` 3). A host reset drops the packet being read out
+and any packet in the FIFO, and counts them in DROPPED_COUNT. A core reset
+clears DROPPED_COUNT only when the host side is in reset at the same time,
+as at power-up. Because both resets reach the core through synchronizers, a
+host reset that starts less than 16 core_clk cycles (11.4 ns) after
+``core_rst_n`` is released may clear the count or leave it, and one that
+starts later never clears it. So a host reset that must keep the count starts at
+least 16 core_clk cycles after the core reset ends, and COUNTER_CLEAR
+clears it at any time.
+
+Test mode
+---------
+
+The block has one test mode, scan shift. ``scan_enable`` high selects the
+scan input of every flip-flop and opens every clock gate, and it must be
+low in functional use. The tester drives all three clock pins with the
+250 MHz scan clock. No chain crosses between the domains of the three
+clock pins, and the shift constraints cut the functional paths between
+them, but skew between the pins counts against the 1 ns port budgets of
+the chains behind each pin. Capture is not constrained as a
+mode of its own.
+
+The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` and each stays in
+one clock domain. They are stitched by location after placement, so their
+order and their last flip-flops change with the layout. Each flip-flop
+feeds the next from its inverting output, and the scan-inserted netlist of
+the hand-off gives the order and the polarity.
+
+===========  ========  ===================
+chain ``k``  clock     flip-flops (run g3)
+===========  ========  ===================
+0            cfg_clk   545
+1 to 13      core_clk  1,095 each
+14           core_clk  1,092
+15           host_clk  828
+===========  ========  ===================
+
+That is 16,700 scan flip-flops in run g3, and a load takes 1,095 shift
+cycles (4.38 us at 250 MHz).
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its grid is on M8 and M9 with
-straps 1.92 um wide, 8 um apart on each net, and signals stay on M1 to M7. The grid was designed for feed points at a bump array of about
-40 um per rail over the block, and the chip must supply at least that. The
-static IR-drop target is 2% per rail (14 mV at 0.7 V) from those feed
-points down to the cells, at the workload's power. This is the block's own
+The block has one supply pair, VDD and VSS. Its pins are the M9 straps of
+its grid, 1.92 um wide, 37 per net in run g3 with one strap of each net
+every 8 um and the two nets 4 um apart. Signals stay on M1 to M7, and
+nothing of the block's grid lies in the notch.
+
+The grid was designed and checked for feed points at an assumed bump array,
+and the chip's grid must supply at least that at the block's M9:
+
+* One bump per rail about every 40 um (37.12 x 37.15 um on this die),
+  spread evenly over the block, with the VSS array shifted by half a pitch
+  in x and y.
+* A 16 um pad on M9 at each bump, which feeds every strap of its net that
+  runs under it.
+* 34 of the 40 VDD sites and 32 of the 40 VSS sites land on the block's
+  straps, and the others fall on the notch.
+
+``scripts/power_sources.py`` writes these feed points from the grid into
+``signoff/power_sources.toml``, which sign-off's drop check uses, and the
+file matches run g3's grid. The block's static drop target is 2% per rail
+(14 mV at 0.7 V) from these feed points down to the cells at the workload's
+power. That is the block's own
 share, and the drop in the chip's grid and package above the feed points
 adds to it.
 
-The power at TT is estimated at 88 mW for the 32 macros (3.0 mW for each
-256x64 and 2.5 mW for each 128x64 macro) and 60 to 100 mW for the logic, so
-150 to 190 mW a copy. Sign-off's power check on the workload's activity
-measured 263.6 mW at TT in run final3, 212.5 mW of it in the macros, whose
-Liberty views carry internal power besides the figures above. The feed
-points that sign-off's drop check uses are those of a 40 um array of 16 um
-pads on M9, VSS shifted by half a pitch (signoff/power_sources.toml, written
-by scripts/power_sources.py from the grid).
+==============================  ======================================  =======
+figure                          measured                                run
+==============================  ======================================  =======
+power at the workload, TT       266.2 mW, 212.3 mW of it in the macros  final4
+power at the workload, TT       about 267 mW                            g3
+power at the workload, TT       (release: TBD)                          release
+static drop at the bumps, VDD   3.58% (25.0 mV)                         final4
+static drop at the bumps, VSS   6.29% (44.1 mV)                         final4
+static drop at the bumps, VDD   2.04% (14.3 mV) at (176.7, 108.8) um    g3
+static drop at the bumps, VSS   1.65% (11.6 mV) at (279.0, 56.7) um     g3
+static drop at the bumps        (release: TBD)                          release
+==============================  ======================================  =======
+
+The g3 figures come from the drop analysis of the sign-off run on that
+layout, read before the run had finished, so its verdict and its power
+check's own figure were not yet there. The worst VDD point of g3 is a cell
+just west of the notch's west edge, and VDD is still over the 2% target
+there (see the open items). Four copies draw about 1.06 W at the workload
+by run final4's figure. The macros' Liberty views are typical only, so
+every figure that rests on them, the power among them, is an estimate.
 
 The notch
 ---------
 
-The notch belongs to the acquisition memory controller. The block puts no
-rows, cells, wires or power grid there, and its sample pins face the
-controller across the notch's inner edges.
+The notch is the rectangle from (178.20, 102.06) um to the die's northeast
+corner (297.00, 185.76) um in run g3, and it belongs to the acquisition memory
+controller. The block puts no rows, cells, wires, vias, supply shapes or
+pins there. The floorplan cuts the rows back and blocks every routing layer
+from M1 to M9 over the notch, and the grid stage cuts every supply strap
+back to its edges (``flow/notch.tcl``). The pins on the inner edges stand
+0.1 um inside the L.
+
+The floorplan check holds the floorplan and the placed layout to this: no
+rows, instances, signal wires, supply shapes or pin shapes in the notch. On
+run g3's final layout its rows and instances checks pass, but its wire
+check cannot read routed wires and stopped. Read directly, g3's final DEF
+has no routed wire point, via or cell origin inside the notch.
 
 Hand-off views
 --------------
@@ -158,9 +357,62 @@ SDC                    constraints for the functional and the shift mode
 skew schedule          Greipaldin-EQ skew schedule, with measured offsets
 =====================  ======================================================
 
-``make handoff`` builds the views from a clean checkout. None has been
-produced yet.
+``make handoff`` builds the views from the final layout. None has been
+written from run g3, and the release run's views are (release: TBD).
 
-The macros' Liberty views are typical only. Every figure that rests on
-them, such as the timing of the macro paths and the block's power, is an
-estimate and carries a 10% derate on the macro timing.
+Open items
+----------
+
+The block is not signed off. These items are open at run g3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - item
+     - state
+     - run
+   * - static drop at the assumed bumps
+     - 2.04% on VDD and 1.65% on VSS against 2% per rail in run g3, so VDD
+       is still over by a little. Sign-off's pending row still holds
+       final4's 3.58% and 6.29%. The release run gives the final figures
+       (release: TBD)
+     - g3, final4
+   * - DRC
+     - one V0.M1.AUX.3 marker in the logic at (191.06, 27.41) um, whose
+       cause is not understood. Sign-off lists it as pending. The DRC of
+       the sign-off run on g3 had not finished. The release run gives the
+       final count (release: TBD)
+     - final4
+   * - clock trim
+     - the trim stage ended after 6 rounds with 4 sinks or gate registers
+       outside its 5 ps window. Every group sink is within the 15 ps limit
+       (worst 6.6 ps off), and the project's clock check passes
+     - g3
+   * - insertion delay at FF
+     - not measured by any run
+     - (release: TBD)
+   * - pins at the notch's inner corner
+     - ``core_rst_n``, ``sample_valid`` and ``sample_ready`` (M4) and
+       ``core_clk`` (M5) lie off their layer's routing tracks, and the
+       router flags each of them, so a chip router that connects to them
+       may meet the same. The router also leaves 12 spacing markers
+       between abutting buffer macros
+     - g3 and clock_groups
+   * - abstract over the notch
+     - the last abstract that ``make handoff`` wrote, from a layout before
+       run g3, is the 297 x 185.76 um rectangle, and its obstructions
+       cover the notch on M1 to M9. A chip placer and router would keep
+       the controller's cells and wires out of the notch
+     - (release: TBD)
+   * - notch check on routed wires
+     - the floorplan check's wire test cannot read a routed layout, so no
+       check of the project covers the notch after routing
+     - g3
+   * - hand-off views
+     - none written from the current layout
+     - (release: TBD)
+   * - macro models
+     - the macros' Liberty views are typical only, so macro timing carries
+       a 10% derate and the power is an estimate
+     - every run
