@@ -10,4 +10,5 @@ include flow/flow.mk
 include project.mk
 include scripts/signoff/checks.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tools/equivalence.mk

@@ -1,5 +1,6 @@
-# Back end, from the placed database to GDS and the hand-off views. Each
-# stage reruns when the hash of its inputs changes, as in flow/flow.mk.
+# Back end, from the placed database to GDS; the hand-off views are in
+# flow/handoff.mk. Each stage reruns when the hash of its inputs changes, as
+# in flow/flow.mk.
 
 BACKEND_COMMON := flow/backend.tcl $(FLOW_COMMON)
 BACKEND_CPUS ?= 7-14
@@ -7,10 +8,9 @@ BACKEND_RUN = taskset -c $(BACKEND_CPUS) $(PNR_RUN)
 SCHEDULE := $(FLOW_BUILD)/schedule.tcl
 FINAL_DEF := $(FLOW_BUILD)/6_final.def
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
-HANDOFF := $(FLOW_BUILD)/handoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts groute route finish trim eco gds handoff backend_clean
+.PHONY: cts groute route finish trim eco gds backend_clean
 
 # Offsets of the scheduled groups, from the skew schedule document
 $(SCHEDULE): doc/skew_schedule.rst scripts/signoff/skew_schedule.py
@@ -55,22 +55,6 @@ $(FINAL_GDS): $(STAMPS)/gds.hash
 	@tail -n 2 $(LOGS)/gds.log
 
 gds: $(FINAL_GDS)
-
-# Hand-off views: abstract, netlist and SPEF in one session, then the timing
-# model one corner a session, so no corner's delays leak into the other's
-$(STAMPS)/handoff.hash: $(FLOW_BUILD)/10_eco.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/10_eco.odb flow/handoff.tcl $(BACKEND_COMMON) $(CONSTRAINTS))
-
-$(HANDOFF)/greipaldin_eq.lef: $(STAMPS)/handoff.hash
-	@mkdir -p $(HANDOFF) $(LOGS)
-	for part in views slow fast; do \
-	  HANDOFF_PART=$$part $(BACKEND_RUN) flow/handoff.tcl > $(LOGS)/handoff_$$part.log 2>&1 \
-	    || { tail -20 $(LOGS)/handoff_$$part.log; exit 1; }; \
-	done
-	cp constraints/*.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
-
-handoff: $(HANDOFF)/greipaldin_eq.lef
 
 backend_clean:
 	rm -f $(addprefix $(FLOW_BUILD)/,6_cts.odb 7_groute.odb 8_route.odb 9_finish.odb 9_clock_trim.odb 10_eco.odb) $(FINAL_DEF) $(FINAL_GDS)
