@@ -78,7 +78,8 @@
    "+test=readout_resets +seed=7",
    "+test=histogram_forwarding +seed=8",
    "+test=wide_values +seed=9",
-   "+test=idle_commands +seed=10"
+   "+test=idle_commands +seed=10",
+   "+test=reset_overlap +seed=11 +watchdog_us=200"
   ],
   "timescale": "1ns/1ps"
  },
