@@ -8,11 +8,9 @@ samples per cycle of core_clk, sends 16 PAM4 decisions a cycle to the
 pattern checker, and gives the host the equalized slicer inputs and the
 histograms over AXI4-Stream. The die is 297.00 x 185.76 um (the outline
 fixed at RTL freeze), and the acquisition memory controller sits in the
-notch of 118.80 x 83.70 um at its northeast corner. The current routed
-layout, run g3, has 108,280 cells and 32 SRAM macros.
-
-Run g3 is the current layout and not the release. Figures that the release
-run will give are marked (release: TBD).
+notch of 118.80 x 83.70 um at its northeast corner. The released layout
+(version 1.0, run final6) has 106,818 cells and 32 SRAM macros. It is not
+signed off; the open items are listed at the end.
 
 Ports
 -----
@@ -70,8 +68,7 @@ Pin placement
 ~~~~~~~~~~~~~
 
 The table below is written by ``scripts/pin_table.py`` from the final DEF of
-a run. Pin positions change from one layout to the next, so the release
-run's table replaces it (release: TBD).
+a run. The table below is that of run final6.
 
 .. include:: pins.rst
 
@@ -110,11 +107,9 @@ inputs may toggle freely while shifting, and the functional outputs toggle
 too, so the neighbours must ignore them. The resets stay asynchronous,
 bounded to 4 ns.
 
-In run g3 the flow's own timing on the extracted wires met every path,
-the ports among them. The functional mode had +27.6 ps of setup slack at SS
-and +13.8 ps of hold slack at FF, and the shift mode +1,833 ps of setup
-slack at SS and +13.8 ps of hold slack at FF. Sign-off's slack and clock checks on the release run
-give the final figures (release: TBD).
+In run final6 sign-off's slack check met every path in both modes and at
+both corners: +11.7 ps of setup slack at SS and +10.6 ps of hold slack at
+FF in the functional mode, with the port budgets above.
 
 Clocks
 ------
@@ -150,23 +145,23 @@ scheduled groups below.
    * - domain
      - sinks
      - SS, run g3
-     - SS, release run
-     - FF, release run
+     - SS, run final6
+     - FF
    * - core_clk
      - 15,323
      - 352.2 / 362.4 / 370.1 ps
-     - (release: TBD)
-     - (release: TBD)
+     - 328.0 / 340.1 / 351.2 ps
+     - not measured
    * - host_clk
      - 832
      - 357.9 / 362.0 / 365.0 ps
-     - (release: TBD)
-     - (release: TBD)
+     - 338.2 / 341.2 / 344.8 ps
+     - not measured
    * - cfg_clk
      - 549
      - 359.8 / 362.1 / 363.5 ps
-     - (release: TBD)
-     - (release: TBD)
+     - 342.1 / 344.0 / 345.3 ps
+     - not measured
 
 The SS figures of run g3 come from its ECO stage (core_clk, and the
 host_clk and cfg_clk means as offsets of -0.4 and -0.3 ps from it) and from
@@ -178,11 +173,11 @@ paths, which is not a distribution.
 
 The core_clk neighbours must balance against the mean. The chip's clock tree
 should treat each copy's core_clk pin as a sink with an insertion of the
-measured mean, 362.4 ps at SS in run g3 and (release: TBD) at FF, so that
+measured mean, 340.1 ps at SS in run final6 (FF is not measured), so that
 the neighbours' registers see their edge when the block's registers see
 theirs on average. The specification holds that mean between 320 and 380 ps
 at SS, and the lower limit is there for the neighbours' hold. The spread
-around the mean (18.0 ps in run g3, limit 60 ps) is the block's own, and
+around the mean (23.2 ps in run final6, limit 60 ps) is the block's own, and
 its port budgets already cover it. The host fabric and the register
 requester balance against the host_clk and cfg_clk means in the same way.
 
@@ -309,12 +304,13 @@ figure                          measured                                run
 ==============================  ======================================  =======
 power at the workload, TT       266.2 mW, 212.3 mW of it in the macros  final4
 power at the workload, TT       about 267 mW                            g3
-power at the workload, TT       (release: TBD)                          release
+power at the workload, TT       264.7 mW                                final6
 static drop at the bumps, VDD   3.58% (25.0 mV)                         final4
 static drop at the bumps, VSS   6.29% (44.1 mV)                         final4
 static drop at the bumps, VDD   2.04% (14.3 mV) at (176.7, 108.8) um    g3
 static drop at the bumps, VSS   1.65% (11.6 mV) at (279.0, 56.7) um     g3
-static drop at the bumps        (release: TBD)                          release
+static drop at the bumps, VDD   1.15% (8.0 mV)                          final6
+static drop at the bumps, VSS   1.82% (12.7 mV) at (272, 56) um         final6
 ==============================  ======================================  =======
 
 The g3 figures come from the drop analysis of the sign-off run on that
@@ -357,13 +353,16 @@ SDC                    constraints for the functional and the shift mode
 skew schedule          Greipaldin-EQ skew schedule, with measured offsets
 =====================  ======================================================
 
-``make handoff`` builds the views from the final layout. None has been
-written from run g3, and the release run's views are (release: TBD).
+``make handoff`` builds the views from the final layout. Run final6 wrote
+its views with the earlier hand-off scripts; the views described in
+runs/handoff_views.rst (an abstract that keeps the L, SDC by mode and
+corner) come from ``make handoff`` at a later commit, which was checked on
+an earlier layout (run handoff1) and not yet run on final6's.
 
 Open items
 ----------
 
-The block is not signed off. These items are open at run g3:
+The block is not signed off. These items are open at run final6:
 
 .. list-table::
    :header-rows: 1
@@ -372,26 +371,18 @@ The block is not signed off. These items are open at run g3:
    * - item
      - state
      - run
-   * - static drop at the assumed bumps
-     - 2.04% on VDD and 1.65% on VSS against 2% per rail in run g3, so VDD
-       is still over by a little. Sign-off's pending row still holds
-       final4's 3.58% and 6.29%. The release run gives the final figures
-       (release: TBD)
-     - g3, final4
+   * - port buffer on ``cfg_rst_n``
+     - timing repair took the input buffer off ``cfg_rst_n``, so sign-off's
+       electrical check fails on it. The flow now buffers the ports again
+       after repair; no whole run has been made with that change
+     - final6
    * - DRC
-     - one V0.M1.AUX.3 marker in the logic at (191.06, 27.41) um, whose
-       cause is not understood. Sign-off lists it as pending. The DRC of
-       the sign-off run on g3 had not finished. The release run gives the
-       final count (release: TBD)
-     - final4
-   * - clock trim
-     - the trim stage ended after 6 rounds with 4 sinks or gate registers
-       outside its 5 ps window. Every group sink is within the 15 ps limit
-       (worst 6.6 ps off), and the project's clock check passes
-     - g3
+     - one V0.M1.AUX.3 marker at (185.19, 26.59) um, where the router
+       widened M1 around a cell's V0; the deck runs on a sample of windows
+     - final6
    * - insertion delay at FF
      - not measured by any run
-     - (release: TBD)
+     - none
    * - pins at the notch's inner corner
      - ``core_rst_n``, ``sample_valid`` and ``sample_ready`` (M4) and
        ``core_clk`` (M5) lie off their layer's routing tracks, and the
@@ -400,18 +391,14 @@ The block is not signed off. These items are open at run g3:
        between abutting buffer macros
      - g3 and clock_groups
    * - abstract over the notch
-     - the last abstract that ``make handoff`` wrote, from a layout before
-       run g3, is the 297 x 185.76 um rectangle, and its obstructions
-       cover the notch on M1 to M9. A chip placer and router would keep
-       the controller's cells and wires out of the notch
-     - (release: TBD)
+     - the abstract of run final6 came from the earlier scripts and covers
+       the notch. The current ``make handoff`` writes the L and leaves the
+       notch free (run handoff1), but has not been run on final6's layout
+     - final6, handoff1
    * - notch check on routed wires
      - the floorplan check's wire test cannot read a routed layout, so no
        check of the project covers the notch after routing
      - g3
-   * - hand-off views
-     - none written from the current layout
-     - (release: TBD)
    * - macro models
      - the macros' Liberty views are typical only, so macro timing carries
        a 10% derate and the power is an estimate

@@ -142,9 +142,16 @@ clock script checks every row of this table and writes the measured
 offsets, which the integration notes and this page then give.
 
 =================  ========  ==================================  ==================================
-group              planned   measured in run final1              measured in run final4
+group              planned   measured in run final4              measured in run final6
 =================  ========  ==================================  ==================================
-buffer             -60 ps    -65.5 ps, worst sink 17.0 ps off    -68.8 ps, worst sink 21.9 ps off
-histogram          -60 ps    -54.9 ps, worst sink 31.3 ps off    -62.4 ps, worst sink 17.2 ps off
-decision carry     +40 ps    +38.4 ps, worst sink 1.6 ps off     +38.7 ps, worst sink 1.4 ps off
+buffer             -60 ps    -68.8 ps, worst sink 21.9 ps off    -59.4 ps, worst sink 4.2 ps off
+histogram          -60 ps    -62.4 ps, worst sink 17.2 ps off    -60.7 ps, worst sink 3.8 ps off
+decision carry     +40 ps    +38.7 ps, worst sink 1.4 ps off     +41.4 ps, worst sink 1.5 ps off
 =================  ========  ==================================  ==================================
+
+In run final6 the unscheduled core_clk sinks arrived at 328.0 to 351.2 ps
+(mean 340.1 ps, skew 23.2 ps), host_clk at 338.2 to 344.8 ps and cfg_clk
+at 342.1 to 345.3 ps, all at SS on sign-off's extracted parasitics. Hold
+buffers took 4.17% of the cell area at FF (limit 7%). The clock script's
+report and the hold-buffer report of that run are quoted in
+runs/signoff_final6.rst.

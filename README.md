@@ -6,50 +6,59 @@ eight-bit samples at 16 samples per cycle, equalizes them with a 3-tap CTLE,
 a 5-tap adaptive FFE and a one-tap lookahead DFE, and sends the decisions
 east, the stored slicer inputs and histograms to the host over AXI4-Stream,
 all at 1.4 GHz (22.4 GBd). It is a flat, L-shaped ASAP7 block of about
-97,000 cells and 32 SRAM macros.
+107,000 cells and 32 SRAM macros.
 
 <img src="runs/routed_layout.png" alt="Routed layout" width="360">
 
-The routed layout of run final4. The notch at the northeast belongs to the
-acquisition memory controller.
+The routed layout of run final6, without the supply mesh: cell density in
+grey, macros in blue, the clock nets in white and the three scheduled
+groups in orange (buffer), green (histogram) and magenta (decision carry).
+The notch at the northeast belongs to the acquisition memory controller.
+The drop maps of the same run are `runs/drop_VDD.png` and
+`runs/drop_VSS.png`.
 
-## Targets and results
+## Release 1.0
 
-Figures are from the runs named in the last column, which `runs/table.csv`
-lists and the run records in `runs/` describe. Run final4 is a whole
-`make signoff` from an empty build folder (the flow of commit 1810cd1),
-and run final5 the whole `signoff run` and our own checks again on the
-same layout at commit 7b5411e, whose changes touch no stage of the flow;
-`runs/signoff.csv` holds final5's recorded figures. Both have the RTL of
-the freeze. The block is **not signed off**: final5 ends in
-SIGNOFF OPEN (26 checks pass; ir and drc open), with every miss in `signoff/pending` with its figure.
+Version 1.0 is released from run final6, a whole `make signoff` from an
+empty build folder on a clean clone of commit 04ee446 (records and pending
+rows at e0475cf, which touch no stage). **It is not signed off**: the run
+ends in SIGNOFF FAIL with 26 checks passing, electrical failing on one port
+buffer (`cfg_rst_n`, which timing repair unbuffered; the flow buffers the
+ports again after repair since commit 911471b, not yet in a whole run) and
+drc open on one V0.M1.AUX.3 marker, which `signoff/pending` lists with its
+cause. Our own checks pass 8 of 8. `runs/signoff_final6.rst` has the
+report lines, and `runs/signoff.csv` its recorded figures.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +28.3 ps | met | final4 |
-| hold at FF, both modes | 0 ps | +14.1 ps | met | final4 |
-| shift mode at SS | 4 ns | setup +1,556 ps | met | final4 |
-| throughput | 512 cycles a record | 512 | met | final4 (bench `workload`) |
-| size | about 80,000 cells | 91,174 synthesized, 107,212 routed | inside the accepted range | final4 |
-| starting utilization of the L | 63% | 62.9% | met | final4 (own check) |
-| regional density at placement (plan) | under about 60% | 58.5% of the lanes' free area; 67% of row area | met by the plan's count | placement |
-| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 338.1 to 360.9 ps, mean 347.9 ps | met | final4 (own check) |
-| unscheduled skew within a domain | 60 ps | core 22.7, host 4.4, cfg 2.3 ps | met | final4 (own check) |
-| scheduled groups within 15 ps | 15 ps | carry 1.4, buffer 21.9, histogram 17.2 ps | open | final4 (own check) |
-| hold buffers at FF | under 7% of cell area | 4.47% | met | final4 (own check) |
-| SLVT share | at most 32% | 16.7% | met | final4 (own check) |
-| port budgets and skew at port registers | as the specification | clocks check 16 of 16 | met | final4 |
-| slew, capacitance, port buffers | Liberty and SDC | electrical passes | met | final4 |
-| router markers, LVS | none | 0 markers; lvs passes | met | final4 |
-| DRC | no marker | 1 (V0.M1.AUX.3) | open | final4 |
-| static IR drop at the assumed bumps | 2% per rail | 3.58% VDD, 6.29% VSS | open | final4 |
-| equivalence, structure, crossings, gatesim on the final netlist | pass | pass | met | final4, final5 |
-| power at the workload (TT) | none set | 266.2 mW, 212.3 mW of it in the macros | recorded | final4 |
+| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +11.7 ps | met | final6 |
+| hold at FF, both modes | 0 ps | +10.6 ps | met | final6 |
+| throughput | 512 cycles a record | 512 | met | final6 (bench `workload`) |
+| size | about 80,000 cells | 91,708 synthesized, 106,818 routed | inside the accepted range | final6 |
+| starting utilization of the L | 63% | 63.0% | met | final6 (own check) |
+| die area (goal fixed at RTL freeze) | at most 55,171 um2 | 55,171 um2 | met | final6 |
+| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 328.0 to 351.2 ps, mean 340.1 ps | met | final6 (own check) |
+| unscheduled skew within a domain | 60 ps | core 23.2, host 6.6, cfg 3.2 ps | met | final6 (own check) |
+| scheduled groups within 15 ps | 15 ps | buffer 4.2, histogram 3.8, carry 1.5 ps | met | final6 (own check) |
+| hold buffers at FF | under 7% of cell area | 4.17% | met | final6 (own check) |
+| SLVT share | at most 32% | 7.0% | met | final6 (own check) |
+| port budgets and skew at port registers | as the specification | clocks 16 of 16 | met | final6 |
+| slew, capacitance, port buffers | Liberty and SDC | 12 of 13: `cfg_rst_n` has no port buffer | open | final6 |
+| router markers, LVS | none | 0; lvs passes | met | final6 |
+| DRC | no marker | 1 (V0.M1.AUX.3, sampled windows) | open | final6 |
+| static IR drop at the assumed bumps | 2% per rail | 1.15% VDD, 1.82% VSS | met | final6 |
+| equivalence, structure, crossings, gatesim on the final netlist | pass | pass | met | final6 |
+| power at the workload (TT) | none set | 264.7 mW | recorded | final6 |
 
-RTL freeze: the RTL is frozen at commit ef33c83, the last change that a
-report or a failing test asked for. Bench, coverage (100% of lines, 99.5% of
-branches) and mutants pass on it. A later RTL change needs its reason from a
-report, a review or a failing test, given in the commit.
+`signoff run --release` was not run, since the run failed and drc is open.
+The hand-off views in `build/flow/handoff/` of run final6 came from the
+earlier hand-off scripts; the current `make handoff` (below) was checked
+on an earlier layout (run handoff1, `runs/handoff_views.rst`).
+
+RTL freeze: the RTL was frozen at commit ef33c83. One change followed, at
+commit c58ae5b, whose reason is the failing directed run `reset_overlap`
+(a host reset 20 ns after a core reset cleared DROPPED_COUNT). Bench,
+coverage and mutants pass on it (run final6).
 
 ## Checking the design
 
@@ -74,12 +83,34 @@ runs, each as a step that passes or fails:
   negative case.
 
 `make signoff` (outside CI; `SIGNOFF_RECORD=--record` renews
-`runs/signoff.csv`) rebuilds the flow to GDS and the hand-off views
-(GDS, LEF, Liberty at SS and FF, the scan-inserted netlist, SPEF and the SDC
-of both modes, in `build/flow/handoff/`), runs `signoff run` whole and then
-our own checks (`scripts/signoff/`): the scan shift simulation, the
-four-state reset run in the simulator, the clock script, hold-buffer area,
-SLVT share, starting utilization and clock-path slew.
+`runs/signoff.csv`) rebuilds the flow to GDS and the hand-off views, runs
+`signoff run` whole and then our own checks (`scripts/signoff/`): the scan
+shift simulation, the four-state reset run in the simulator, the clock
+script, hold-buffer area, SLVT share, starting utilization and clock-path
+slew. `make pictures` draws the layout picture and the drop maps of a
+sign-off run into `runs/`, and `make pin-table` the pin table of the
+integration notes.
+
+`make handoff` writes the views of the routed block into
+`build/flow/handoff/`, for the chip that places it four times:
+
+| file | purpose |
+|---|---|
+| `greipaldin_eq.gds` | the routed block merged with the cells' and macros' layouts |
+| `greipaldin_eq.lef` | abstract for the chip's floorplan and router: the L as overlap shapes, nothing in the notch, pins as placed, VDD and VSS on M9 |
+| `greipaldin_eq_SS.lib`, `_FF.lib` | timing models of the functional mode |
+| `greipaldin_eq.v` | the scan-inserted, routed netlist |
+| `greipaldin_eq_SS.spef`, `_FF.spef` | its parasitics, extracted at each corner |
+| `greipaldin_eq_func_SS.sdc` and the other three | self-contained constraints of each mode and corner |
+| `greipaldin_eq_scan.stil` | the scan chains for the tester, in shift order |
+
+`make handoff-checks` reads them back: the abstract against the final DEF,
+each SDC against the project's constraints and each timing model against
+flat timing (`runs/handoff_views.rst`). Note that the kit's technology LEF
+has its overlap layer commented out, so a tool that reads the abstract
+needs a copy with that layer, or the L reads as a rectangle. The written
+skew schedule is `doc/skew_schedule.rst`, and the integration notes are
+`doc/integration.rst`.
 
 This is a flat block with no hardened partitions, so flat timing across a
 hierarchy does not apply.
