@@ -82,7 +82,7 @@ Figures are hand-off SDC / project constraints. The ECO stage's report,
 from the layout tool's own timer with both corners and both modes in one
 session, reads 12.9 ps of setup at SS and 1536.3 ps in shift.
 
-A first version resolved the numbers in the layout tool. There the helper
+A first version resolved the numbers in the layout tool. There the sign-off command's SDC procedure
 picks another reference register, and the tool gives an output the common
 clock path that it shares with that register as credit. Those numbers
 matched the layout tool's timing within 0.2 ps, but in OpenROAD the project's
