@@ -373,8 +373,9 @@ The block is not signed off. These items are open at run final6:
      - run
    * - port buffer on ``cfg_rst_n``
      - timing repair took the input buffer off ``cfg_rst_n``, so sign-off's
-       electrical check fails on it. The flow now buffers the ports again
-       after repair; no whole run has been made with that change
+       electrical check fails on it. A second buffering pass after repair
+       was tried and taken back, since it led to an unclosed route in the
+       clock trim on a rebuild
      - final6
    * - DRC
      - one V0.M1.AUX.3 marker at (185.19, 26.59) um, where the router

@@ -55,9 +55,15 @@ Causes and what followed
 The timing repair of the tree stage took the input buffer off
 ``cfg_rst_n`` after the stage had buffered every port. In final4 the port
 kept its buffer; in the rebuilt clock stages nothing after that repair
-buffers the ports again. Commit 911471b buffers bare ports again after the repair. It was
-seen to run through the tree stage on a trial build, but no whole run has
-been made with it.
+buffers the ports again. Commit 911471b buffered bare ports again after the repair. On a clean
+rebuild for the landing checks that one extra buffer changed the layout
+enough that the third round of the clock trim ended its incremental route
+with 1,061 router markers (M1 spacing to the rails near the notch corner),
+and the routing check failed, so the change was taken back (d096749). The
+trim's incremental routes do not always close within a round (run final6's
+first round ended with 3,001 markers, which its second round's route
+cleared); the stage should route again until the markers are gone before
+the port fix returns.
 
 The DRC marker is the same rule as in final4 and g3, at a new place,
 because the deck runs on a sample of windows. The router joins two

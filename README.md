@@ -23,10 +23,12 @@ Version 1.0 is released from run final6, a whole `make signoff` from an
 empty build folder on a clean clone of commit 04ee446 (records and pending
 rows at e0475cf, which touch no stage). **It is not signed off**: the run
 ends in SIGNOFF FAIL with 26 checks passing, electrical failing on one port
-buffer (`cfg_rst_n`, which timing repair unbuffered; the flow buffers the
-ports again after repair since commit 911471b, not yet in a whole run) and
-drc open on one V0.M1.AUX.3 marker, which `signoff/pending` lists with its
-cause. Our own checks pass 8 of 8. `runs/signoff_final6.rst` has the
+buffer (`cfg_rst_n`, which the tree stage's timing repair unbuffered) and
+drc open on one V0.M1.AUX.3 marker. `signoff/pending` lists both with
+their causes. A second buffering pass after repair was tried (commit
+911471b) and taken back, because on a clean rebuild it changed the layout
+so that a clock-trim round's incremental route ended with 1,061 router
+markers; the committed flow is that of run final6. Our own checks pass 8 of 8. `runs/signoff_final6.rst` has the
 report lines, and `runs/signoff.csv` its recorded figures.
 
 | target | specification | measured | state | run |
