@@ -30,3 +30,4 @@ g1,detailed route (grid of hyb),107759,15552,,42.8,0.0,-16.4,57 (global route),6
 hyb2,drop estimate (final4's placement and routing; grid with band straps),107212,15448,,,,,,,VDD 4.86% (34.0 mV at the notch corner) VSS 1.52% (10.7 mV); see power_grid.rst
 g3,ECO (grid with band straps; clock groups of clock_groups),106502,15467,,37.2,0.0,13.9,67 (global route),router 0 (sign-off's routing check),VDD 2.04% (14.3 mV) VSS 1.65% (11.6 mV); core_clk 322.3 to 338.0 ps; groups within 4.7 ps; see power_grid.rst
 final6,signoff (clean rebuild of 04ee446; release 1.0),106818,15368,63.0,11.7,0.0,10.6,64 (global route),drc 1 (sampled); router 0; lvs passes,whole sign-off FAIL: 26 pass; electrical fails (cfg_rst_n port buffer; fixed in 911471b); drc open; ir 1.15% VDD 1.82% VSS; power 264.7 mW; own checks 8 of 8; see signoff_final6.rst
+ci_911471b,landing checks on a clean clone (ECO stage),106851,15370,,6.0,0.0,6.7,66 (global route),1061 after the clock trim (M1 spacing near the notch corner; sign-off routing check fails),second port-buffer pass after repair; the trim's third round route did not close; taken back in d096749; see signoff_final6.rst
