@@ -37,7 +37,7 @@ proc route_changes {} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -output_drc $reports/10_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  route_until_clean 10_eco $reports/10_eco_drc.rpt
 }
 
 set hold_slack [worst_slack -corner fast -min]

@@ -277,37 +277,44 @@ estimate_parasitics -placement
 report_groups "after the groups"
 
 # A buffer at every port that meets logic, so the neighbour sees one known
-# pin
+# pin. Repair can take a port's buffer out again (cfg_rst_n lost its own in
+# run final6), so the ports are buffered again after it.
 set port_buffers 0
-foreach port [get_ports -quiet * -filter "direction == input"] {
-  set name [get_full_name $port]
-  if {$name in {core_clk host_clk cfg_clk}} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+proc buffer_bare_ports {} {
+  global block port_buffers
+  set first $port_buffers
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {core_clk host_clk cfg_clk}} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
   }
-  if {!$bare} continue
-  insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
-  incr port_buffers
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set name [get_full_name $port]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
+  }
+  return [expr {$port_buffers - $first}]
 }
-foreach port [get_ports -quiet * -filter "direction == output"] {
-  set name [get_full_name $port]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set driver [net_driver $net]
-  if {$driver eq "" || [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-  insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
-  incr port_buffers
-}
-puts "ports buffered: $port_buffers"
+puts "ports buffered: [buffer_bare_ports]"
 
 # Timing repair on the tree, both corners and both modes at once
 read_constraints_on_tree
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+puts "ports buffered after repair: [buffer_bare_ports]"
 detailed_placement
 
 # Repair moves the mean of the unscheduled sinks, so the root delays are

@@ -63,7 +63,8 @@ check_placement -verbose
 
 # The macros' M4 pins lie off the M4 tracks by 4 to 36 nm, so the router may
 # move tracks to the pins
-detailed_route -output_drc $reports/8_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -spread_off_track -verbose 1
+detailed_route -output_drc $reports/8_route_drc.rpt -bottom_routing_layer [lindex $route_layers 0] \
+  -top_routing_layer [lindex $route_layers 1] -spread_off_track -verbose 1
 
 # The router's patches stay only in what is written before extraction
 save_stage 8_route

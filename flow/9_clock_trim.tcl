@@ -231,7 +231,7 @@ for {set round 1} {$round <= $rounds && $left} {incr round} {
   if {[llength $changed]} { place_changed $changed }
   global_route -end_incremental
   if {[llength $changed]} {
-    detailed_route -output_drc $reports/9_clock_trim_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    route_until_clean 9_clock_trim $reports/9_clock_trim_drc.rpt
     extract
   }
   set left [outside 9_clock_trim_round_$round]

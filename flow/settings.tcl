@@ -44,6 +44,10 @@ set macro_link_pitch 1.536
 # Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+# The detailed router keeps off M1. Its M1 jogs across a cell pin's stub
+# widened the pin around the cell's own V0, which the deck flags
+# (V0.M1.AUX.3 in runs final4 and final6); pins are reached from M2.
+set route_layers {M2 M7}
 
 # Scan
 set scan_chain_count 16
