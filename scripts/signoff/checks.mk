@@ -27,10 +27,10 @@ OWN_MODES := func shift
 export SIM_RUN SIM_NETLIST_OPTIONS PNR_RUN
 
 OWN_CHECKS := scan-shift reset-x reset-x-netlist clock-schedule hold-buffers slvt-share start-utilization clock-slew
-OWN_NEGATIVE := scan-shift-cut scan-shift-enable reset-x-removed clock-schedule-shifted clock-schedule-cut \
+OWN_NEGATIVE := scan-shift-cut scan-shift-enable reset-x-removed clock-schedule-shifted clock-schedule-cut clock-insertion-no-spef \
   hold-buffers-over hold-buffers-unnamed slvt-share-over start-utilization-grown clock-slew-limited
 
-.PHONY: own-checks own-checks-negative $(OWN_CHECKS) $(addprefix negative-,$(OWN_NEGATIVE))
+.PHONY: own-checks own-checks-negative clock-insertion $(OWN_CHECKS) $(addprefix negative-,$(OWN_NEGATIVE))
 
 # Every check runs; the summary fails if one did
 own-checks:
@@ -113,6 +113,24 @@ clock-schedule: $(OWN_BUILD)/clock/schedule.tcl
 	  $(PNR_RUN) scripts/signoff/clock_schedule.tcl > $(OWN_BUILD)/clock/clock_schedule.log 2>&1; status=$$?; \
 	  grep -E '^(layout|core_clk mean|group|FAIL|PASS)' $(OWN_BUILD)/clock/clock_schedule.log; \
 	  test $$status -eq 0 && tail -n 1 $(OWN_BUILD)/clock/clock_schedule.log | grep -q '^PASS clock_schedule'
+
+# Insertion at SS and FF for the integration notes (a report, judged by no limit)
+# $(call clock_insertion,CORNER)
+define clock_insertion
+	OWN_OUT=$(OWN_BUILD)/clock OWN_CORNER=$(1) OWN_LAYOUT=$(OWN_CLOCK_LAYOUT) OWN_SPEF=$(OWN_SPEF_$(1)) \
+	  $(PNR_RUN) scripts/signoff/clock_insertion.tcl > $(OWN_BUILD)/clock/clock_insertion_$(1).log 2>&1 \
+	  || { grep -E '^FAIL' $(OWN_BUILD)/clock/clock_insertion_$(1).log; exit 1; }
+endef
+
+clock-insertion:
+	@mkdir -p $(OWN_BUILD)/clock
+	$(call clock_insertion,SS)
+	$(call clock_insertion,FF)
+	@cat $(OWN_BUILD)/clock/clock_insertion_SS.rpt $(OWN_BUILD)/clock/clock_insertion_FF.rpt
+
+negative-clock-insertion-no-spef:
+	@mkdir -p $(OWN_BUILD)/negative/clock_insertion
+	$(call expect_failure,OWN_OUT=$(OWN_BUILD)/negative/clock_insertion OWN_CORNER=FF OWN_LAYOUT=$(OWN_CLOCK_LAYOUT) OWN_SPEF= $(PNR_RUN) scripts/signoff/clock_insertion.tcl,^FAIL clock_insertion: the check could not run: no SPEF for FF)
 
 negative-clock-schedule-shifted:
 	@mkdir -p $(OWN_BUILD)/negative/clock_shifted
