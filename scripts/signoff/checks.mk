@@ -26,8 +26,8 @@ OWN_MODES := func shift
 
 export SIM_RUN SIM_NETLIST_OPTIONS PNR_RUN
 
-OWN_CHECKS := scan-shift reset-x reset-x-netlist clock-schedule hold-buffers slvt-share start-utilization clock-slew
-OWN_NEGATIVE := scan-shift-cut scan-shift-enable reset-x-removed clock-schedule-shifted clock-schedule-cut clock-insertion-no-spef \
+OWN_CHECKS := scan-shift reset-x reset-x-netlist clock-schedule hold-buffers slvt-share start-utilization clock-slew notch-wires
+OWN_NEGATIVE := scan-shift-cut scan-shift-enable reset-x-removed clock-schedule-shifted clock-schedule-cut clock-insertion-no-spef notch-wires-crossing \
   hold-buffers-over hold-buffers-unnamed slvt-share-over start-utilization-grown clock-slew-limited
 
 .PHONY: own-checks own-checks-negative clock-insertion $(OWN_CHECKS) $(addprefix negative-,$(OWN_NEGATIVE))
@@ -113,6 +113,16 @@ clock-schedule: $(OWN_BUILD)/clock/schedule.tcl
 	  $(PNR_RUN) scripts/signoff/clock_schedule.tcl > $(OWN_BUILD)/clock/clock_schedule.log 2>&1; status=$$?; \
 	  grep -E '^(layout|core_clk mean|group|FAIL|PASS)' $(OWN_BUILD)/clock/clock_schedule.log; \
 	  test $$status -eq 0 && tail -n 1 $(OWN_BUILD)/clock/clock_schedule.log | grep -q '^PASS clock_schedule'
+
+# Nothing of the routed layout in the notch, read from the final DEF
+OWN_FINAL_DEF ?= $(OWN_FLOW)/6_final.def
+OWN_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+notch-wires:
+	python3 scripts/signoff/notch_wires.py $(OWN_FINAL_DEF) --lef $(OWN_TECH_LEF)
+
+negative-notch-wires-crossing:
+	python3 scripts/signoff/notch_wires.py tests/cases/notch_wires/clean.def --lef $(OWN_TECH_LEF)
+	$(call expect_failure,python3 scripts/signoff/notch_wires.py tests/cases/notch_wires/wire_in_notch.def --lef $(OWN_TECH_LEF),^FAIL notch_wires: in the notch: 3 signal shapes)
 
 # Insertion at SS and FF for the integration notes (a report, judged by no limit)
 # $(call clock_insertion,CORNER)
