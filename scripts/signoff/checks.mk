@@ -124,10 +124,12 @@ negative-notch-wires-crossing:
 	python3 scripts/signoff/notch_wires.py tests/cases/notch_wires/clean.def --lef $(OWN_TECH_LEF)
 	$(call expect_failure,python3 scripts/signoff/notch_wires.py tests/cases/notch_wires/wire_in_notch.def --lef $(OWN_TECH_LEF),^FAIL notch_wires: in the notch: 3 signal shapes)
 
-# Insertion at SS and FF for the integration notes (a report, judged by no limit)
+# Insertion at SS and FF for the integration notes (a report, judged by no
+# limit), on the parasitics of a sign-off run (INSERTION_RUN)
+INSERTION_RUN ?= build/signoff/greipaldin_eq
 # $(call clock_insertion,CORNER)
 define clock_insertion
-	OWN_OUT=$(OWN_BUILD)/clock OWN_CORNER=$(1) OWN_LAYOUT=$(OWN_CLOCK_LAYOUT) OWN_SPEF=$(OWN_SPEF_$(1)) \
+	OWN_OUT=$(OWN_BUILD)/clock OWN_CORNER=$(1) OWN_LAYOUT=$(OWN_CLOCK_LAYOUT) OWN_SPEF=$(INSERTION_RUN)/parasitics/$(1).spef \
 	  $(PNR_RUN) scripts/signoff/clock_insertion.tcl > $(OWN_BUILD)/clock/clock_insertion_$(1).log 2>&1 \
 	  || { grep -E '^FAIL' $(OWN_BUILD)/clock/clock_insertion_$(1).log; exit 1; }
 endef

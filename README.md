@@ -88,8 +88,10 @@ runs, each as a step that passes or fails:
 `runs/signoff.csv`) rebuilds the flow to GDS and the hand-off views, runs
 `signoff run` whole and then our own checks (`scripts/signoff/`): the scan
 shift simulation, the four-state reset run in the simulator, the clock
-script, hold-buffer area, SLVT share, starting utilization and clock-path
-slew. `make pictures` draws the layout picture and the drop maps of a
+script, hold-buffer area, SLVT share, starting utilization, clock-path
+slew and the notch check on the routed DEF. `make clock-insertion`
+reports the clock arrivals of each domain and group at SS and FF on a
+sign-off run's parasitics (`INSERTION_RUN`, the whole run by default). `make pictures` draws the layout picture and the drop maps of a
 sign-off run into `runs/`, and `make pin-table` the pin table of the
 integration notes.
 
