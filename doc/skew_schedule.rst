@@ -142,16 +142,33 @@ clock script checks every row of this table and writes the measured
 offsets, which the integration notes and this page then give.
 
 =================  ========  ==================================  ==================================
-group              planned   measured in run final4              measured in run final6
+group              planned   measured in run final4              measured in run final7
 =================  ========  ==================================  ==================================
-buffer             -60 ps    -68.8 ps, worst sink 21.9 ps off    -59.4 ps, worst sink 4.2 ps off
-histogram          -60 ps    -62.4 ps, worst sink 17.2 ps off    -60.7 ps, worst sink 3.8 ps off
-decision carry     +40 ps    +38.7 ps, worst sink 1.4 ps off     +41.4 ps, worst sink 1.5 ps off
+buffer             -60 ps    -68.8 ps, worst sink 21.9 ps off    -59.2 ps, worst sink 3.5 ps off
+histogram          -60 ps    -62.4 ps, worst sink 17.2 ps off    -59.9 ps, worst sink 3.6 ps off
+decision carry     +40 ps    +38.7 ps, worst sink 1.4 ps off     +41.7 ps, worst sink 1.8 ps off
 =================  ========  ==================================  ==================================
 
-In run final6 the unscheduled core_clk sinks arrived at 328.0 to 351.2 ps
-(mean 340.1 ps, skew 23.2 ps), host_clk at 338.2 to 344.8 ps and cfg_clk
-at 342.1 to 345.3 ps, all at SS on sign-off's extracted parasitics. Hold
-buffers took 4.17% of the cell area at FF (limit 7%). The clock script's
-report and the hold-buffer report of that run are quoted in
-runs/signoff_final6.rst.
+Run final7 is the signed-off run of release 1.0. Its clock script report,
+at SS on sign-off's extracted parasitics and without derates, is::
+
+    domain             sinks   min_ps   max_ps  mean_ps  skew_ps
+    core_clk           15323    328.9    353.8    341.2     24.9
+    host_clk             832    340.0    346.3    342.9      6.4
+    cfg_clk              549    342.4    345.6    344.2      3.1
+
+    group              sinks   planned  measured worst_off     limit
+    buffer                16     -60.0     -59.2      +3.5        15
+    histogram             32     -60.0     -59.9      -3.6        15
+    decision carry         8     +40.0     +41.7      +1.8        15
+
+Every group sink is within 4 ps of its schedule. The hold-buffer report of
+the same run counts the cells that timing repair added for hold::
+
+    layout build/flow/6_final.odb: 7798 cells named hold*, 642.2 of 15370.4 um2 of standard cells, 4.18%
+    hold buffers reported by repair in the logs: 7798 (6_cts.log 2946 7_groute.log 4852)
+    PASS hold_buffers: 4.18% of the cell area in hold buffers, limit 7%
+
+At FF the same tree gives the groups smaller offsets, because every delay
+shrinks (buffer -31.2 ps, histogram -27.7 ps and decision carry +27.5 ps
+against a core_clk mean of 200.0 ps, from ``make clock-insertion``).
