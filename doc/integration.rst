@@ -9,8 +9,8 @@ pattern checker, and gives the host the equalized slicer inputs and the
 histograms over AXI4-Stream. The die is 297.00 x 185.76 um (the outline
 fixed at RTL freeze), and the acquisition memory controller sits in the
 notch of 118.80 x 83.70 um at its northeast corner. The released layout
-(version 1.0, run final6) has 106,818 cells and 32 SRAM macros. It is not
-signed off; the open items are listed at the end.
+(version 1.0, run final7) has 106,851 cells and 32 SRAM macros. The open
+items are listed at the end.
 
 Ports
 -----
@@ -68,7 +68,7 @@ Pin placement
 ~~~~~~~~~~~~~
 
 The table below is written by ``scripts/pin_table.py`` from the final DEF of
-a run. The table below is that of run final6.
+a run. The table below is that of run final7.
 
 .. include:: pins.rst
 
@@ -107,15 +107,15 @@ inputs may toggle freely while shifting, and the functional outputs toggle
 too, so the neighbours must ignore them. The resets stay asynchronous,
 bounded to 4 ns.
 
-In run final6 sign-off's slack check met every path in both modes and at
-both corners: +11.7 ps of setup slack at SS and +10.6 ps of hold slack at
+In run final7 sign-off's slack check met every path in both modes and at
+both corners: +15.3 ps of setup slack at SS and +11.5 ps of hold slack at
 FF in the functional mode, with the port budgets above.
 
 Clocks
 ------
 
 ==========  =========  ========  ===============  ===================================  ==========
-clock       frequency  period    uncertainty,     pin (run g3)                         mode
+clock       frequency  period    uncertainty,     pin (run final7)                     mode
                                  setup / hold
 ==========  =========  ========  ===============  ===================================  ==========
 core_clk    1.4 GHz    714 ps    20 / 8 ps        notch's south edge, x = 178.800, M5  functional
@@ -138,46 +138,38 @@ three domains have about the same insertion. The figures for core_clk are those 
 the unscheduled sinks, which are every core_clk register except the
 scheduled groups below.
 
-.. list-table:: Insertion delay, minimum / mean / maximum
+.. list-table:: Insertion delay in run final7, minimum / mean / maximum
    :header-rows: 1
-   :widths: 14 10 26 25 25
+   :widths: 16 10 37 37
 
    * - domain
      - sinks
-     - SS, run g3
-     - SS, run final6
+     - SS
      - FF
    * - core_clk
      - 15,323
-     - 352.2 / 362.4 / 370.1 ps
-     - 328.0 / 340.1 / 351.2 ps
-     - not measured
+     - 328.9 / 341.2 / 353.8 ps
+     - 187.7 / 200.0 / 215.4 ps
    * - host_clk
      - 832
-     - 357.9 / 362.0 / 365.0 ps
-     - 338.2 / 341.2 / 344.8 ps
-     - not measured
+     - 340.0 / 342.9 / 346.3 ps
+     - 189.5 / 193.4 / 197.9 ps
    * - cfg_clk
      - 549
-     - 359.8 / 362.1 / 363.5 ps
-     - 342.1 / 344.0 / 345.3 ps
-     - not measured
+     - 342.4 / 344.2 / 345.6 ps
+     - 194.4 / 195.8 / 197.5 ps
 
-The SS figures of run g3 come from its ECO stage (core_clk, and the
-host_clk and cfg_clk means as offsets of -0.4 and -0.3 ps from it) and from
-the project's clock check on g3's layout and extracted parasitics, which
-gives the same core_clk figures and the ranges of the other two. No run has
-measured the insertion at FF. The flow and the clock check time the clock
-trees at SS only, and the FF hold reports show the clock arrival on single
-paths, which is not a distribution.
+``make clock-insertion`` reads these from the final layout with sign-off's
+extracted parasitics of each corner, without derates. The SS figures agree
+with the project's clock check of the same run.
 
 The core_clk neighbours must balance against the mean. The chip's clock tree
 should treat each copy's core_clk pin as a sink with an insertion of the
-measured mean, 340.1 ps at SS in run final6 (FF is not measured), so that
-the neighbours' registers see their edge when the block's registers see
-theirs on average. The specification holds that mean between 320 and 380 ps
-at SS, and the lower limit is there for the neighbours' hold. The spread
-around the mean (23.2 ps in run final6, limit 60 ps) is the block's own, and
+measured mean, 341.2 ps at SS and 200.0 ps at FF in run final7, so that the
+neighbours' registers see their edge when the block's registers see theirs
+on average. The specification holds that mean between 320 and 380 ps at SS,
+and the lower limit is there for the neighbours' hold. The spread around
+the mean (24.9 ps at SS in run final7, limit 60 ps) is the block's own, and
 its port budgets already cover it. The host fabric and the register
 requester balance against the host_clk and cfg_clk means in the same way.
 
@@ -185,18 +177,19 @@ Skew schedule
 ~~~~~~~~~~~~~
 
 Three groups of core_clk sinks are clocked at planned offsets from the
-unscheduled mean, as the Greipaldin-EQ skew schedule explains.
+unscheduled mean, as the Greipaldin-EQ skew schedule explains. The offsets
+are set at SS and shrink with the cell delays at FF.
 
-==============  =========================================  ========  ==================================
-group           sinks                                      planned   measured in run g3 (SS)
-==============  =========================================  ========  ==================================
-buffer          clock pins of the 16 ``fakeram_256x64``    -60 ps    -61.1 ps, worst sink +4.2 ps off
+==============  ========================================  ========  ================  ================
+group           sinks                                     planned   run final7, SS    run final7, FF
+==============  ========================================  ========  ================  ================
+buffer          clock pins of the 16 ``fakeram_256x64``   -60 ps    -59.2 ps          -31.2 ps
                 macros
-histogram       both clock pins of the 16                  -60 ps    -59.3 ps, worst sink +6.6 ps off
+histogram       both clock pins of the 16                 -60 ps    -59.9 ps          -27.7 ps
                 ``fakeregfile_128x64`` macros
-decision carry  the eight carry register copies in the     +40 ps    +38.0 ps, worst sink -2.1 ps off
+decision carry  the eight carry register copies in the    +40 ps    +41.7 ps          +27.5 ps
                 decision resolver
-==============  =========================================  ========  ==================================
+==============  ========================================  ========  ================  ================
 
 A neighbour sees nothing of the schedule. No scheduled sink launches or
 captures a port, every port register is an unscheduled sink, and the port
@@ -261,7 +254,7 @@ feeds the next from its inverting output, and the scan-inserted netlist of
 the hand-off gives the order and the polarity.
 
 ===========  ========  ===================
-chain ``k``  clock     flip-flops (run g3)
+chain ``k``  clock     flip-flops (run final7)
 ===========  ========  ===================
 0            cfg_clk   545
 1 to 13      core_clk  1,095 each
@@ -269,15 +262,15 @@ chain ``k``  clock     flip-flops (run g3)
 15           host_clk  828
 ===========  ========  ===================
 
-That is 16,700 scan flip-flops in run g3, and a load takes 1,095 shift
+That is 16,700 scan flip-flops in run final7, and a load takes 1,095 shift
 cycles (4.38 us at 250 MHz).
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of
-its grid, 1.92 um wide, 37 per net in run g3 with one strap of each net
-every 8 um and the two nets 4 um apart. Signals stay on M1 to M7, and
+its grid, 1.92 um wide, 37 per net in run final7 with one strap of each net
+every 8 um and the two nets 4 um apart. Signals are routed on M2 to M7, and
 nothing of the block's grid lies in the notch.
 
 The grid was designed and checked for feed points at an assumed bump array,
@@ -293,7 +286,7 @@ and the chip's grid must supply at least that at the block's M9:
 
 ``scripts/power_sources.py`` writes these feed points from the grid into
 ``signoff/power_sources.toml``, which sign-off's drop check uses, and the
-file matches run g3's grid. The block's static drop target is 2% per rail
+file matches run final7's grid. The block's static drop target is 2% per rail
 (14 mV at 0.7 V) from these feed points down to the cells at the workload's
 power. That is the block's own
 share, and the drop in the chip's grid and package above the feed points
@@ -302,30 +295,22 @@ adds to it.
 ==============================  ======================================  =======
 figure                          measured                                run
 ==============================  ======================================  =======
-power at the workload, TT       266.2 mW, 212.3 mW of it in the macros  final4
-power at the workload, TT       about 267 mW                            g3
-power at the workload, TT       264.7 mW                                final6
-static drop at the bumps, VDD   3.58% (25.0 mV)                         final4
-static drop at the bumps, VSS   6.29% (44.1 mV)                         final4
-static drop at the bumps, VDD   2.04% (14.3 mV) at (176.7, 108.8) um    g3
-static drop at the bumps, VSS   1.65% (11.6 mV) at (279.0, 56.7) um     g3
-static drop at the bumps, VDD   1.15% (8.0 mV)                          final6
-static drop at the bumps, VSS   1.82% (12.7 mV) at (272, 56) um         final6
+power at the workload, TT       264.8 mW, 212.3 mW of it in the macros  final7
+static drop at the bumps, VDD   1.15% (8.05 mV) at (143.3, 140.1) um    final7
+static drop at the bumps, VSS   1.71% (12.0 mV) at (279.1, 56.7) um     final7
 ==============================  ======================================  =======
 
-The g3 figures come from the drop analysis of the sign-off run on that
-layout, read before the run had finished, so its verdict and its power
-check's own figure were not yet there. The worst VDD point of g3 is a cell
-just west of the notch's west edge, and VDD is still over the 2% target
-there (see the open items). Four copies draw about 1.06 W at the workload
-by run final4's figure. The macros' Liberty views are typical only, so
-every figure that rests on them, the power among them, is an estimate.
+The worst VSS point is a cell near the east edge, south of the notch, and
+the drop maps of the run are runs/drop_VDD.png and runs/drop_VSS.png. Four
+copies draw about 1.06 W at the workload. The macros' Liberty views are
+typical only, so every figure that rests on them, the power among them, is
+an estimate.
 
 The notch
 ---------
 
 The notch is the rectangle from (178.20, 102.06) um to the die's northeast
-corner (297.00, 185.76) um in run g3, and it belongs to the acquisition memory
+corner (297.00, 185.76) um in run final7, and it belongs to the acquisition memory
 controller. The block puts no rows, cells, wires, vias, supply shapes or
 pins there. The floorplan cuts the rows back and blocks every routing layer
 from M1 to M9 over the notch, and the grid stage cuts every supply strap
@@ -333,10 +318,10 @@ back to its edges (``flow/notch.tcl``). The pins on the inner edges stand
 0.1 um inside the L.
 
 The floorplan check holds the floorplan and the placed layout to this: no
-rows, instances, signal wires, supply shapes or pin shapes in the notch. On
-run g3's final layout its rows and instances checks pass, but its wire
-check cannot read routed wires and stopped. Read directly, g3's final DEF
-has no routed wire point, via or cell origin inside the notch.
+rows, instances, signal wires, supply shapes or pin shapes in the notch.
+It cannot read routed wires, so the own check ``notch-wires`` reads the
+final DEF instead and finds no wire, via, cell origin or pin shape in the
+notch in run final7.
 
 Hand-off views
 --------------
@@ -353,16 +338,19 @@ SDC                    constraints for the functional and the shift mode
 skew schedule          Greipaldin-EQ skew schedule, with measured offsets
 =====================  ======================================================
 
-``make handoff`` builds the views from the final layout. Run final6 wrote
-its views with the earlier hand-off scripts; the views described in
-runs/handoff_views.rst (an abstract that keeps the L, SDC by mode and
-corner) come from ``make handoff`` at a later commit, which was checked on
-an earlier layout (run handoff1) and not yet run on final6's.
+``make handoff`` builds the views from the final layout, and run final7's
+views are those of release 1.0. ``make handoff-checks`` read them back on
+that run: the abstract against the final DEF (the L as two overlap shapes,
+nothing in the notch, 548 pins as placed), each hand-off SDC against the
+project's constraints within 1 ps, and each timing model against flat
+timing within 2 ps (runs/handoff_views.rst). A tool that reads the abstract
+needs a technology LEF with the overlap layer, which the kit's has
+commented out.
 
 Open items
 ----------
 
-The block is not signed off. These items are open at run final6:
+Run final7 is signed off (SIGNOFF PASS). These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -371,35 +359,19 @@ The block is not signed off. These items are open at run final6:
    * - item
      - state
      - run
-   * - port buffer on ``cfg_rst_n``
-     - timing repair took the input buffer off ``cfg_rst_n``, so sign-off's
-       electrical check fails on it. A second buffering pass after repair
-       was tried and taken back, since it led to an unclosed route in the
-       clock trim on a rebuild
-     - final6
-   * - DRC
-     - one V0.M1.AUX.3 marker at (185.19, 26.59) um, where the router
-       widened M1 around a cell's V0; the deck runs on a sample of windows
-     - final6
-   * - insertion delay at FF
-     - not measured by any run
-     - none
    * - pins at the notch's inner corner
      - ``core_rst_n``, ``sample_valid`` and ``sample_ready`` (M4) and
        ``core_clk`` (M5) lie off their layer's routing tracks, and the
        router flags each of them, so a chip router that connects to them
        may meet the same. The router also leaves 12 spacing markers
-       between abutting buffer macros
-     - g3 and clock_groups
-   * - abstract over the notch
-     - the abstract of run final6 came from the earlier scripts and covers
-       the notch. The current ``make handoff`` writes the L and leaves the
-       notch free (run handoff1), but has not been run on final6's layout
-     - final6, handoff1
-   * - notch check on routed wires
-     - the floorplan check's wire test cannot read a routed layout, so no
-       check of the project covers the notch after routing
-     - g3
+       between abutting buffer macros. Sign-off's routing check does not
+       count either kind
+     - final7
+   * - DRC sample
+     - sign-off's deck reads 114 of the die's 570 windows. The pattern that
+       it found in earlier runs came from router wires on M1, and run
+       final7 has none
+     - final7
    * - macro models
      - the macros' Liberty views are typical only, so macro timing carries
        a 10% derate and the power is an estimate

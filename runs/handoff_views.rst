@@ -1,12 +1,13 @@
-Hand-off views, run handoff1
-============================
+Hand-off views, runs final7 and handoff1
+========================================
 
-Run handoff1 is ``make handoff``, ``make handoff-checks`` and
-``make handoff-checks-negative``, each with ``HANDOFF_CPUS=6
-HANDOFF_THREADS=1``, on a routed build of the flow whose ECO stage reported
-setup WNS 12.9 ps at SS and hold WNS 13.9 ps at FF in the functional mode.
-On one core the views took 24 minutes, most of it in the four SDC sessions,
-the checks 13 and the negative cases 5.
+The views of release 1.0 come from run final7: ``make handoff`` inside its
+``make signoff`` on a clean clone of cb4097c, then ``make handoff-checks``
+and ``make handoff-checks-negative`` on the same build, with the default
+``HANDOFF_CPUS`` and ``HANDOFF_THREADS=8``. The checks took about 10
+minutes. Run handoff1 had first run the same scripts on an earlier layout
+(ECO setup WNS 12.9 ps at SS), on one core, and its figures are kept below
+where they explain a design choice.
 
 The views
 ---------
@@ -20,12 +21,12 @@ file in ``build/flow/handoff/``            state
 ``greipaldin_eq_SS.spef``, ``_FF.spef``    extracted afresh, one corner a session
 ``greipaldin_eq_SS.lib``, ``_FF.lib``      timing model, one corner a session, compared with flat timing
 ``greipaldin_eq_func_SS.sdc`` and 3 more   self-contained SDC of each mode and corner, checked
-``greipaldin_eq_scan.stil``                16 chains, 16,695 flops, as STIL ScanStructures
+``greipaldin_eq_scan.stil``                16 chains, 16,700 flops, as STIL ScanStructures
 ``greipaldin_eq.sha256``                   checksums of the views, written last
 =========================================  ===========================================================
 
 The kit has one set of extraction rules, so the SS and FF parasitics are the
-same. Their total capacitance agrees with ``6_final.spef`` to 0.01 fF, the
+same. In run handoff1 their total capacitance agreed with ``6_final.spef`` to 0.01 fF, the
 last digit written.
 
 Abstract
@@ -42,13 +43,12 @@ back in OpenROAD beside ``6_final.def``::
     DEF notch (178.2 102.06 297 185.76), blocked on M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad
     LEF overlap shapes: (0 0 297 102.06) (0 102.06 178.2 185.76)
     Pins: DEF 548, LEF 548
-      notch south M5 129 129, notch west M4 3 3, south M5 33 33, east M4 19 19,
-      east M6 14 14, west M4 201 201, west M6 147 147, supply M9 74 74
+      south M5 33 33, supply M9 74 74, west M4 203 203, west M6 145 145, ...
     M5     326   99.987%      6.052
     M9     268   50.826%  22239.938
     PASS handoff_lef: outline, notch, 548 pins and obstructions on 9 layers agree with the DEF
 
-M9 is half open because the supply straps are the pins themselves.
+That is run final7. M9 is half open because the supply straps are the pins themselves.
 
 SDC
 ---
@@ -72,15 +72,17 @@ clock and on each port's own max and min slack.
 ==============  =================  ===============  ============================
 mode, corner    setup WNS (ps)     hold WNS (ps)    largest difference (ps)
 ==============  =================  ===============  ============================
-func, SS        18.0 / 18.0        18.7 / 18.7      0.0005 (a readout_tdata port)
-func, FF        194.1 / 194.1      13.9 / 13.9      0.0005
-shift, SS       1536.9 / 1536.9    18.7 / 18.7      0.001
-shift, FF       2176.5 / 2176.5    14.1 / 14.1      0.0005
+func, SS        7.3 / 7.3          23.9 / 23.9      below 0.05
+func, FF        192.6 / 192.6      10.3 / 10.3      below 0.05
+shift, SS       1822.1 / 1822.1    23.9 / 23.9      below 0.05
+shift, FF       2326.8 / 2326.8    9.3 / 9.3        below 0.05
 ==============  =================  ===============  ============================
 
-Figures are hand-off SDC / project constraints. The ECO stage's report,
-from the layout tool's own timer with both corners and both modes in one
-session, reads 12.9 ps of setup at SS and 1536.3 ps in shift.
+Figures are hand-off SDC / project constraints in run final7. Both sides
+read the hand-off SPEF, which the layout tool extracts. Sign-off's own
+extraction gave +15.3 ps of setup and +11.5 ps of hold for the same layout,
+so the SPEF, not the SDC, makes the difference of 8 ps at SS. In run
+handoff1 the largest difference of any port was 0.001 ps.
 
 A first version resolved the numbers in the layout tool. There the sign-off command's SDC procedure
 picks another reference register, and the tool gives an output the common
@@ -107,17 +109,20 @@ sample_data         128    0.0 / 0.0       0.0 / 0.0
 sample_valid        1      0.0 / 0.0       0.0 / 0.0
 readout_tready      1      0.0 / 0.0       0.0 / 0.0
 reg_* inputs        50     0.0 / 0.0       0.0 / 0.0
-sample_ready        1      -0.7 / 0.0      -0.3 / -0.2
-decision_*          33     -0.8 / -0.6     -0.5 / -0.3
-readout_* outputs   260    -0.7 / -0.5     -0.4 / -0.3
-reg_ack, reg_rdata  33     -0.6 / -0.6     -0.4 / -0.3
-core_rst_n          1      +272.2 / -      +169.2 / -      not judged
-host_rst_n          1      +282.3 / -      +157.5 / -      not judged
-cfg_rst_n           1      +284.5 / -      +158.9 / -      not judged
-scan_in             16     +283.1 / -      +169.2 / -      not judged
-scan_out            16     -329.8 / -      -200.9 / -      not judged
-clock ports         3      down to -329.8  down to -200.9  not judged
+sample_ready        1      -0.5 / 0.0      -0.3 / -0.2
+decision_*          33     -0.6 / -0.5     -0.5 / -0.3
+readout_* outputs   260    -1.0 / -0.4     -0.6 / -0.3
+reg_ack, reg_rdata  33     -1.0 / -0.5     -0.5 / -0.3
+core_rst_n          1      +265.6 / -      +166.4 / -      not judged
+host_rst_n          1      +270.7 / -      +159.7 / -      not judged
+cfg_rst_n           1      +280.2 / -      +166.1 / -      not judged
+scan_in             16     +278.1 / -      +171.2 / -      not judged
+scan_out            16     -324.0 / -      -193.4 / -      not judged
+clock ports         3      down to -324.0  down to -189.7  not judged
 ==================  =====  ==============  ==============  ==========
+
+That is run final7: ``PASS model_SS`` and ``PASS model_FF``, 17 port buses
+within 2.0 ps and 8 listed only.
 
 The model's setup and hold arcs already hold the block's 5% derate, and its
 clock-to-output arcs do not. Without the derate in the model's session the
@@ -126,8 +131,8 @@ model's delay arcs as ``set_timing_derate -cell_delay`` does.
 
 The resets, ``scan_in`` and ``scan_out`` are bounded by max delays that
 ignore clock latency. The model's arcs carry that latency, so under the same
-bound the model reads those inputs 157 to 285 ps optimistic and ``scan_out``
-201 to 330 ps pessimistic. A clock port's slack covers the block's internal
+bound the model reads those inputs 160 to 281 ps optimistic and ``scan_out``
+193 to 324 ps pessimistic (run final7). A clock port's slack covers the block's internal
 paths, which the model leaves out. These rows are listed and not judged.
 
 Scan chains and negative cases
@@ -136,17 +141,18 @@ Scan chains and negative cases
 The scan description is traced in the hand-off netlist and held to the
 flow's chain report, chain by chain (length and last flop)::
 
-    SCAN DESCRIPTION PASS: 16 chains, 16695 flops, lengths 545 to 1095, as the flow's report lists them
+    SCAN DESCRIPTION PASS: 16 chains, 16700 flops, lengths 545 to 1095, as the flow's report lists them
 
-Each check failed on its bad input (``make handoff-checks-negative``)::
+Each check failed on its bad input (``make handoff-checks-negative``, run
+final7)::
 
     FAIL handoff_lef: 1 obstructions on M5 reach into the notch, such as (285 155.76 287 175.76)
     FAIL handoff_lef: pin sample_valid: shapes differ from the DEF's, such as M4 (177.6 104.048 178.1 104.072), ...
     FAIL handoff_lef: no overlap shapes: the outline reads as a rectangle
-    FAIL sdc_spoiled: port cfg_clk max slack 134.4 ps against 148.4 ps; port sample_data[0] max slack
-      132.6 ps against 137.6 ps; port sample_valid max slack 132.9 ps against 137.9 ps; port scan_out[9]
-      max slack 147.0 ps against 161.0 ps
-    FAIL model_spoiled: port sample_valid max slack 122.2 ps against 132.2 ps
+    FAIL sdc_spoiled: port cfg_clk max slack 145.3 ps against 159.3 ps; port sample_data[11] max slack
+      172.8 ps against 177.8 ps; port sample_valid max slack 180.1 ps against 185.1 ps; port scan_out[0]
+      max slack 145.3 ps against 159.3 ps
+    FAIL model_spoiled: port sample_valid max slack 173.1 ps against 183.1 ps
     SCAN DESCRIPTION FAIL: chain 3: 1095 flops in the netlist, 1 in build/flow/handoff_check/negative/scan_chains.rpt
 
 Not checked
