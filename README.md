@@ -10,7 +10,7 @@ all at 1.4 GHz (22.4 GBd). It is a flat, L-shaped ASAP7 block of about
 
 <img src="runs/routed_layout.png" alt="Routed layout" width="360">
 
-The routed layout of run final6, without the supply mesh: cell density in
+The routed layout of run final7, without the supply mesh: cell density in
 grey, macros in blue, the clock nets in white and the three scheduled
 groups in orange (buffer), green (histogram) and magenta (decision carry).
 The notch at the northeast belongs to the acquisition memory controller.
@@ -19,48 +19,48 @@ The drop maps of the same run are `runs/drop_VDD.png` and
 
 ## Release 1.0
 
-Version 1.0 is released from run final6, a whole `make signoff` from an
-empty build folder on a clean clone of commit 04ee446 (records and pending
-rows at e0475cf, which touch no stage). **It is not signed off**: the run
-ends in SIGNOFF FAIL with 26 checks passing, electrical failing on one port
-buffer (`cfg_rst_n`, which the tree stage's timing repair unbuffered) and
-drc open on one V0.M1.AUX.3 marker. `signoff/pending` lists both with
-their causes. A second buffering pass after repair was tried (commit
-911471b) and taken back, because on a clean rebuild it changed the layout
-so that a clock-trim round's incremental route ended with 1,061 router
-markers; the committed flow is that of run final6. Our own checks pass 8 of 8. `runs/signoff_final6.rst` has the
-report lines, and `runs/signoff.csv` its recorded figures.
+Version 1.0 is released from run final7, a whole `make signoff` from an
+empty build folder on a clean clone of commit cb4097c, and it is signed
+off: **SIGNOFF PASS**, 28 checks passing and none open. `signoff run
+--release` on the same build is recorded in `runs/release_final7.rst`, and
+`signoff/pending` is empty. Our own checks pass 8 of 8, and the notch check
+that landed after cb4097c passes on the same layout.
+`runs/signoff_final7.rst` has the report lines, and `runs/signoff.csv` its
+recorded figures. The commits after cb4097c change records, documents and
+own checks only, and no stage of the flow.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +11.7 ps | met | final6 |
-| hold at FF, both modes | 0 ps | +10.6 ps | met | final6 |
-| throughput | 512 cycles a record | 512 | met | final6 (bench `workload`) |
-| size | about 80,000 cells | 91,708 synthesized, 106,818 routed | inside the accepted range | final6 |
-| starting utilization of the L | 63% | 63.0% | met | final6 (own check) |
-| die area (goal fixed at RTL freeze) | at most 55,171 um2 | 55,171 um2 | met | final6 |
-| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 328.0 to 351.2 ps, mean 340.1 ps | met | final6 (own check) |
-| unscheduled skew within a domain | 60 ps | core 23.2, host 6.6, cfg 3.2 ps | met | final6 (own check) |
-| scheduled groups within 15 ps | 15 ps | buffer 4.2, histogram 3.8, carry 1.5 ps | met | final6 (own check) |
-| hold buffers at FF | under 7% of cell area | 4.17% | met | final6 (own check) |
-| SLVT share | at most 32% | 7.0% | met | final6 (own check) |
-| port budgets and skew at port registers | as the specification | clocks 16 of 16 | met | final6 |
-| slew, capacitance, port buffers | Liberty and SDC | 12 of 13: `cfg_rst_n` has no port buffer | open | final6 |
-| router markers, LVS | none | 0; lvs passes | met | final6 |
-| DRC | no marker | 1 (V0.M1.AUX.3, sampled windows) | open | final6 |
-| static IR drop at the assumed bumps | 2% per rail | 1.15% VDD, 1.82% VSS | met | final6 |
-| equivalence, structure, crossings, gatesim on the final netlist | pass | pass | met | final6 |
-| power at the workload (TT) | none set | 264.7 mW | recorded | final6 |
+| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +15.3 ps | met | final7 |
+| hold at FF, both modes | 0 ps | +11.5 ps | met | final7 |
+| throughput | 512 cycles a record | 512 | met | final7 (bench `workload`) |
+| size | about 80,000 cells | 91,708 synthesized, 106,851 routed | inside the accepted range | final7 |
+| starting utilization of the L | 63% | 63.0% | met | final7 (own check) |
+| die area (goal fixed at RTL freeze) | at most 55,171 um2 | 55,171 um2 | met | final7 |
+| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 328.9 to 353.8 ps, mean 341.2 ps | met | final7 (own check) |
+| unscheduled skew within a domain | 60 ps | core 24.9, host 6.4, cfg 3.1 ps | met | final7 (own check) |
+| scheduled groups within 15 ps | 15 ps | buffer 3.5, histogram 3.6, carry 1.8 ps | met | final7 (own check) |
+| hold buffers at FF | under 7% of cell area | 4.18% | met | final7 (own check) |
+| SLVT share | at most 32% | 7.0% | met | final7 (own check) |
+| port budgets and skew at port registers | as the specification | clocks 16 of 16 | met | final7 |
+| slew, capacitance, port buffers | Liberty and SDC | 13 of 13 | met | final7 |
+| router markers, LVS | none | 0; lvs passes | met | final7 |
+| DRC | no marker | 0 (sampled windows; no router wire on M1) | met | final7 |
+| static IR drop at the assumed bumps | 2% per rail | 1.15% VDD, 1.71% VSS | met | final7 |
+| equivalence, structure, crossings, gatesim on the final netlist | pass | pass | met | final7 |
+| nothing in the notch after routing | none | none | met | final7 (own check) |
+| power at the workload (TT) | none set | 264.8 mW, 212.3 mW of it in the macros | recorded | final7 |
 
-`signoff run --release` was not run, since the run failed and drc is open.
-The hand-off views in `build/flow/handoff/` of run final6 came from the
-earlier hand-off scripts; the current `make handoff` (below) was checked
-on an earlier layout (run handoff1, `runs/handoff_views.rst`).
+The hand-off views of run final7 were built by its `make signoff` and read
+back by `make handoff-checks` (`runs/handoff_views.rst`). What stays open
+is listed in the integration notes: the macros' timing and power rest on
+typical-only views, the deck samples windows, and four pins at the notch's
+inner corner lie off their layer's tracks.
 
 RTL freeze: the RTL was frozen at commit ef33c83. One change followed, at
 commit c58ae5b, whose reason is the failing directed run `reset_overlap`
 (a host reset 20 ns after a core reset cleared DROPPED_COUNT). Bench,
-coverage and mutants pass on it (run final6).
+coverage and mutants pass on it (run final7).
 
 ## Checking the design
 
@@ -91,9 +91,10 @@ shift simulation, the four-state reset run in the simulator, the clock
 script, hold-buffer area, SLVT share, starting utilization, clock-path
 slew and the notch check on the routed DEF. `make clock-insertion`
 reports the clock arrivals of each domain and group at SS and FF on a
-sign-off run's parasitics (`INSERTION_RUN`, the whole run by default). `make pictures` draws the layout picture and the drop maps of a
-sign-off run into `runs/`, and `make pin-table` the pin table of the
-integration notes.
+sign-off run's parasitics (`INSERTION_RUN`, the whole run by default).
+`make pictures` draws the layout picture and the drop maps of a sign-off
+run into `runs/`, and `make pin-table` the pin table of the integration
+notes.
 
 `make handoff` writes the views of the routed block into
 `build/flow/handoff/`, for the chip that places it four times:
