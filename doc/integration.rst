@@ -368,9 +368,10 @@ Run final7 is signed off (SIGNOFF PASS). These items stay open:
        count either kind
      - final7
    * - DRC sample
-     - sign-off's deck reads 114 of the die's 570 windows. The pattern that
-       it found in earlier runs came from router wires on M1, and run
-       final7 has none
+     - sign-off's deck reads 114 of the die's 570 windows a run, and two
+       draws (the default and seed 2) passed on run final7. The pattern
+       that it found in earlier runs came from router wires on M1, and
+       run final7 has none
      - final7
    * - macro models
      - the macros' Liberty views are typical only, so macro timing carries

@@ -61,7 +61,11 @@ sides. The detailed router now keeps off M1 (``route_layers`` in
 ``flow/settings.tcl``), and pins are reached from M2. The final layout has
 no M1 wire (final6 had 1,720 um), and the sampled deck finds no marker. The
 deck reads 114 of 570 windows, so the absence of the M1 wires, not the
-sample, is what rules the pattern out elsewhere.
+sample, is what rules the pattern out elsewhere. A second draw of windows
+on the same layout (``signoff run --only drc --seed 2``) also passed::
+
+    PASS  drc          3 of 3 items passed, 2144 s
+            note: the deck ran on 114 of the die's 570 windows; --seed draws others
 
 The tree stage's timing repair had taken the port buffer off
 ``cfg_rst_n``. Ports are buffered again after the repair (``ports buffered
