@@ -33,3 +33,4 @@ final6,signoff (clean rebuild of 04ee446; release 1.0),106818,15368,63.0,11.7,0.
 ci_911471b,landing checks on a clean clone (ECO stage),106851,15370,,6.0,0.0,6.7,66 (global route),1061 after the clock trim (M1 spacing near the notch corner; sign-off routing check fails),second port-buffer pass after repair; the trim's third round route did not close; taken back in d096749; see signoff_final6.rst
 t1,routing checks on a rebuild (commit 0afa9f0 before landing: router off M1; route until clean; ports buffered after repair),106851,15370,,15.3,0.0,11.5,66 (global route),drc 0 (sampled); router 16 = full route (12 macro abutment + 4 off-grid pins); sign-off routing passes,slack electrical routing drc by signoff --only: all pass but the stale pending rows; M1 wire 0 um (final6 1720 um); trim passes each closed at the first call; see signoff_final7.rst
 final7,signoff (clean rebuild of cb4097c; release 1.0),106851,15370,63.0,15.3,0.0,11.5,66 (global route),drc 0 (sampled); router 0; lvs passes,whole sign-off PASS: 28 pass; ir 1.15% VDD 1.71% VSS; power 264.8 mW (macros 212.3); own checks 8 of 8 and notch-wires; see signoff_final7.rst
+ci_0e469ab,landing checks on a clean clone (.ci/run with an empty HOME),106851,15370,,,,,,router 0 (sign-off routing check passes),13 of 13 steps pass in about 41 minutes; same layout as final7
