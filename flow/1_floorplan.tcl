@@ -82,8 +82,8 @@ proc macros_of {path master} {
 
 # A row of mirrored pairs from x_start eastwards: the left macro of a pair is
 # flipped so its pins face the right one's across the channel, and pairs stand
-# back to back.
-proc place_pair_row {names x_start y channel} {
+# back to back, back_gap apart
+proc place_pair_row {names x_start y channel back_gap} {
   set x $x_start
   set index 0
   foreach name $names {
@@ -94,19 +94,20 @@ proc place_pair_row {names x_start y channel} {
       set x [expr {$x + $width + $channel}]
     } else {
       place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-      set x [expr {$x + $width}]
+      set x [expr {$x + $width + $back_gap}]
     }
     incr index
   }
   return $x
 }
 
-proc pair_row_width {names channel} {
+proc pair_row_width {names channel back_gap} {
   set width 0.0
   foreach name $names {
     set width [expr {$width + [micron [[[[ord::get_db_block] findInst $name] getMaster] getWidth]]}]
   }
-  expr {$width + [llength $names] / 2 * $channel}
+  set pairs [expr {[llength $names] / 2}]
+  expr {$width + $pairs * $channel + ($pairs - 1) * $back_gap}
 }
 
 set sram_height 42.0
@@ -114,13 +115,13 @@ set regfile_height 33.6
 
 # Sample buffer under the notch's south edge, flush with the east edge
 set sample_macros [macros_of {u_sample_buffer.*} fakeram_256x64]
-set sample_row_width [pair_row_width $sample_macros $sram_channel]
+set sample_row_width [pair_row_width $sample_macros $sram_channel $sram_back_gap]
 place_pair_row $sample_macros [snap [expr {$core_right - $sample_row_width}] 0.054] \
-  [expr {$arm_top - $sram_height}] $sram_channel
+  [expr {$arm_top - $sram_height}] $sram_channel $sram_back_gap
 
 # Output buffer along the west arm's north edge, flush with the west edge
 set output_macros [macros_of {u_output_buffer.*} fakeram_256x64]
-place_pair_row $output_macros $margin [expr {$core_top - $sram_height}] $sram_channel
+place_pair_row $output_macros $margin [expr {$core_top - $sram_height}] $sram_channel $sram_back_gap
 
 # Histograms of updaters 0 and 1 at the west end of the long arm, one row
 # each. The register-file channel in the settings puts every register file
@@ -133,7 +134,7 @@ set band [expr {($arm_top - $margin - 2 * $regfile_height) / 3}]
 set row_y [expr {$margin + $band}]
 foreach updater {0 1} {
   set names [macros_of "gen_histogram\\\[$updater\\\].u_histogram.*" fakeregfile_128x64]
-  place_pair_row $names $margin $row_y $regfile_channel
+  place_pair_row $names $margin $row_y $regfile_channel $regfile_back_gap
   set row_y [expr {$row_y + $regfile_height + $band}]
 }
 
@@ -142,9 +143,59 @@ set names [concat \
   [macros_of {gen_histogram\[2\].u_histogram.*} fakeregfile_128x64] \
   [macros_of {gen_histogram\[3\].u_histogram.*} fakeregfile_128x64]]
 place_pair_row $names $margin \
-  [expr {$core_top - $sram_height - 2 * $macro_halo - $regfile_height}] $regfile_channel
+  [expr {$core_top - $sram_height - 2 * $macro_halo - $regfile_height}] $regfile_channel $regfile_back_gap
 
 puts "macros moved onto the tracks: [macros_on_tracks]"
+
+# Back-to-back edges after the move. Each macro's obstructions on M1 to M4
+# are wide, so the gap between two neighbours' shapes on a layer must meet
+# that layer's spacing for their width and common run; an exact abutment
+# would merge them, but the track moves above leave 8 nm or more.
+proc macro_box {inst box} {
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  if {[$inst getOrient] eq "MY"} {
+    return [list [expr {$x + $width - [$box xMax]}] [expr {$y + [$box yMin]}] [expr {$x + $width - [$box xMin]}] [expr {$y + [$box yMax]}]]
+  }
+  list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros [list $inst {*}[$inst getLocation]] }
+}
+set edges 0
+set narrowest ""
+foreach west [lsort -integer -index 1 $macros] {
+  set west_inst [lindex $west 0]
+  foreach east $macros {
+    set east_inst [lindex $east 0]
+    if {[lindex $east 2] != [lindex $west 2]} continue
+    set gap [expr {[lindex $east 1] - [lindex $west 1] - [[$west_inst getMaster] getWidth]}]
+    if {$gap < 0 || $gap > [um 1.0]} continue
+    incr edges
+    foreach west_box [[$west_inst getMaster] getObstructions] {
+      set layer [$west_box getTechLayer]
+      foreach east_box [[$east_inst getMaster] getObstructions] {
+        if {[$east_box getTechLayer] ne $layer} continue
+        lassign [macro_box $west_inst $west_box] wx1 wy1 wx2 wy2
+        lassign [macro_box $east_inst $east_box] ex1 ey1 ex2 ey2
+        set space [expr {$ex1 - $wx2}]
+        set run [expr {min($wy2, $ey2) - max($wy1, $ey1)}]
+        set width [expr {max(min($wx2 - $wx1, $wy2 - $wy1), min($ex2 - $ex1, $ey2 - $ey1))}]
+        set needed [$layer getSpacing $width $run]
+        if {$space > 0 && $space < $needed} {
+          error [format "%s and %s: %d nm apart on %s, which needs %d nm" \
+            [$west_inst getName] [$east_inst getName] $space [$layer getName] $needed]
+        }
+        if {$narrowest eq "" || $space - $needed < [lindex $narrowest 0]} {
+          set narrowest [list [expr {$space - $needed}] $space [$layer getName] $needed]
+        }
+      }
+    }
+  }
+}
+puts [format "back-to-back macro edges: %d, the tightest %d nm apart on %s against %d nm needed" \
+  $edges {*}[lrange $narrowest 1 end]]
 
 # Inside each macro's pin edge, between the end of its M4 obstruction and
 # its pins, the router dropped vias from M5 on the track 44 nm in, whose M4
@@ -202,18 +253,33 @@ tapcell -distance 25 \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 6.0
 
 # Pins on the notch's inner edges: samples on its south edge, their handshake
-# on its west edge, core_clk and core_rst_n at the corner
+# on its west edge, core_clk and core_rst_n at the corner. Each stands on a
+# track of its layer, found in the track grid.
+proc on_track {layer_name value} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set best ""
+  foreach track $tracks {
+    if {$best eq "" || abs($track - [um $value]) < abs($best - [um $value])} { set best $track }
+  }
+  micron $best
+}
 set pin_depth 0.5
 set south_y [expr {$notch_y - $pin_depth / 2 - 0.1}]
 set west_x [expr {$notch_x - $pin_depth / 2 - 0.1}]
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$notch_x + 0.6}] $south_y] -pin_size [list 0.024 $pin_depth]
-place_pin -pin_name core_rst_n -layer M4 -location [list $west_x [expr {$notch_y + 0.6}]] -pin_size [list $pin_depth 0.024]
-place_pin -pin_name sample_valid -layer M4 -location [list $west_x [expr {$notch_y + 2.0}]] -pin_size [list $pin_depth 0.024]
-place_pin -pin_name sample_ready -layer M4 -location [list $west_x [expr {$notch_y + 3.0}]] -pin_size [list $pin_depth 0.024]
+place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 [expr {$notch_x + 0.6}]] $south_y] -pin_size [list 0.024 $pin_depth]
+place_pin -pin_name core_rst_n -layer M4 -location [list $west_x [on_track M4 [expr {$notch_y + 0.6}]]] -pin_size [list $pin_depth 0.024]
+place_pin -pin_name sample_valid -layer M4 -location [list $west_x [on_track M4 [expr {$notch_y + 2.0}]]] -pin_size [list $pin_depth 0.024]
+place_pin -pin_name sample_ready -layer M4 -location [list $west_x [on_track M4 [expr {$notch_y + 3.0}]]] -pin_size [list $pin_depth 0.024]
 set sample_bits [llength [get_ports {sample_data[*]}]]
 set step [expr {($core_right - $notch_x - 4.0) / $sample_bits}]
 for {set bit 0} {$bit < $sample_bits} {incr bit} {
-  set x [expr {0.012 + 0.048 * round(($notch_x + 3.0 + $bit * $step) / 0.048)}]
+  set x [on_track M5 [expr {$notch_x + 3.0 + $bit * $step}]]
   place_pin -pin_name "sample_data\[$bit\]" -layer M5 -location [list $x $south_y] -pin_size [list 0.024 $pin_depth]
 }
 

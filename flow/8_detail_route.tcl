@@ -65,6 +65,7 @@ check_placement -verbose
 # move tracks to the pins
 detailed_route -output_drc $reports/8_route_drc.rpt -bottom_routing_layer [lindex $route_layers 0] \
   -top_routing_layer [lindex $route_layers 1] -spread_off_track -verbose 1
+puts "8_route: [count_markers $reports/8_route_drc.rpt] markers"
 
 # The router's patches stay only in what is written before extraction
 save_stage 8_route

@@ -69,16 +69,15 @@ proc count_markers {report} {
 # Detailed route after an incremental change. An incremental route works
 # only in its own windows and can end with markers elsewhere (1,061 on M1
 # after a trim round of one rebuild), which a second call clears, so it
-# is called again while it leaves more than the full route did.
+# is called again while any marker is left.
 proc route_until_clean {stage report} {
-  global build_dir route_layers
-  set floor [count_markers $build_dir/reports/8_route_drc.rpt]
+  global route_layers
   for {set pass 1} {$pass <= 4} {incr pass} {
     detailed_route -output_drc $report -bottom_routing_layer [lindex $route_layers 0] \
       -top_routing_layer [lindex $route_layers 1] -verbose 1
     set markers [count_markers $report]
-    puts "$stage: route pass $pass, $markers markers, $floor after the full route"
-    if {$markers <= $floor} return
+    puts "$stage: route pass $pass, $markers markers"
+    if {$markers == 0} return
   }
   puts "$stage: route left $markers markers after four passes"
 }

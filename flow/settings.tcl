@@ -15,6 +15,11 @@ set macro_halo 2.0
 set core_margin 1.08
 set sram_channel 9.0
 set regfile_channel 7.28
+# Gaps between back-to-back macros before they move onto the tracks, which
+# only widens them. The SRAMs' M4 obstruction is wide metal and needs 72 nm;
+# the register files' stops 100 nm short of the outline (doc/floorplan.rst).
+set sram_back_gap 0.072
+set regfile_back_gap 0.0
 
 # Pins
 set pin_layers_horizontal {M4 M6}
