@@ -15,6 +15,12 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
+# Clock-path transition, 10-90%. An 80 ps edge is 11% of the core_clk
+# period and under a quarter of each 357 ps phase, and it is a point of the
+# clock buffers' delay tables (doc/floorplan.rst, clocking). It binds every
+# clock, since host_clk and cfg_clk trees use the same cells.
+set_max_transition 80 -clock_path [all_clocks]
+
 # Scan is idle in this mode: the enable is held low, which also leaves every
 # clock gate to its functional enable
 set_case_analysis 0 [get_ports scan_enable]

@@ -5,6 +5,11 @@ create_clock -name scan_clk -period 4000 [get_ports {core_clk host_clk cfg_clk}]
 set_clock_uncertainty -setup 120 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# Clock-path transition, 10-90%. scan_clk runs through the functional
+# trees, which are built to the functional limit (doc/floorplan.rst,
+# clocking), so shift keeps the same 80 ps.
+set_max_transition 80 -clock_path [all_clocks]
+
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl
 

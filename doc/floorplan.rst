@@ -119,6 +119,26 @@ Every macro stands on the routing tracks: its M4 pins on M4 tracks, and an
 M5 track 4 nm outside its pin edge, so that a via from M5 lands outside the
 macro and its M4 pad stays clear of the supply bars that end 48 nm inside.
 
+Back-to-back macros may abut, but the track move rarely lets them. Each
+macro moves toward its pin channel, so two macros that stand back to back
+move apart. In the SRAM rows the gap that keeps both pin edges on their
+tracks is 8 nm plus a whole number of 48 nm M5 pitches, and run final7
+left 8 nm at two edges and 56 nm at four. The SRAM's obstruction covers its
+whole outline on M1 to M4 and is wide metal, so the router flagged both
+sizes of gap: 8 nm breaks the 18 nm spacing of M1 to M3 and the 72 nm that
+M4 needs beside wide metal, and 56 nm breaks M4's. Those were the 12
+spacing markers between abutting macros. A shared edge with no gap would
+merge the two obstructions and would be legal. The SRAM pairs now start
+72 nm apart, and the track move only widens that, to 104 or 152 nm.
+
+The register file's M4 obstruction stops 100 nm inside each side edge, and
+its M1 to M3 obstructions cover the outline. Its back-to-back edges were
+24 nm apart in final7, which meets the 18 nm of M1 to M3, and 224 nm apart
+on M4. So the register-file rows keep no added gap. The floorplan stage
+measures every back-to-back edge after the track move, layer by layer,
+against the spacing that the technology gives for the shapes' width and
+common run, and stops on one that is too narrow.
+
 The sample buffer row is 17 um plus its channels longer than the notch's
 117 um south edge, so it runs on under the west arm. The west arm above the
 long arm is 82 um high and holds the output buffer row (42 um) and the
@@ -264,6 +284,20 @@ other. The macros and the decision-carry register copies leave the balanced
 tree and are clocked at their scheduled offsets, which the skew schedule
 gives with their reasons. host_clk and cfg_clk enter on the west edge and
 clock small trees in the west arm.
+
+Every clock path is limited to an 80 ps transition (10 to 90%) in both
+modes. A core_clk phase is 357 ps at a 50% duty cycle. An 80 ps edge is
+11% of the period and under a quarter of a phase, so each phase reaches
+full swing well before the next edge and the duty cycle at the sinks stays
+close to the source's. The kit characterizes its clock buffers (BUFx4f to
+BUFx24) at input transitions of 5 to 320 ps, and 80 ps is one of those
+points, so the tree's delays are read from the tables rather than
+extrapolated. Run final7, built without a limit, reached 128 ps at SS. The
+slow pins were the leaves that drive macro clock pins, which load 25 fF
+each, after the clock trim had chosen small leaves for their delay. The
+tree stage now sizes every clock buffer up to 70 ps at SS (10 ps below the
+limit, for the routed wires), and the trim after routing considers only
+sizes and flavours that keep the extracted net within 77 ps.
 
 Clock gates are ICGs at unit level (lanes when idle, LMS when frozen,
 updaters when stopped, register banks). Their test enable is

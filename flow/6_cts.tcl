@@ -26,6 +26,7 @@ set trunk_delay_cell BUFx4f_ASAP7_75t_L
 set tree_skew 30
 set setup_margin 10
 set hold_margin 5
+set clock_slew_margin 10.0
 
 # Group trees are SLVT: an LVT tree across the L to the far buffer macros
 # took 220 ps, all the time that the group has ahead of the trunk delay
@@ -190,6 +191,13 @@ dict for {group pins} $groups {
   foreach inst [leaf_cells $pins] { swap_flavour $inst L }
 }
 
+# Every tree to the clock-path transition limit, with room for the routed
+# wires, before the delays are fitted around the sizes
+estimate_parasitics -placement
+repair_clock_slew "tree slew" [expr {[clock_slew_limit] - $clock_slew_margin}] 0
+detailed_placement
+estimate_parasitics -placement
+
 # Each group taps the latest net of the trunk from which it can still meet
 # its offset with a root delay, so that it shares as much of the trunk with
 # the registers as it can
@@ -315,6 +323,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 puts "ports buffered after repair: [buffer_bare_ports]"
+repair_clock_slew "tree slew after repair" [expr {[clock_slew_limit] - $clock_slew_margin}] 0
 detailed_placement
 
 # Repair moves the mean of the unscheduled sinks, so the root delays are

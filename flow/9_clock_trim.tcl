@@ -22,6 +22,9 @@ set window 5.0
 set rounds 6
 set leaf_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set chain_cell BUFx4f_ASAP7_75t_L
+# No step may take a clock net over the constraints' transition limit; the
+# wires are extracted, so only the hold ECO's rerouting needs the margin
+set slew_target [expr {[clock_slew_limit] - 3.0}]
 
 set groups [scheduled_groups]
 set grouped {}
@@ -62,7 +65,10 @@ proc flavour_chain {name pins want} {
         if {[string match *_$vt $master]} continue
         swap_flavour $inst $vt
         set trial [expr {[timed_mean $pins] - $want}]
-        if {abs($trial) < abs($miss) - 0.3} { set miss $trial; set best [list $inst $vt] }
+        if {abs($trial) < abs($miss) - 0.3 && [driven_slew $inst] <= $::slew_target} {
+          set miss $trial
+          set best [list $inst $vt]
+        }
         $inst swapMaster [[ord::get_db] findMaster $master]
       }
     }
@@ -73,19 +79,20 @@ proc flavour_chain {name pins want} {
 }
 
 # A leaf in the flavour, and if asked the size, whose sinks come nearest
-# to their schedule; a new size costs 1.5 ps in the choice, since the cell
-# then moves and its nets are routed again
+# to their schedule within the slew target; a new size costs 1.5 ps in the
+# choice, since the cell then moves and its nets are routed again
 proc trim_leaf {inst pins error sizes} {
   global leaf_sizes
   set master [[$inst getMaster] getName]
   regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> size flavour
   set want [expr {[timed_mean $pins] - $error}]
-  set best [list [expr {abs($error)}] $master]
+  set best [list [expr {[driven_slew $inst] <= $::slew_target ? abs($error) : 1e9}] $master]
   foreach other [expr {$sizes ? $leaf_sizes : [list $size]}] {
     foreach vt {R L SL} {
       set candidate ${other}_ASAP7_75t_$vt
       if {$candidate eq $master} continue
       $inst swapMaster [[ord::get_db] findMaster $candidate]
+      if {[driven_slew $inst] > $::slew_target} continue
       set miss [expr {abs([timed_mean $pins] - $want) + ($other ne $size ? 1.5 : 0.0)}]
       if {$miss < [lindex $best 0]} { set best [list $miss $candidate] }
     }
@@ -151,8 +158,23 @@ proc trim_round {structural} {
       set values [lmap pin $sinks { dict get $errors [get_full_name $pin] }]
       if {[tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]] <= $window} continue
       $inst setDoNotTouch 0
-      if {[trim_leaf $inst $sinks [mean $values] $structural]} { lappend changed $inst }
+      set before [timed_mean $sinks]
+      set chain [$inst getName]_delay
+      if {[llength [delay_chain_cells $chain]]} {
+        flavour_chain $chain $sinks [expr {$before - [mean $values]}]
+      }
+      if {[trim_leaf $inst $sinks [expr {[mean $values] + [timed_mean $sinks] - $before}] $structural]} {
+        lappend changed $inst
+      }
       incr moved
+
+      # A leaf that no size or flavour within the slew target makes late
+      # enough gets a delay chain ahead of it (the far output buffer
+      # macros, whose routed wires are faster than their estimates)
+      set miss [expr {[mean $values] + [timed_mean $sinks] - $before}]
+      if {$structural && abs($miss) > $window / 2.0 && ($miss < 0 || [llength [delay_chain_cells $chain]])} {
+        lappend changed {*}[resize_chain $chain [$inst findITerm A] $miss]
+      }
     }
   }
   list $moved $changed
@@ -216,6 +238,18 @@ read_constraints_on_tree
 report_backend_timing 9_clock_trim_before
 without_derates
 unset_dont_touch [get_cells -quiet clock_group_*]
+
+# Clock nets over the slew target on the extracted wires, sized up and
+# routed again before the rounds, which then fit the delays around them
+set resized [repair_clock_slew "routed tree slew" $slew_target 1]
+if {[llength $resized]} {
+  make_room
+  global_route -start_incremental
+  place_changed $resized
+  global_route -end_incremental
+  route_until_clean 9_clock_trim $reports/9_clock_trim_drc.rpt
+  extract
+}
 
 # Rounds: flavour steps alone first, which need no routing; what they
 # leave outside goes to a routed round

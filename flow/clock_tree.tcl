@@ -385,3 +385,81 @@ proc leaf_cells {pins} {
 proc swap_flavour {inst vt} {
   $inst swapMaster [[ord::get_db] findMaster [regsub {_(R|L|SL)$} [[$inst getMaster] getName] _$vt]]
 }
+
+# Clock-path transition limit of the functional constraints, in ps
+proc clock_slew_limit {} {
+  set file [open constraints/func.sdc]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_max_transition\s+([0-9.]+)\s+-clock_path} $text -> limit]} {
+    error "constraints/func.sdc sets no clock-path transition limit"
+  }
+  return $limit
+}
+
+# Largest slew on the net that a cell drives, its own output included
+proc driven_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach member [[$iterm getNet] getITerms] {
+      set slew [get_property [get_pins [$member getName]] slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+
+# Clock buffers that drive a slew over the target, one size up in their
+# own flavour until they meet it or reach the largest size
+set clock_buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+proc repair_clock_slew {stage target repeaters} {
+  global clock_buffer_sizes
+  set resized 0
+  set changed {}
+  set left {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavour]} continue
+    if {[driven_slew $inst] <= $target} continue
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    lappend changed $inst
+    foreach bigger [lrange $clock_buffer_sizes [expr {[lsearch $clock_buffer_sizes $size] + 1}] end] {
+      $inst swapMaster [[ord::get_db] findMaster ${bigger}_ASAP7_75t_$flavour]
+      incr resized
+      if {[driven_slew $inst] <= $target} break
+    }
+    $inst setDoNotTouch $touch
+
+    # A wire too long for the largest size gets a repeater of that size
+    # halfway to the centre of its loads, once its wires are extracted
+    if {$repeaters && [driven_slew $inst] > $target} {
+      set name [$inst getName]_repeater
+      for {set i 1} {[[ord::get_db_block] findInst $name] ne "NULL"} {incr i} { set name [$inst getName]_repeater_$i }
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { get_pins [$iterm getName] } else continue }]
+      lassign [pin_location [get_pins [$driver getName]]] x1 y1
+      set x2 0.0
+      set y2 0.0
+      foreach pin $loads {
+        lassign [pin_location $pin] px py
+        set x2 [expr {$x2 + $px / [llength $loads]}]
+        set y2 [expr {$y2 + $py / [llength $loads]}]
+      }
+      insert_buffer -net [$net getName] -buffer_cell [lindex $clock_buffer_sizes end]_ASAP7_75t_$flavour \
+        -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] -buffer_name $name -net_name ${name}_net
+      set repeater [[net_driver [[db_pin [lindex $loads 0]] getNet]] getInst]
+      [[$repeater findITerm Y] getNet] setSigType CLOCK
+      $repeater setDoNotTouch $touch
+      lappend changed $repeater
+    }
+    if {[driven_slew $inst] > $target} { lappend left [$inst getName] }
+  }
+  puts [format "%s: %d clock buffer sizes up for a %.0f ps slew target, %d still over%s" $stage $resized $target \
+    [llength $left] [expr {[llength $left] ? ": [lrange $left 0 9]" : ""}]]
+  return $changed
+}
+

@@ -28,7 +28,7 @@ export SIM_RUN SIM_NETLIST_OPTIONS PNR_RUN
 
 OWN_CHECKS := scan-shift reset-x reset-x-netlist clock-schedule hold-buffers slvt-share start-utilization clock-slew notch-wires
 OWN_NEGATIVE := scan-shift-cut scan-shift-enable reset-x-removed clock-schedule-shifted clock-schedule-cut clock-insertion-no-spef notch-wires-crossing \
-  hold-buffers-over hold-buffers-unnamed slvt-share-over start-utilization-grown clock-slew-limited
+  hold-buffers-over hold-buffers-unnamed slvt-share-over start-utilization-grown clock-slew-limited clock-slew-unlimited
 
 .PHONY: own-checks own-checks-negative clock-insertion $(OWN_CHECKS) $(addprefix negative-,$(OWN_NEGATIVE))
 
@@ -201,6 +201,12 @@ negative-start-utilization-grown:
 clock-slew:
 	OWN_LAYOUT=$(OWN_LAYOUT) OWN_SDC_DIR=constraints OWN_MODES="$(OWN_MODES)" OWN_SPEF_SS=$(OWN_SPEF_SS) OWN_SPEF_FF=$(OWN_SPEF_FF) \
 	  scripts/signoff/clock_slew.sh $(OWN_BUILD)/clock_slew
+
+# The functional constraints without their clock-path limit
+negative-clock-slew-unlimited:
+	@mkdir -p $(OWN_BUILD)/negative/clock_slew_unlimited
+	sed -e '/set_max_transition.*-clock_path/d' constraints/func.sdc > $(OWN_BUILD)/negative/clock_slew_unlimited/func.sdc
+	$(call expect_failure,OWN_LAYOUT=$(OWN_CLOCK_LAYOUT) OWN_SDC_DIR=$(OWN_BUILD)/negative/clock_slew_unlimited OWN_MODES=func OWN_SPEF_SS=$(OWN_SPEF_SS) OWN_SPEF_FF=$(OWN_SPEF_FF) scripts/signoff/clock_slew.sh $(OWN_BUILD)/negative/clock_slew_unlimited/out,^FAIL clock_slew: no set_max_transition -clock_path)
 
 negative-clock-slew-limited:
 	$(call expect_failure,OWN_LAYOUT=$(OWN_CLOCK_LAYOUT) OWN_SDC_DIR=tests/cases/clock_slew OWN_MODES=func OWN_SPEF_SS=$(OWN_SPEF_SS) OWN_SPEF_FF=$(OWN_SPEF_FF) scripts/signoff/clock_slew.sh $(OWN_BUILD)/negative/clock_slew,^FAIL clock_slew/func/SS: [0-9]+ of)
