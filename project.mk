@@ -83,6 +83,22 @@ pictures:
 	    --net $$net $(addprefix --lef ,$(MACRO_LEFS)) || exit 1; \
 	done
 
+# Overflow of the global route over the outline, from a flow run's
+# congestion report and its DEF (CONGESTION_RUN, this checkout's by default)
+CONGESTION_RUN ?= build/flow
+.PHONY: congestion-map congestion-map-negative
+congestion-map:
+	python3 scripts/congestion_map.py $(CONGESTION_RUN)/reports/7_congestion.rpt $(CONGESTION_RUN)/7_groute.def \
+	  runs/congestion_map.png $(addprefix --lef ,$(MACRO_LEFS))
+
+# passes only if the map fails on the report's broken line
+congestion-map-negative:
+	@mkdir -p build
+	! python3 scripts/congestion_map.py tests/cases/congestion_map/broken_line.rpt \
+	  tests/cases/congestion_map/block.def build/congestion_map_negative.png 2> build/congestion_map_negative.log
+	cat build/congestion_map_negative.log
+	grep -q 'FAIL: tests/cases/congestion_map/broken_line.rpt line 7: cannot parse' build/congestion_map_negative.log
+
 # Pin table for the integration notes, from the final DEF (generated, committed)
 PIN_TABLE_RUN ?=
 .PHONY: pin-table
