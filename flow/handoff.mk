@@ -9,15 +9,15 @@ HANDOFF_SHIFT_PERIOD := $(shell sed -n 's/^create_clock -name scan_clk -period \
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 HANDOFF_SCAN_REPORT := $(FLOW_BUILD)/reports/4_scan_chains.rpt
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_lef.tcl flow/handoff_sdc.tcl flow/notch.tcl \
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_lef.tcl flow/handoff_overlap.tcl flow/handoff_sdc.tcl flow/notch.tcl \
   scripts/handoff/scan_description.py scripts/signoff/scan_chains.py
 HANDOFF_LEF := $(HANDOFF)/$(HANDOFF_NAME).lef
+HANDOFF_OVERLAP := $(HANDOFF)/$(HANDOFF_NAME)_overlap.tcl
 HANDOFF_MANIFEST := $(HANDOFF)/$(HANDOFF_NAME).sha256
 HANDOFF_CPUS ?= $(BACKEND_CPUS)
 HANDOFF_THREADS ?= 8
 HANDOFF_RUN = taskset -c $(HANDOFF_CPUS) $(PNR_RUN)
 HANDOFF_READER = taskset -c $(HANDOFF_CPUS) openroad -no_init -threads $(HANDOFF_THREADS) -exit
-TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 export HANDOFF_THREADS
 
 # Differences allowed against the reference timing, in ps. The model's arcs
@@ -51,6 +51,7 @@ $(HANDOFF_MANIFEST): $(STAMPS)/handoff.hash
 	python3 scripts/handoff/scan_description.py $(HANDOFF)/$(HANDOFF_NAME).v --chains $(HANDOFF_CHAINS) \
 	  --flow-report $(HANDOFF_SCAN_REPORT) --period-ps $(HANDOFF_SHIFT_PERIOD) --output $(HANDOFF)/$(HANDOFF_NAME)_scan.stil
 	ln -f $(FINAL_GDS) $(HANDOFF)/$(HANDOFF_NAME).gds 2>/dev/null || cp $(FINAL_GDS) $(HANDOFF)/$(HANDOFF_NAME).gds
+	cp flow/handoff_overlap.tcl $(HANDOFF_OVERLAP)
 	@grep -h -E '^(abstract|hand-off SDC):' $(LOGS)/handoff_*.log
 	@mkdir -p $(HANDOFF_WORK)
 	(cd $(HANDOFF) && sha256sum $(HANDOFF_NAME).* $(HANDOFF_NAME)_*) > $(HANDOFF_WORK)/manifest.new && mv $(HANDOFF_WORK)/manifest.new $@
@@ -58,37 +59,36 @@ $(HANDOFF_MANIFEST): $(STAMPS)/handoff.hash
 
 handoff: $(HANDOFF_MANIFEST)
 
-# $(call handoff_failure,COMMAND,LOG,PATTERNS): COMMAND must fail and its
-# output must match every extended regular expression in PATTERNS
+# $(call handoff_failure,COMMAND,LOG,PATTERNS[,CASE]): COMMAND must fail and
+# its output must match every extended regular expression in PATTERNS
 define handoff_failure
 	@{ $(1); echo "exit status $$?"; } > $(2) 2>&1; \
-	  if grep -q '^exit status 0$$' $(2); then echo "FAIL $@: the check passed a bad input, see $(2)"; exit 1; fi; \
+	  if grep -q '^exit status 0$$' $(2); then echo "FAIL $@$(if $(4), ($(4))): the check passed a bad input, see $(2)"; exit 1; fi; \
 	  for pattern in $(3); do \
-	    grep -Eq "$$pattern" $(2) || { echo "FAIL $@: the check failed, but not with: $$pattern (see $(2))"; exit 1; }; \
+	    grep -Eq "$$pattern" $(2) || { echo "FAIL $@$(if $(4), ($(4))): the check failed, but not with: $$pattern (see $(2))"; exit 1; }; \
 	    echo "failed as it should: $$(grep -E -m 1 "$$pattern" $(2))"; \
-	  done; echo "PASS $@"
+	  done; echo "PASS $@$(if $(4), ($(4)))"
 endef
 
-# Abstract: read back beside the final DEF in a fresh session. The kit's
-# technology LEF has its overlap layer commented out; a run-time copy has it.
-$(HANDOFF_WORK)/tech_overlap.lef: $(TECH_LEF)
-	@mkdir -p $(@D)
-	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' \
-	  -e 's/^#END OVERLAP/END OVERLAP/' $< > $@
+# Abstract: read back beside the final DEF in a fresh session, on the kit's
+# technology LEF with the shipped overlap layer. $(call
+# lef_check,LEF,OVERLAP,FOLDER), OVERLAP none to leave the layer out
+lef_check = mkdir -p $(3) && HANDOFF_LEF=$(1) HANDOFF_OVERLAP=$(2) HANDOFF_DEF=$(FINAL_DEF) \
+  HANDOFF_LISTING=$(3)/lef_listing.txt $(HANDOFF_READER) flow/handoff_lef_check.tcl > $(3)/lef_read.log 2>&1 \
+  && python3 scripts/handoff/lef_check.py $(3)/lef_listing.txt --report $(3)/lef_check.rpt
 
-# $(call lef_check,LEF,FOLDER)
-lef_check = mkdir -p $(2) && HANDOFF_TECH_LEF=$(HANDOFF_WORK)/tech_overlap.lef HANDOFF_LEF=$(1) HANDOFF_DEF=$(FINAL_DEF) \
-  HANDOFF_LISTING=$(2)/lef_listing.txt $(HANDOFF_READER) flow/handoff_lef_check.tcl > $(2)/lef_read.log 2>&1 \
-  && python3 scripts/handoff/lef_check.py $(2)/lef_listing.txt --report $(2)/lef_check.rpt
+handoff-lef-check: $(HANDOFF_MANIFEST)
+	$(call lef_check,$(HANDOFF_LEF),$(HANDOFF_OVERLAP),$(HANDOFF_CHECK)/lef)
 
-handoff-lef-check: $(HANDOFF_MANIFEST) $(HANDOFF_WORK)/tech_overlap.lef
-	$(call lef_check,$(HANDOFF_LEF),$(HANDOFF_CHECK)/lef)
-
-handoff-lef-check-negative: $(HANDOFF_MANIFEST) $(HANDOFF_WORK)/tech_overlap.lef
+handoff-lef-check-negative: $(HANDOFF_MANIFEST)
 	@mkdir -p $(HANDOFF_CHECK)/negative
 	python3 tests/cases/handoff_lef/spoil_lef.py $(HANDOFF_LEF) $(HANDOFF_CHECK)/negative/spoiled.lef
-	$(call handoff_failure,$(call lef_check,$(HANDOFF_CHECK)/negative/spoiled.lef,$(HANDOFF_CHECK)/negative/lef),\
-	  $(HANDOFF_CHECK)/negative/lef.out,'obstructions on M5 reach into the notch' 'pin sample_valid: shapes differ' 'no overlap shapes')
+	$(call handoff_failure,$(call lef_check,$(HANDOFF_CHECK)/negative/spoiled.lef,$(HANDOFF_OVERLAP),$(HANDOFF_CHECK)/negative/lef),\
+	  $(HANDOFF_CHECK)/negative/lef.out,'obstructions on M5 reach into the notch' 'pin sample_valid: shapes differ' \
+	  'no overlap shapes',spoiled abstract)
+	$(call handoff_failure,$(call lef_check,$(HANDOFF_LEF),none,$(HANDOFF_CHECK)/negative/lef_without_overlap),\
+	  $(HANDOFF_CHECK)/negative/lef_without_overlap.out,'technology read back has no overlap layer' \
+	  'no overlap shapes: the outline reads as a rectangle',without the overlap layer)
 
 # Timing sessions for the comparisons, one corner each: $(call
 # timing_run,CORNER,VIEW,SDC,SKIP,RECORD,RUNNER), VIEW netlist or a model's Liberty

@@ -2,9 +2,11 @@
 
 source flow/settings.tcl
 set lef_dir $platform_dir/lef
-# The kit's technology LEF has its overlap layer commented out: this is a
-# run-time copy that has it
-read_lef $::env(HANDOFF_TECH_LEF)
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+# The negative case reads the abstract without the overlap layer (none)
+if {$::env(HANDOFF_OVERLAP) ne "none"} {
+  source $::env(HANDOFF_OVERLAP)
+}
 foreach vt {R L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
