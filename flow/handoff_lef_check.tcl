@@ -28,7 +28,7 @@ proc rect_of {box} {
 foreach layer [$tech getLayers] {
   if {[$layer getType] ni {ROUTING OVERLAP}} continue
   set level [expr {[$layer getType] eq "ROUTING" ? [$layer getRoutingLevel] : 0}]
-  puts $listing "layer [$layer getName] [$layer getType] [$layer getSpacing] $level"
+  puts $listing "layer [$layer getName] [$layer getType] [$layer getSpacing] $level [$layer getDirection]"
 }
 
 # Floorplan: die, blockages, pins and the layers that its special wires use
@@ -54,6 +54,17 @@ foreach net [$block getNets] {
   }
 }
 puts $listing "def_special_layers [dict keys $used]"
+
+# Routing tracks, each pattern as origin, count and step
+foreach grid [$block getTrackGrids] {
+  set name [[$grid getTechLayer] getName]
+  for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+    puts $listing "def_tracks $name X [$grid getGridPatternX $index]"
+  }
+  for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+    puts $listing "def_tracks $name Y [$grid getGridPatternY $index]"
+  }
+}
 
 # Abstract
 set master [[ord::get_db] findMaster [$block getName]]

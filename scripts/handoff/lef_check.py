@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Holds the block's abstract, as read back by flow/handoff_lef_check.tcl, to
-the final DEF: outline and notch, obstructions and pins."""
+the final DEF: outline and notch, obstructions, pins and their tracks."""
 
 import argparse
 import sys
@@ -68,7 +68,11 @@ def read_listing(path):
                 elif key in ("def_pin", "lef_pin"):
                     data[key].append((fields[1], fields[2], fields[3], fields[4], tuple(int(v) for v in fields[5:9])))
                 elif key == "layer":
-                    data[key].append((fields[1], fields[2], int(fields[3]), int(fields[4])))
+                    data[key].append((fields[1], fields[2], int(fields[3]), int(fields[4]), fields[5]))
+                elif key == "def_tracks":
+                    if fields[2] not in ("X", "Y") or len(fields) != 6:
+                        raise ValueError(key)
+                    data[key].append((fields[1], fields[2], *(int(v) for v in fields[3:6])))
                 elif key in ("def_die", "lef_size", "lef_origin", "dbu"):
                     data[key] = tuple(int(v) for v in fields[1:])
                 elif key in ("def_special_layers", "lef_master", "lef_missing"):
@@ -114,8 +118,8 @@ def main():
     for key in ("lef_master", "lef_size", "lef_origin"):
         if not data.get(key):
             sys.exit(f"FAIL handoff_lef: the listing has no '{key}' line")
-    routing = {name: (spacing, level) for name, kind, spacing, level in data["layer"] if kind == "ROUTING"}
-    if not any(kind == "OVERLAP" for _, kind, _, _ in data["layer"]):
+    routing = {name: (spacing, level) for name, kind, spacing, level, _ in data["layer"] if kind == "ROUTING"}
+    if not any(kind == "OVERLAP" for _, kind, _, _, _ in data["layer"]):
         failures.append("the technology read back has no overlap layer")
 
     # Outline and notch
@@ -261,6 +265,49 @@ def main():
     if extra:
         lines.append(f"  also obstructed: {' '.join(extra)}")
 
+    # Tracks: a signal pin's centre line on a track of its layer, x on a
+    # vertical layer and y on a horizontal one. Supply straps span many
+    # tracks and meet the chip's grid through its pads, so they are counted
+    # only. The abstract's origin is the die's corner, so its shapes stand
+    # as placed.
+    axes = {name: {"VERTICAL": "X", "HORIZONTAL": "Y"}.get(direction)
+            for name, kind, _, _, direction in data["layer"] if kind == "ROUTING"}
+    patterns = defaultdict(set)
+    for layer, axis, origin, count, step in data["def_tracks"]:
+        patterns[(layer, axis)].add((origin, count, step))
+    fine = lambda value: f"{value / unit:.4f}".rstrip("0").rstrip(".")
+    judged = defaultdict(lambda: [0, 0])
+    supply_shapes = 0
+    lines.append("Tracks (layer, axis, track patterns, signal pin shapes, off track)")
+    for name, pin in sorted(lef_pins.items()):
+        for layer, (x1, y1, x2, y2) in sorted(pin["shapes"]):
+            if pin["use"] & {"POWER", "GROUND"}:
+                supply_shapes += 1
+                continue
+            axis = axes.get(layer)
+            if axis is None:
+                failures.append(f"pin {name} on {layer}, which has no preferred direction")
+                continue
+            if not patterns[(layer, axis)]:
+                failures.append(f"pin {name} on {layer}: the DEF has no {axis.lower()} tracks on {layer}")
+                continue
+            judged[(layer, axis)][0] += 1
+            # twice the centre, to stay in whole database units
+            centre = x1 + x2 if axis == "X" else y1 + y2
+            nearest = None
+            for origin, count, step in patterns[(layer, axis)]:
+                index = min(max(round((centre / 2 - origin) / step), 0), count - 1)
+                track = origin + index * step
+                if nearest is None or abs(centre - 2 * track) < abs(centre - 2 * nearest):
+                    nearest = track
+            if centre != 2 * nearest:
+                judged[(layer, axis)][1] += 1
+                failures.append(f"pin {name} off the {layer} tracks: {axis.lower()} centre {fine(centre / 2)}, "
+                                f"nearest track {fine(nearest)}")
+    for (layer, axis), (count, off) in sorted(judged.items()):
+        lines.append(f"  {layer:4s} {axis} {len(patterns[(layer, axis)]):3d} {count:5d} {off:5d}")
+    lines.append(f"  supply pin shapes, not judged: {supply_shapes}")
+
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
         for failure in failures:
@@ -273,7 +320,7 @@ def main():
             print(f"FAIL handoff_lef: {len(failures) - 20} more in {args.report}")
         sys.exit(1)
     print(f"PASS handoff_lef: outline, notch, {len(lef_pins)} pins and obstructions on "
-          f"{len(closed)} layers agree with the DEF")
+          f"{len(closed)} layers agree with the DEF, and every signal pin stands on a track")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Spoils a good abstract three ways for the abstract check's negative case:
+"""Spoils a good abstract four ways for the abstract check's negative case:
 an M5 obstruction near the northeast corner, in the notch, sample_valid
-moved one M4 track up, and no overlap shapes."""
+moved one M4 track up, host_clk moved 0.01 um up, off its M6 track, and no
+overlap shapes."""
 
 import re
 import sys
@@ -16,6 +17,14 @@ if not pin:
 x1, y1, x2, y2 = (float(value) for value in pin.groups()[1:5])
 moved = f"{pin.group(1)}{x1:g} {y1 + 0.048:g} {x2:g} {y2 + 0.048:g}{pin.group(6)}"
 text = text[:pin.start()] + moved + text[pin.end():]
+
+# 10 nm is less than any track pitch, so the pin leaves its track
+clock = re.search(r"(  PIN host_clk\n.*?RECT )([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)( ;)", text, re.S)
+if not clock:
+    sys.exit("spoil_lef: no host_clk pin")
+x1, y1, x2, y2 = (float(value) for value in clock.groups()[1:5])
+moved = f"{clock.group(1)}{x1:g} {round(y1 + 0.01, 3):g} {x2:g} {round(y2 + 0.01, 3):g}{clock.group(6)}"
+text = text[:clock.start()] + moved + text[clock.end():]
 
 size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", text)
 if not size:
