@@ -331,6 +331,8 @@ view                   contents
 =====================  ======================================================
 GDS                    the routed block, merged with the cells and macros
 LEF                    the abstract with pins, obstructions and supply pins
+overlap layer          OpenROAD commands that add the abstract's overlap
+                       layer to the kit's technology
 Liberty                timing models at SS and FF
 netlist                the scan-inserted, routed netlist
 SPEF                   parasitics of the routed block
@@ -339,13 +341,39 @@ skew schedule          Greipaldin-EQ skew schedule, with measured offsets
 =====================  ======================================================
 
 ``make handoff`` builds the views from the final layout, and run final7's
-views are those of release 1.0. ``make handoff-checks`` read them back on
-that run: the abstract against the final DEF (the L as two overlap shapes,
-nothing in the notch, 548 pins as placed), each hand-off SDC against the
-project's constraints within 1 ps, and each timing model against flat
-timing within 2 ps (runs/handoff_views.rst). A tool that reads the abstract
-needs a technology LEF with the overlap layer, which the kit's has
-commented out.
+views are those of release 1.0. ``make handoff-checks`` reads them back:
+the abstract against the final DEF, each hand-off SDC against the project's
+constraints within 1 ps, and each timing model against flat timing within
+2 ps (runs/handoff_views.rst).
+
+Reading the abstract
+~~~~~~~~~~~~~~~~~~~~
+
+The abstract's size is the bounding box, and the L is given as two
+rectangles on the overlap layer. The kit's technology LEF has that layer
+commented out, and OpenROAD takes no new layer from a LEF file read after
+the technology (it ignores the layer and later warns that OVERLAP is
+undefined). The hand-off therefore carries ``greipaldin_eq_overlap.tcl``,
+which adds the layer to the technology already read. An integrator reads
+the kit's technology LEF unchanged, then that file, then the cell and
+macro LEFs and the abstract::
+
+    read_lef asap7_tech_1x_201209.lef
+    source greipaldin_eq_overlap.tcl
+    read_lef greipaldin_eq.lef
+
+Without the overlap file the block reads as a rectangle. Another tool
+needs a layer named OVERLAP of type OVERLAP in its technology.
+
+``make handoff-lef-check`` reads the views in this order in a fresh
+OpenROAD session, beside the final DEF. It holds the abstract to the DEF
+(the L as two overlap shapes, nothing in the notch, every pin as placed)
+and checks that every signal pin's centre line lies on a routing track of
+its layer, as the DEF's track grids give them: x on a vertical layer (M5)
+and y on a horizontal one (M4, M6). The supply straps on M9 are 1.92 um
+wide and are not held to the tracks. In run final7 the check fails on the
+four pins at the notch's inner corner, which are an open item below, and
+passes the rest.
 
 Open items
 ----------
@@ -362,10 +390,10 @@ Run final7 is signed off (SIGNOFF PASS). These items stay open:
    * - pins at the notch's inner corner
      - ``core_rst_n``, ``sample_valid`` and ``sample_ready`` (M4) and
        ``core_clk`` (M5) lie off their layer's routing tracks, and the
-       router flags each of them, so a chip router that connects to them
-       may meet the same. The router also leaves 12 spacing markers
-       between abutting buffer macros. Sign-off's routing check does not
-       count either kind
+       router flags each of them, as does the abstract check, so a chip
+       router that connects to them may meet the same. The router also
+       leaves 12 spacing markers between abutting buffer macros.
+       Sign-off's routing check does not count either kind
      - final7
    * - DRC sample
      - sign-off's deck reads 114 of the die's 570 windows a run, and two

@@ -103,17 +103,18 @@ notes.
 |---|---|
 | `greipaldin_eq.gds` | the routed block merged with the cells' and macros' layouts |
 | `greipaldin_eq.lef` | abstract for the chip's floorplan and router: the L as overlap shapes, nothing in the notch, pins as placed, VDD and VSS on M9 |
+| `greipaldin_eq_overlap.tcl` | OpenROAD commands that add the abstract's overlap layer, commented out in the kit's technology LEF, to the technology before the abstract is read |
 | `greipaldin_eq_SS.lib`, `_FF.lib` | timing models of the functional mode |
 | `greipaldin_eq.v` | the scan-inserted, routed netlist |
 | `greipaldin_eq_SS.spef`, `_FF.spef` | its parasitics, extracted at each corner |
 | `greipaldin_eq_func_SS.sdc` and the other three | self-contained constraints of each mode and corner |
 | `greipaldin_eq_scan.stil` | the scan chains for the tester, in shift order |
 
-`make handoff-checks` reads them back: the abstract against the final DEF,
-each SDC against the project's constraints and each timing model against
-flat timing (`runs/handoff_views.rst`). Note that the kit's technology LEF
-has its overlap layer commented out, so a tool that reads the abstract
-needs a copy with that layer, or the L reads as a rectangle. The written
+`make handoff-checks` reads them back: the abstract against the final DEF
+and its tracks, each SDC against the project's constraints and each timing
+model against flat timing (`runs/handoff_views.rst`). Without the overlap
+layer the L reads as a rectangle (integration notes, Reading the
+abstract). The written
 skew schedule is `doc/skew_schedule.rst`, and the integration notes are
 `doc/integration.rst`.
 
