@@ -17,6 +17,7 @@ file in ``build/flow/handoff/``            state
 =========================================  ===========================================================
 ``greipaldin_eq.gds``                      the final GDS, linked
 ``greipaldin_eq.lef``                      own abstract, read back and checked
+``greipaldin_eq_overlap.tcl``              overlap layer for OpenROAD, a copy of ``flow/handoff_overlap.tcl``
 ``greipaldin_eq.v``                        scan-inserted netlist, as before
 ``greipaldin_eq_SS.spef``, ``_FF.spef``    extracted afresh, one corner a session
 ``greipaldin_eq_SS.lib``, ``_FF.lib``      timing model, one corner a session, compared with flat timing
@@ -155,12 +156,61 @@ final7)::
     FAIL model_spoiled: port sample_valid max slack 173.1 ps against 183.1 ps
     SCAN DESCRIPTION FAIL: chain 3: 1095 flops in the netlist, 1 in build/flow/handoff_check/negative/scan_chains.rpt
 
+Overlap layer and pin tracks
+----------------------------
+
+The abstract check first read an edited copy of the kit's technology LEF
+with the overlap layer restored. OpenROAD would not take that layer from a
+small LEF file of our own read after the technology. Read as a library,
+the file's layer was ignored and the abstract's overlap shapes were
+dropped with ODB-0176 (undefined layer). Read with ``-tech``, it made a
+second technology, and reading the abstract then stopped with ODB-0432. So
+``greipaldin_eq_overlap.tcl`` adds the layer in the database, and ``make
+handoff`` ships it with the views and lists it in the checksums. The check
+reads the kit's technology LEF unchanged, that file and the abstract, and
+now also holds every signal pin's centre line to a track of its layer.
+
+These were run on a copy of run final7's flow folder. ``make handoff``
+rebuilt the views in about 19 minutes (``HANDOFF_CPUS=0-3``,
+``HANDOFF_THREADS=4``), and every view but the new file kept its
+checksum. ``make handoff-lef-check`` then printed::
+
+    LEF overlap shapes: (0 0 297 102.06) (0 102.06 178.2 185.76)
+    Tracks (layer, axis, track patterns, signal pin shapes, off track)
+      M4   Y   1   225     3
+      M5   X   1   162     1
+      M6   Y   1   159     0
+      supply pin shapes, not judged: 74
+    FAIL handoff_lef: pin core_clk off the M5 tracks: x centre 178.8, nearest track 178.812
+    FAIL handoff_lef: pin core_rst_n off the M4 tracks: y centre 102.66, nearest track 102.636
+    FAIL handoff_lef: pin sample_ready off the M4 tracks: y centre 105.06, nearest track 105.036
+    FAIL handoff_lef: pin sample_valid off the M4 tracks: y centre 104.06, nearest track 104.076
+
+The four are the pins at the notch's inner corner that the integration
+notes list as open, and the rest of the check agreed with the DEF as
+before. core_rst_n and sample_ready lie midway between two tracks. A
+throw-away copy of the abstract with the four pins moved to their nearest
+tracks had none off track, and with the same move in a copy of the final
+DEF the whole check passed. ``make handoff-lef-check-negative`` printed,
+among the earlier lines::
+
+    FAIL handoff_lef: pin host_clk off the M6 tracks: y centre 121.114, nearest track 121.104
+    PASS handoff-lef-check-negative (spoiled abstract)
+    FAIL handoff_lef: the technology read back has no overlap layer
+    FAIL handoff_lef: no overlap shapes: the outline reads as a rectangle
+    PASS handoff-lef-check-negative (without the overlap layer)
+
+The spoiled abstract moves host_clk 0.01 um up, and the second case reads
+the good abstract without the overlap file. The SDC and model checks were
+not run again on this build.
+
 Not checked
 -----------
 
 The SDC check and sign-off's slack come from OpenROAD sessions of our own,
 not from ``signoff run`` on these views. The model check runs in the layout
 tool's timer. The abstract carries no antenna data, and no top has routed
-to it. No tester program has read the STIL file, and its ``!`` marks come
+to it. The supply straps are not held to the M9 tracks, and their centres
+lie 4 nm off them. The overlap file has been read by OpenROAD only. No tester program has read the STIL file, and its ``!`` marks come
 from the chain trace, not from a shift simulation of the hand-off netlist.
 The model covers the functional mode only.
