@@ -297,7 +297,11 @@ slow pins were the leaves that drive macro clock pins, which load 25 fF
 each, after the clock trim had chosen small leaves for their delay. The
 tree stage now sizes every clock buffer up to 70 ps at SS (10 ps below the
 limit, for the routed wires), and the trim after routing considers only
-sizes and flavours that keep the extracted net within 77 ps.
+sizes and flavours that keep the extracted net within 74 ps, because
+sign-off's extraction read final7's slowest clock nets up to 4.3 ps slower
+than the flow's. Where the largest buffer is not enough, a repeater goes
+halfway along the wire, and a leaf that no allowed size makes late enough
+gets a delay chain ahead of it.
 
 Clock gates are ICGs at unit level (lanes when idle, LMS when frozen,
 updaters when stopped, register banks). Their test enable is

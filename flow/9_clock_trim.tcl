@@ -22,9 +22,10 @@ set window 5.0
 set rounds 6
 set leaf_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set chain_cell BUFx4f_ASAP7_75t_L
-# No step may take a clock net over the constraints' transition limit; the
-# wires are extracted, so only the hold ECO's rerouting needs the margin
-set slew_target [expr {[clock_slew_limit] - 3.0}]
+# No step may take a clock net within 6 ps of the constraints' transition
+# limit. Sign-off's extraction read the slowest clock nets of run final7 up
+# to 4.3 ps slower than the flow's, and the hold ECO reroutes some nets.
+set slew_target [expr {[clock_slew_limit] - 6.0}]
 
 set groups [scheduled_groups]
 set grouped {}
