@@ -95,16 +95,22 @@ proc stitch_scan_chains {chain_count} {
     }
   }
 
-  # A chain never ends on a synchronizer's first stage
+  # A chain ends on a register that launches no crossing and is no
+  # synchronizer stage, so that scan_out carries only its own domain: the
+  # register nearest the chain's end that the settings allow for its clock
+  # moves to the end
+  global scan_chain_ends
   set fixed {}
   foreach chain $chains {
     lassign $chain clock insts
     set last [expr {[llength $insts] - 1}]
-    while {$last > 0 && [string match *first_stage* [[lindex $insts $last] getName]]} { incr last -1 }
-    if {$last < [llength $insts] - 1} {
-      set tail [lrange $insts [expr {$last + 1}] end]
-      set insts [concat [lrange $insts 0 $last-1] $tail [list [lindex $insts $last]]]
+    while {$last >= 0} {
+      set name [string map {\\ ""} [[lindex $insts $last] getName]]
+      if {![string match *_stage* $name] && [regexp [dict get $scan_chain_ends $clock] $name]} break
+      incr last -1
     }
+    if {$last < 0} { error "no register of the $clock chain may end it" }
+    set insts [concat [lreplace $insts $last $last] [list [lindex $insts $last]]]
     lappend fixed [list $clock $insts]
   }
 

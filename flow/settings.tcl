@@ -57,6 +57,15 @@ set route_layers {M2 M7}
 # Scan
 set scan_chain_count 16
 set scan_excluded_regexp {^u_(core|host|cfg)_reset_sync\.}
+# Registers that may end a chain of each clock. None launches a crossing,
+# which the crossings check would otherwise follow to scan_out: core_clk
+# chains end outside the FIFO and the transfers, host_clk chains in the
+# readout stream and cfg_clk chains in the register file.
+set scan_chain_ends {
+  core_clk {^(?!u_(readout_fifo|config_transfer|status_transfer)\.)}
+  host_clk {^u_readout_stream\.}
+  cfg_clk {^u_register_file\.}
+}
 
 # Placement
 set place_density 0.60

@@ -84,9 +84,9 @@ reason = "FIFO words written on core_clk and read on host_clk only behind the sy
 
 [[crossing]]
 scheme = "other"
-from = ["u_readout_stream.*", "u_status_transfer.*"]
+from = ["u_readout_stream.*", "u_register_file.*"]
 to = ["scan_out"]
-reason = "the last flip-flop of the host_clk and cfg_clk chains drives scan_out, which only shift mode uses; in func mode the port is bounded as asynchronous. The chains are stitched by location, so their last flip-flops follow the placement: here a readout stream register (host_clk) and a status transfer register (cfg_clk), build/flow/reports/4_scan_chains.rpt"
+reason = "the last flip-flop of the host_clk and cfg_clk chains drives scan_out, which only shift mode uses; in func mode the port is bounded as asynchronous. The stitching ends the host_clk chain on a readout stream register and the cfg_clk chain on a register file register (scan_chain_ends in flow/settings.tcl), neither of which launches a crossing; build/flow/reports/4_scan_chains.rpt lists the last flip-flops"
 
 [[mode]]
 name = "func"
