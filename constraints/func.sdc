@@ -1,7 +1,14 @@
 # Functional mode (ps, fF)
 
+# Speed grade, from GRADE in the environment (the released 1,400 MHz grade
+# when it is unset). Its file sets the core_clk period, and every bound
+# below that follows core_clk is taken from it.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1400}]
+source constraints/grade_$grade.sdc
+set core_clk_phase [expr {$core_clk_period / 2}]
+
 # core_clk
-create_clock -name core_clk -period 714 [get_ports core_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -15,10 +22,11 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# Clock-path transition, 10-90%. An 80 ps edge is 11% of the core_clk
-# period and under a quarter of each 357 ps phase, and it is a point of the
-# clock buffers' delay tables (doc/floorplan.rst, clocking). It binds every
-# clock, since host_clk and cfg_clk trees use the same cells.
+# Clock-path transition, 10-90%. An 80 ps edge is under a quarter of each
+# core_clk phase in both speed grades (357 ps at 1,400 MHz, 333 ps at
+# 1,500 MHz), and it is a point of the clock buffers' delay tables
+# (doc/floorplan.rst, clocking). It binds every clock, since host_clk and
+# cfg_clk trees use the same cells.
 set_max_transition 80 -clock_path [all_clocks]
 
 # Scan is idle in this mode: the enable is held low, which also leaves every
@@ -56,9 +64,9 @@ set_output_delay {*}$cfg_outside -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan ports, with our own budget of half a period
-set_input_delay {*}$core_outside -max 357 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max $core_clk_phase [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 357 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $core_clk_phase [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # scan_in reaches only SI pins, which no flip-flop selects while scan_enable
 # is held low, so these paths carry nothing here. scan_in only has to settle
@@ -69,13 +77,13 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # scan_enable is held low, so no flip-flop takes its scan input: no hold check
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # scan_out is sampled only in shift mode, bounded as above
-set_max_delay 714 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # Nothing samples scan_out here, so no hold check
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # core_rst_n is asynchronous and only clears its reset synchronizer, so it
 # is bounded to one core_clk period instead of a budget
-set_max_delay 714 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports core_rst_n]
 # The release is synchronized behind it, so it has no hold check
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -105,25 +113,25 @@ foreach capture $clock_names {
   # The first stage may resolve late by design. Paths into it from the other
   # clocks are bounded to one core_clk period, the shortest on either side,
   # so pointer bits and handshake levels keep their order.
-  set_max_delay 714 -ignore_clock_latency -from $launches -to $receivers
+  set_max_delay $core_clk_period -ignore_clock_latency -from $launches -to $receivers
   # No common edge exists across the crossing, so hold is not checked there
   set_false_path -hold -from $launches -to $receivers
 }
 
 # FIFO storage is read on host_clk only after its write pointer has crossed
 # through two host_clk stages; one core_clk period bounds the word's skew
-set_max_delay 714 -ignore_clock_latency -from $fifo_storage -to [get_clocks host_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from $fifo_storage -to [get_clocks host_clk]
 # The word stays still while it is read, so hold is not checked there
 set_false_path -hold -from $fifo_storage -to [get_clocks host_clk]
 
 # The cfg side's holding register is loaded only while the handshake is idle
 # and is read on core_clk after the request has crossed, bounded as above
-set_max_delay 714 -ignore_clock_latency -from $config_holding -to [get_clocks core_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from $config_holding -to [get_clocks core_clk]
 # It stays still while the core takes it, so hold is not checked there
 set_false_path -hold -from $config_holding -to [get_clocks core_clk]
 
 # The core side's status holding register, read on cfg_clk after its request
 # has crossed, bounded to one core_clk period
-set_max_delay 714 -ignore_clock_latency -from $status_holding -to [get_clocks cfg_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from $status_holding -to [get_clocks cfg_clk]
 # It stays still while cfg takes it, so hold is not checked there
 set_false_path -hold -from $status_holding -to [get_clocks cfg_clk]

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Clock-path slew at each corner and mode, against each mode's limit.
 # Environment: PNR_RUN, OWN_LAYOUT, OWN_SDC_DIR (one MODE.sdc a mode),
-# OWN_MODES, OWN_SPEF_SS and OWN_SPEF_FF (empty before routing).
+# OWN_MODES, OWN_SPEF_SS and OWN_SPEF_FF (empty before routing), GRADE.
 set -u
 out="$1"
 mkdir -p "$out"
@@ -10,14 +10,23 @@ fail() {
   exit 1
 }
 [ -n "${PNR_RUN:-}" ] || fail "PNR_RUN is not set"
+[ -n "${GRADE:-}" ] || fail "GRADE is not set"
+
+# Project constraints that a file sources, the speed grade's by GRADE
+sourced() {
+  sed -n 's/^ *source  *\(constraints\/[^ ]*\.sdc\).*/\1/p' "$1" | sed 's/\$grade/'"$GRADE"'/g' | sort -u
+}
 sdc_files=$(for mode in $OWN_MODES; do echo "$OWN_SDC_DIR/$mode.sdc"; done)
-for file in $sdc_files; do [ -s "$file" ] || fail "no constraints $file"; done
+for file in $sdc_files; do
+  [ -s "$file" ] || fail "no constraints $file"
+  for part in $(sourced "$file"); do [ -s "$part" ] || fail "no constraints $part, which $file sources"; done
+done
 
 # The limit as each mode's constraints state it, sourced files included.
 # A mode without one fails: the specification's trees are built to it.
 limit_of() {
   local file="$1"
-  cat "$file" $(sed -n 's/^ *source  *\(constraints\/[^ ]*\.sdc\).*/\1/p' "$file" | sort -u) \
+  cat "$file" $(sourced "$file") \
     | grep -E '^ *set_max_transition' | grep -e '-clock_path' \
     | sed -n 's/.*set_max_transition  *\([0-9.][0-9.]*\).*/\1/p' | sort -g | head -n 1
 }

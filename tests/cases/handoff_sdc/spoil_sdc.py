@@ -11,8 +11,8 @@ with open(source) as handle:
 
 text, later = re.subn(r"(set_input_delay -clock \w+ -max )([-\d.]+)",
                       lambda match: f"{match.group(1)}{float(match.group(2)) + 5:g}", text, count=1)
-text, tighter = re.subn(r"set_max_delay 714 (-ignore_clock_latency -to \[get_ports \{\n  scan_out)",
-                        r"set_max_delay 700 \1", text)
+text, tighter = re.subn(r"set_max_delay ([\d.]+) (-ignore_clock_latency -to \[get_ports \{\n  scan_out)",
+                        lambda match: f"set_max_delay {float(match.group(1)) - 14:g} {match.group(2)}", text)
 if not later or not tighter:
     sys.exit("spoil_sdc: no -max input delay or no bound on scan_out")
 with open(target, "w") as handle:
