@@ -1,6 +1,6 @@
 # Project targets beside the flow: bench, sign-off runs and CI
 
-SIGNOFF_CONFIG := signoff/greipaldin_eq.toml
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: design.json bench bench-four-state function ci signoff route-check route-check-negative \
@@ -9,16 +9,18 @@ SIGNOFF_JOBS ?= 8
 design.json:
 	python3 scripts/design_json.py
 
-# testbench runs in Verilator, as sign-off builds them
+# testbench runs in Verilator, as sign-off builds them. The runner sets the
+# released grade's period, so another grade's bench runs in make function.
 bench:
+	$(if $(RELEASED_GRADE),,$(error make bench runs the 1,400 MHz period only, use make function GRADE=$(GRADE)))
 	tb/run_bench.sh -j 4
 
 bench-four-state:
-	tools/bench_four_state.sh -j 4
+	DESIGN_JSON=$(DESIGN_JSON) tools/bench_four_state.sh -j 4
 
 # lock, design and bench (mutants once the bench passes), on the sources alone
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(GRADE_BUILD)/signoff/function
 
 ci:
 	scripts/ci.sh
@@ -29,15 +31,16 @@ print-%:
 	@echo $($*)
 
 # the ECO's slack, held to signoff/pending, then sign-off's own routing
-# check on the ECO's layout (build/flow/6_final.def): a router marker that
+# check on the ECO's layout (6_final.def): a router marker that
 # no pending row lists ends it in SIGNOFF FAIL, and so does a run with no
 # verdict line
-ROUTE_REPORTS := build/flow/reports
+ROUTE_REPORTS := $(FLOW_BUILD)/reports
+ROUTE_OUT := $(GRADE_BUILD)/signoff/routing
 route-check: $(FLOW_BUILD)/10_eco.odb
 	python3 scripts/route_check.py $(ROUTE_REPORTS)/10_eco_setup.rpt $(ROUTE_REPORTS)/10_eco_hold.rpt signoff/pending
-	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only routing --out build/signoff/routing | tee build/signoff/routing.out
-	grep -E '^SIGNOFF ' build/signoff/routing.out | tail -n 1 | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'
+	@mkdir -p $(dir $(ROUTE_OUT))
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only routing --out $(ROUTE_OUT) | tee $(ROUTE_OUT).out
+	grep -E '^SIGNOFF ' $(ROUTE_OUT).out | tail -n 1 | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'
 
 # passes only if the check fails on a missed hold and no pending row
 route-check-negative:
@@ -61,7 +64,7 @@ power-sources-negative:
 # command, then our own checks on its extracted parasitics. Every step runs,
 # and the target fails if any did.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures.
-SIGNOFF_OUT := build/signoff/greipaldin_eq
+SIGNOFF_OUT := $(GRADE_BUILD)/signoff/$(GRADE_NAME)
 SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) gds handoff
@@ -85,7 +88,7 @@ pictures:
 
 # Overflow of the global route over the outline, from a flow run's
 # congestion report and its DEF (CONGESTION_RUN, this checkout's by default)
-CONGESTION_RUN ?= build/flow
+CONGESTION_RUN ?= $(FLOW_BUILD)
 .PHONY: congestion-map congestion-map-negative
 congestion-map:
 	python3 scripts/congestion_map.py $(CONGESTION_RUN)/reports/7_congestion.rpt $(CONGESTION_RUN)/7_groute.def \

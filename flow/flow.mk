@@ -2,12 +2,13 @@
 # its inputs changes, not their dates: a stamp file holds that hash and is
 # rewritten only when it differs.
 
-FLOW_BUILD := build/flow
+FLOW_BUILD := $(GRADE_BUILD)/flow
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
 NETLIST := $(FLOW_BUILD)/1_synth.v
 RTL_FILES := $(shell sed -e 's|//.*||' rtl/files.f | grep -v '^ *$$' | grep -v '^rtl/macros/')
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# Shared constraints and this grade's period
+CONSTRAINTS := $(filter-out constraints/grade_%,$(wildcard constraints/*.sdc)) constraints/grade_$(GRADE).sdc
 FLOW_COMMON := flow/flow.mk flow/common.tcl flow/settings.tcl $(PNR_TOOL_FILES)
 PICTURE_VIEWER := openroad
 
@@ -88,7 +89,7 @@ test_check_floorplan: $(FLOW_BUILD)/4_place.odb
 
 # Sign-off's early check of the constraints and taps on the placed layout
 early: $(FLOW_BUILD)/4_place.odb
-	signoff run signoff/greipaldin_eq.toml --early $(FLOW_BUILD)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(GRADE_BUILD)/signoff/$(GRADE_NAME).early
 
 flow_clean:
 	rm -rf $(FLOW_BUILD)

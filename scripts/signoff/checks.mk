@@ -3,9 +3,9 @@
 include tools/simulation.mk
 
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-OWN_BUILD := build/own
+OWN_BUILD := $(GRADE_BUILD)/own
 OWN_LOGS := $(OWN_BUILD)/logs
-OWN_FLOW := build/flow
+OWN_FLOW := $(FLOW_BUILD)
 
 # The final database once the flow writes it, else the placed one; each
 # check prints the layout that it read
@@ -126,7 +126,7 @@ negative-notch-wires-crossing:
 
 # Insertion at SS and FF for the integration notes (a report, judged by no
 # limit), on the parasitics of a sign-off run (INSERTION_RUN)
-INSERTION_RUN ?= build/signoff/greipaldin_eq
+INSERTION_RUN ?= $(SIGNOFF_OUT)
 # $(call clock_insertion,CORNER)
 define clock_insertion
 	OWN_OUT=$(OWN_BUILD)/clock OWN_CORNER=$(1) OWN_LAYOUT=$(OWN_CLOCK_LAYOUT) OWN_SPEF=$(INSERTION_RUN)/parasitics/$(1).spef \
