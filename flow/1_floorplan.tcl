@@ -12,7 +12,7 @@ set_wire_values
 
 set block [ord::get_db_block]
 
-# Outline from the synthesized area
+# Outline from the synthesized area, or the grade's frozen box
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,8 +29,12 @@ set box_area [expr {$l_area / (1.0 - $notch_width_share * $notch_height_share)}]
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 set die_width [snap [expr {sqrt($box_area * $box_aspect)}] $die_grid]
 set die_height [snap [expr {$die_width / $box_aspect}] $die_grid]
+if {[info exists frozen_outline]} { lassign $frozen_outline die_width die_height }
 set notch_width [snap [expr {$die_width * $notch_width_share}] $die_grid]
 set notch_height [snap [expr {$die_height * $notch_height_share}] $die_grid]
+if {[info exists frozen_outline]} {
+  set l_area [expr {$die_width * $die_height - $notch_width * $notch_height}]
+}
 puts [format "Outline: cells %.0f um2, macros %.0f um2, L %.0f um2, box %.2f x %.2f um, notch %.2f x %.2f um" \
   $cell_area $macro_area $l_area $die_width $die_height $notch_width $notch_height]
 

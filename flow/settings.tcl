@@ -20,6 +20,11 @@ set regfile_channel 7.28
 # the register files' stops 100 nm short of the outline (doc/floorplan.rst).
 set sram_back_gap 0.072
 set regfile_back_gap 0.0
+# The outline was frozen with the 1,400 MHz grade's netlist at the starting
+# utilization (297.00 x 185.76 um). Another speed grade keeps that box, which
+# its larger netlist fills a little more.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1400}]
+if {$grade != 1400} { set frozen_outline {297.00 185.76} }
 
 # Pins
 set pin_layers_horizontal {M4 M6}
