@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Runs every line of tb/runs.txt in Poppy, four-state. A run that asks for
-# a random start (+verilator+rand+reset+2) gets the design in two states
-# from random values instead.
+# Runs every line of tb/runs.txt in Poppy, four-state, at the first clock's
+# period in DESIGN_JSON (design.json by default), as sign-off runs the bench.
+# A run that asks for a random start (+verilator+rand+reset+2) gets the
+# design in two states from random values instead.
 # Usage: tools/bench_four_state.sh [-j JOBS] [RUN_FILTER]
 set -u
 cd "$(dirname "$0")/.."
@@ -14,6 +15,9 @@ while [ $# -gt 0 ]; do
     *) filter="$1"; shift ;;
   esac
 done
+
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  "${DESIGN_JSON:-design.json}") || exit 1
 
 out=build/bench/poppy
 mkdir -p "$out/logs" "$out/cache"
@@ -32,7 +36,7 @@ run_one() {
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   timeout 900 poppy sim -f rtl/files.f -f tb/files.f --top greipaldin_eq_tb --timescale 1ns/1ps \
-    --cache "$out/cache" --seed "${seed:-1}" $options $args +period_ns=0.714 > "$log" 2>&1
+    --cache "$out/cache" --seed "${seed:-1}" $options $args +period_ns=$period_ns > "$log" 2>&1
   end=$(date +%s.%N)
   if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     verdict=PASS
@@ -44,7 +48,7 @@ run_one() {
 }
 
 export -f run_one
-export out
+export out period_ns
 
 grep -v '^#' tb/runs.txt | grep -e "$filter" | \
   xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$out/summary.txt"

@@ -5,8 +5,8 @@ EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 600
 
 # eqcheck refuses a path through a symbolic link, and build/ is one, so it
-# runs in the real folder with its inputs one folder below
-EQ_DIR := $(shell readlink -f build)/eqcheck
+# runs in the real folder of the grade's build with its inputs one folder below
+EQ_DIR := $(shell readlink -m $(or $(GRADE_BUILD),build))/eqcheck
 EQ_INPUTS := $(EQ_DIR)/in
 EQ_FLOW_BUILD := $(or $(FLOW_BUILD),build/flow)
 EQ_RTL_FILES := $(shell sed -e 's|//.*||' rtl/files.f | grep -v '^ *$$' | grep -v '^rtl/macros/')
