@@ -39,6 +39,15 @@ function_checks() {
   signoff_verdict build/ci/function.out
 }
 
+# The 1,500 MHz grade's design file and bench at its own period. Coverage
+# and mutants judge the RTL and bench alone, which the grades share, so the
+# 1,400 MHz step covers them.
+function_checks_1500() {
+  signoff run signoff/greipaldin_eq_1500.toml -j 8 --only lock,design,bench --out build/grade1500/signoff/function \
+    | tee build/ci/function_1500.out
+  signoff_verdict build/ci/function_1500.out
+}
+
 early_checks() {
   make --no-print-directory early | tee build/ci/early.out
   signoff_verdict build/ci/early.out
@@ -48,6 +57,7 @@ FUNCTION_CHECKS=$(make -s print-FUNCTION_CHECKS)
 
 step design_json python3 scripts/design_json.py --check
 step function function_checks
+step function_1500 function_checks_1500
 step flow make place
 step early early_checks
 step floorplan make check_floorplan
