@@ -9,6 +9,18 @@ This is version 1.0 of the documents and of the block, released from run
 final7, which is signed off (SIGNOFF PASS). runs/signoff_final7.rst gives
 the verdict, and the integration notes list what stays open.
 
+The block comes in two speed grades that differ only in the core_clk
+period. The released 1,400 MHz grade runs it at 714 ps and a 1,500 MHz
+grade at 666 ps. Function, macros, outline, the other clocks and the port
+budgets are the same in both. The pins are meant to be too, but the flow
+still places the pins along the edges from each grade's own netlist, so
+most of them stand elsewhere in the 1,500 MHz layout. ``make gds`` builds
+the 1,400 MHz grade in ``build/flow/``, and ``make gds GRADE=1500`` builds
+the 1,500 MHz grade in ``build/grade1500/flow/``, with its hand-off views
+in ``build/grade1500/flow/handoff/``. ``make signoff GRADE=1500`` signs it
+off against its own limits. The 1,500 MHz grade has not been signed off
+yet.
+
 .. toctree::
    :maxdepth: 1
 

@@ -70,6 +70,8 @@ runs, each as a step that passes or fails:
 - `signoff run signoff/greipaldin_eq.toml --only lock,design,bench,...`: the
   lock of the specification's limits, the design description and the
   testbench's runs;
+- `signoff run signoff/greipaldin_eq_1500.toml --only lock,design,bench`:
+  the same for the 1,500 MHz grade, with the bench at its period;
 - the flow at full size through placement, `signoff run --early` on the
   placed DEF (constraints and taps), and `make check_floorplan` with its
   negative cases, which hold the placed design and the flow's settings to
@@ -121,6 +123,23 @@ skew schedule is `doc/skew_schedule.rst`, and the integration notes are
 This is a flat block with no hardened partitions, so flat timing across a
 hierarchy does not apply.
 
+### Speed grades
+
+The block is built in two speed grades that differ only in the core_clk
+period: the released 1,400 MHz grade (714 ps) and a 1,500 MHz grade
+(666 ps), which keeps the 1,400 MHz outline. The period stands in
+`constraints/grade_1400.sdc` and `constraints/grade_1500.sdc`.
+`constraints/func.sdc` reads the one that `GRADE` names, and
+`make design.json` writes each grade's design file from it. Every target
+takes `GRADE`, 1400 by default. `make gds`, `make handoff` and
+`make signoff` build the 1,400 MHz grade in `build/flow/` and sign it off
+with `signoff/greipaldin_eq.toml`. With `GRADE=1500` the same targets build
+in `build/grade1500/` (flow, hand-off views in `flow/handoff/`, sign-off
+runs and own checks) and sign off with `signoff/greipaldin_eq_1500.toml`.
+What both configurations share stands in `signoff/greipaldin_eq_common.toml`.
+`make bench` runs the 1,400 MHz period only, so the 1,500 MHz bench runs in
+`make function GRADE=1500`.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -137,11 +156,11 @@ does, and Python 3 and Tcl run the scripts.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` lists them |
 | `model/` | the bit-exact reference model that the testbench uses |
 | `tb/` | the self-checking top-level testbench and its runs |
-| `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface |
+| `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface, and each speed grade's core_clk period (`grade_1400`, `grade_1500`) |
 | `flow/` | the Tcl flow, one script per stage, driven by make |
 | `tools/` | the tool-specific make include, synthesis script and notes |
 | `scripts/` | the floorplan check, CI steps and our own sign-off scripts |
-| `signoff/` | the sign-off configuration, the specification's limits and pending misses |
+| `signoff/` | the sign-off configuration of each speed grade and what they share, the specification's limits and pending misses |
 | `doc/` | specification, interface specification, floorplan and clocking, skew schedule, integration notes, design review, verification plan |
 | `runs/` | the table of runs, run records and layout pictures |
 | `tests/` | test inputs that the project writes, and simulation models of kit cells |
