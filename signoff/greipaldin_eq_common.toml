@@ -78,7 +78,7 @@ reason = "FIFO words written on core_clk and read on host_clk only behind the sy
 scheme = "other"
 from = ["u_readout_stream.*", "u_register_file.*"]
 to = ["scan_out"]
-reason = "the last flip-flop of the host_clk and cfg_clk chains drives scan_out, which only shift mode uses; in func mode the port is bounded as asynchronous. The stitching ends the host_clk chain on a readout stream register and the cfg_clk chain on a register file register (scan_chain_ends in flow/settings.tcl), neither of which launches a crossing; build/flow/reports/4_scan_chains.rpt lists the last flip-flops"
+reason = "the last flip-flop of the host_clk and cfg_clk chains drives scan_out, which only shift mode uses; in func mode the port is bounded as asynchronous. The stitching ends the host_clk chain on a readout stream register and the cfg_clk chain on a register file register (scan_chain_ends in flow/settings.tcl), neither of which launches a crossing; each grade's flow report reports/4_scan_chains.rpt lists the last flip-flops"
 
 # Our own macro models: the kit's RAM model ORs writes into the old word and
 # its register-file model has other ports than the LEF
