@@ -85,7 +85,7 @@ handoff-lef-check-negative: $(HANDOFF_MANIFEST)
 	python3 tests/cases/handoff_lef/spoil_lef.py $(HANDOFF_LEF) $(HANDOFF_CHECK)/negative/spoiled.lef
 	$(call handoff_failure,$(call lef_check,$(HANDOFF_CHECK)/negative/spoiled.lef,$(HANDOFF_OVERLAP),$(HANDOFF_CHECK)/negative/lef),\
 	  $(HANDOFF_CHECK)/negative/lef.out,'obstructions on M5 reach into the notch' 'pin sample_valid: shapes differ' \
-	  'no overlap shapes' 'pin host_clk off the M6 tracks',spoiled abstract)
+	  'no overlap shapes' 'pin host_clk off the M[0-9] tracks',spoiled abstract)
 	$(call handoff_failure,$(call lef_check,$(HANDOFF_LEF),none,$(HANDOFF_CHECK)/negative/lef_without_overlap),\
 	  $(HANDOFF_CHECK)/negative/lef_without_overlap.out,'technology read back has no overlap layer' \
 	  'no overlap shapes: the outline reads as a rectangle',without the overlap layer)

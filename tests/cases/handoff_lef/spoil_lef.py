@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Spoils a good abstract four ways for the abstract check's negative case:
 an M5 obstruction near the northeast corner, in the notch, sample_valid
-moved one M4 track up, host_clk moved 0.01 um up, off its M6 track, and no
-overlap shapes."""
+moved 0.048 um up, host_clk moved 0.01 um up, off its track (it stands on
+the west edge, so on a horizontal layer), and no overlap shapes."""
 
 import re
 import sys
