@@ -7,8 +7,9 @@ R10 come from that review. S1 to S5 come from a second review of the fixed
 plan, also by reading. Nothing was run for either. Every fix went into the
 specification, the interface specification or the floorplan, and no target
 was relaxed. The bench runs that cover them are specified in the
-verification plan, and a flow or sign-off cover that is not built yet is
-marked so in its row.
+verification plan. Every bench run named in the last column passes in
+sign-off's bench check of run final9, the signing run of release 1.1, and
+the flow and sign-off figures there are from the same run.
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +81,10 @@ marked so in its row.
        (``scan_enable`` selects the scan input of every flip-flop, and no
        chain crosses a domain). A scan clock for
        each pin was not taken, because shift mode has one scan_clk.
-     - The shift-mode timing run (no hold buffers on these paths, every
-       exception matches paths) and the scan shift simulation, which
-       toggles the functional inputs while shifting. Neither is built yet.
+     - Sign-off's slack and exceptions checks in shift mode (every
+       exception matches paths, hold met at FF) and the scan shift
+       simulation (``make scan-shift``), which toggles the functional
+       inputs while shifting. Both pass in run final9.
    * - R7
      - The lanes hold about 60,000 cells (about 9,000 um2). Under the
        sample buffer row and beside an output buffer at the west end of the
@@ -93,8 +95,10 @@ marked so in its row.
        histogram arrays sit next to the lanes that feed them, and every
        region stays under about 60% cell density at placement.
      - The first placement's regional density report in runs/ (58.5% of
-       the lanes' free area, about 67% of row area). The global-route
-       congestion is in the back end's run record.
+       the lanes' free area, about 67% of row area). Run final9 ends global
+       route with 55 overflows (24 over a register file in the west arm,
+       12 at the notch corner, the rest single gcells in the long arm),
+       and detailed route with no marker (runs/signoff_final9.rst).
    * - R8
      - Acting on the previous cycle's tready sends a beat twice or loses
        one. Waiting for a registered tready moves one beat every two host
@@ -106,8 +110,8 @@ marked so in its row.
        deeper. The fan-out tree gets about 350 ps of the 420 ps left at SS.
      - ``backpressure`` (protocol checker, random tready), ``workload``
        (cycles per record with tready high), and the placed readout_tready
-       paths at SS (+120 ps at placement, and signoff's slack check on the
-       routed block in run final1).
+       paths at SS (+120 ps at placement, and sign-off's slack check on the
+       routed block, which passes in run final9).
    * - R9
      - The macros draw 88 mW and the logic about 60 to 100 mW at TT, which
        is about 4 W/mm2 over the block and more over the histogram arrays.
@@ -119,12 +123,10 @@ marked so in its row.
        assumed bump array of about 40 um per rail, which the integration
        notes state.
      - signoff's ir check, fed at the assumed bump array
-       (``signoff/power_sources.toml``), and the drop estimate at the first
-       placement. Run final3 read 5.25% (VDD) and 11.77% (VSS) at the bumps;
-       with M8 and M9 straps every 8 um per net and the landing straps
-       centred, run final4 read 3.58% and 6.29%, the worst at the register
-       files and in the west arm east of histogram 3 (runs/power_grid.rst,
-       runs/signoff_final4.rst). Still open.
+       (``signoff/power_sources.toml``). Runs final3 and final4 read 5.25%
+       and 3.58% on VDD and 11.77% and 6.29% on VSS. The macro supply
+       straps and landing straps of final6 (runs/power_grid.rst) brought it
+       under the target, and run final9 reads 1.39% (VDD) and 1.55% (VSS). Closed.
    * - R10
      - (12,000 + 15,730) / 0.63 is 44,016 um2, but the planned 300 x 188 um
        box less its notch was 46,248 um2. That is 60% utilization, and 5%
@@ -133,8 +135,10 @@ marked so in its row.
      - The derivation is corrected to about 44,000 um2 of L in a box of
        about 293 x 183 um. The outline is fixed at RTL freeze from the
        synthesized area.
-     - The utilization check ``scripts/check_floorplan`` on the placed L
-       (62.9%), and the die area goal that joins the limits at freeze.
+     - The starting utilization check (63.0% of the L in run final9), the
+       floorplan check ``scripts/check_floorplan`` in CI, and the die area
+       goal (55,171 um2), which sign-off's goals check passes in run
+       final9.
    * - S1
      - A clear written while a histogram dump is stalled on the readout
        ran at once and zeroed bins not yet sent. A dump takes at least
@@ -170,8 +174,8 @@ marked so in its row.
      - Two ordinary synchronizer stages follow each reset synchronizer, so
        both edges are synchronous before the reset fans out. Their delay is
        counted in the minimum reset length and in the recovery.
-     - ``resets`` at the minimum length, and signoff's crossings check of
-       the reset scheme, which passes on the placed netlist.
+     - ``resets`` at the minimum length, and sign-off's crossings check of
+       the reset scheme, which passes on the routed netlist of run final9.
    * - S5
      - The insertion delay had an upper limit only. A tree with a 250 ps
        mean passed it, and the pattern checker's hold at the chip level
@@ -180,8 +184,8 @@ marked so in its row.
      - Unscheduled core_clk sinks must arrive between 320 and 380 ps at SS.
        The clock script checks both limits, and the integration notes give
        the measured mean.
-     - The clock script (``make clock-schedule``), which measured 321.6 to
-       347.4 ps at SS in run final1.
+     - The clock script (``make clock-schedule``), which measured 356.1 to 377.4 ps
+       at SS in run final9.
 
 Changes of architecture
 -----------------------
@@ -210,4 +214,4 @@ A later change of architecture gets its own entry, reviewed the same way.
        history shrinks to two samples. The arithmetic is unchanged.
      - Every bench run checks the decisions and stored inputs against the
        model, including the first blocks of each record (``workload``,
-       ``wide_values``).
+       ``wide_values``). Sign-off's bench check passes in run final9.

@@ -301,7 +301,9 @@ sizes and flavours that keep the extracted net within 74 ps, because
 sign-off's extraction read final7's slowest clock nets up to 4.3 ps slower
 than the flow's. Where the largest buffer is not enough, a repeater goes
 halfway along the wire, and a leaf that no allowed size makes late enough
-gets a delay chain ahead of it.
+gets a delay chain ahead of it. Run final9 reads 75.4 ps at SS and
+68.0 ps at FF in both modes, at the clock pin of the farthest output
+buffer macro.
 
 Clock gates are ICGs at unit level (lanes when idle, LMS when frozen,
 updaters when stopped, register banks). Their test enable is

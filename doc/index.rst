@@ -5,9 +5,10 @@ Greipaldin-EQ is the PAM4 equalization emulator of the serial-link
 analyzer, a flat L-shaped block on ASAP7 that equalizes stored records at
 16 symbols per cycle of a 1.4 GHz clock.
 
-This is version 1.0 of the documents and of the block, released from run
-final7, which is signed off (SIGNOFF PASS). runs/signoff_final7.rst gives
-the verdict, and the integration notes list what stays open.
+This is version 1.1 of the documents and of the block, released from run
+final9, which is signed off (SIGNOFF PASS). runs/signoff_final9.rst gives
+the verdict and the changes since version 1.0, and the integration notes
+list what stays open.
 
 The block comes in two speed grades that differ only in the core_clk
 period. The released 1,400 MHz grade runs it at 714 ps and a 1,500 MHz

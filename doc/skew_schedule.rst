@@ -142,33 +142,38 @@ clock script checks every row of this table and writes the measured
 offsets, which the integration notes and this page then give.
 
 =================  ========  ==================================  ==================================
-group              planned   measured in run final4              measured in run final7
+group              planned   measured in run final7              measured in run final9
 =================  ========  ==================================  ==================================
-buffer             -60 ps    -68.8 ps, worst sink 21.9 ps off    -59.2 ps, worst sink 3.5 ps off
-histogram          -60 ps    -62.4 ps, worst sink 17.2 ps off    -59.9 ps, worst sink 3.6 ps off
-decision carry     +40 ps    +38.7 ps, worst sink 1.4 ps off     +41.7 ps, worst sink 1.8 ps off
+buffer             -60 ps    -59.2 ps, worst sink 3.5 ps off     -57.3 ps, worst sink 5.9 ps off
+histogram          -60 ps    -59.9 ps, worst sink 3.6 ps off     -61.4 ps, worst sink 4.5 ps off
+decision carry     +40 ps    +41.7 ps, worst sink 1.8 ps off     +39.5 ps, worst sink 0.5 ps off
 =================  ========  ==================================  ==================================
 
-Run final7 is the signed-off run of release 1.0. Its clock script report,
-at SS on sign-off's extracted parasitics and without derates, is::
+Run final9 is the signed-off run of release 1.1, whose clock trees are
+built to an 80 ps transition limit. Its clock script report, at SS on
+sign-off's extracted parasitics and without derates, is::
 
     domain             sinks   min_ps   max_ps  mean_ps  skew_ps
-    core_clk           15323    328.9    353.8    341.2     24.9
-    host_clk             832    340.0    346.3    342.9      6.4
-    cfg_clk              549    342.4    345.6    344.2      3.1
+    core_clk           15323    356.1    377.4    363.3     21.2
+    host_clk             832    357.8    364.5    360.8      6.7
+    cfg_clk              549    358.0    360.4    359.4      2.4
 
     group              sinks   planned  measured worst_off     limit
-    buffer                16     -60.0     -59.2      +3.5        15
-    histogram             32     -60.0     -59.9      -3.6        15
-    decision carry         8     +40.0     +41.7      +1.8        15
+    buffer                16     -60.0     -57.3      +5.9        15
+    histogram             32     -60.0     -61.4      -4.5        15
+    decision carry         8     +40.0     +39.5      -0.5        15
 
-Every group sink is within 4 ps of its schedule. The hold-buffer report of
-the same run counts the cells that timing repair added for hold::
+Every group sink is within 6 ps of its schedule. The far output buffer
+macros get a delay cell ahead of their leaf buffers, since a leaf small
+enough to delay them would break the transition limit. The hold-buffer
+report of the same run counts the cells that timing repair added for
+hold::
 
-    layout build/flow/6_final.odb: 7798 cells named hold*, 642.2 of 15370.4 um2 of standard cells, 4.18%
-    hold buffers reported by repair in the logs: 7798 (6_cts.log 2946 7_groute.log 4852)
+    layout build/flow/6_final.odb: 7693 cells named hold*, 639.0 of 15294.7 um2 of standard cells, 4.18%
+    hold buffers reported by repair in the logs: 7694 (6_cts.log 3144 7_groute.log 4550)
     PASS hold_buffers: 4.18% of the cell area in hold buffers, limit 7%
 
 At FF the same tree gives the groups smaller offsets, because every delay
-shrinks (buffer -31.2 ps, histogram -27.7 ps and decision carry +27.5 ps
-against a core_clk mean of 200.0 ps, from ``make clock-insertion``).
+shrinks (run final9: buffer -22.4 ps, histogram -29.4 ps and decision
+carry +32.9 ps against a core_clk mean of 213.0 ps, from ``make
+clock-insertion``).

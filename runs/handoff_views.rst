@@ -1,5 +1,43 @@
-Hand-off views, runs final7 and handoff1
-========================================
+Hand-off views, runs final9, final7 and handoff1
+================================================
+
+Release 1.1
+-----------
+
+The views of release 1.1 come from run final9: ``make handoff`` inside its
+``make signoff`` on a clean clone of 98b8c7f, then ``make handoff-checks``
+and ``make handoff-checks-negative`` on the same build. The hand-off now
+ships ``greipaldin_eq_overlap.tcl``, and the abstract's read-back takes the
+kit's technology LEF unchanged and holds every signal pin to a track of its
+layer. The checks::
+
+    PASS handoff-lef-check
+    PASS handoff-sdc-check
+    PASS handoff-model-check
+    3 passed, 0 failed
+
+    Tracks (layer, axis, track patterns, signal pin shapes, off track)
+      M4   Y   1   218     0
+      M5   X   1   162     0
+      M6   Y   1   166     0
+      supply pin shapes, not judged: 74
+    PASS sdc_func_SS: 8 clock checks and 25 port buses within 1.0 ps (and func FF, shift SS and FF)
+    PASS model_SS: 0 clock checks and 17 port buses within 2.0 ps, 8 listed only (and FF)
+
+The negative cases failed as they should, but for one. Release 1.1's pin
+placement put ``host_clk`` on M4, and the abstract case's pattern still
+named M6, so ``handoff-lef-check-negative`` failed for want of its own
+message while the check did fail on the pin::
+
+    FAIL handoff_lef: pin host_clk off the M4 tracks: y centre 119.35, nearest track 119.34
+
+The pattern now takes any layer (commit after 98b8c7f). With it, the case
+ran again on run final9's views and passed both parts (spoiled abstract,
+and the abstract read without the overlap layer). The SDC, model and scan
+negative cases passed in the same run.
+
+Release 1.0
+-----------
 
 The views of release 1.0 come from run final7: ``make handoff`` inside its
 ``make signoff`` on a clean clone of cb4097c, then ``make handoff-checks``
