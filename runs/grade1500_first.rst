@@ -347,3 +347,34 @@ and the bench was not run at 666 ps. The logs have no errors. Their warning
 counts match the 1,400 MHz build's, stage by stage, but for one fewer in
 the tree stage. The crossing bounds, the scan_out and core_rst_n bounds, the
 transition comment and the skew schedule still follow the 714 ps period.
+
+Both grades from one commit
+---------------------------
+
+The grade's period now stands in ``constraints/grade_1500.sdc``, and every
+bound that follows core_clk's period takes it from there (the scan budgets
+of half a period and the one-period crossing bounds). ``make gds
+GRADE=1500`` built the grade to GDS in its own folder (``build/grade1500``)
+on a branch at c4e43da, before the scan chain ends of 98b8c7f, with the
+outline held at the 1,400 MHz one. These are the flow's own figures, not
+sign-off's:
+
+============  ===============  ====================
+stage         setup WNS, SS    hold WNS, FF / SS
+============  ===============  ====================
+6_cts         +17.6 ps         +5.4 / +11.2 ps
+8_route       +36.1 ps         -18.2 / -7.3 ps
+9_clock_trim  +0.5 ps          +16.1 / +36.2 ps
+10_eco        +0.5 ps          +16.1 / +36.2 ps
+============  ===============  ====================
+
+The ECO layout has 107,728 cells (15,381 um2), 8.1% SLVT, no router marker,
+and every group within 5.2 ps of its offset; the clock-slew check read
+75.8 ps at most on the hand-off SPEF, and the hand-off SDC check passed.
+The pins along the outer edges are placed from the grade's own netlist, so
+347 of 546 stand elsewhere than in the 1,400 MHz grade, which the grade
+must not do. Sign-off has not run on this grade.
+
+The 1,400 MHz grade at the same commit as the two-grade build (rebased on
+98b8c7f) gave a final DEF with run final9's checksum (71acb9b1...), and the
+same synthesized netlist and floorplan.
