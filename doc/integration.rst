@@ -9,7 +9,7 @@ pattern checker, and gives the host the equalized slicer inputs and the
 histograms over AXI4-Stream. The die is 297.00 x 185.76 um (the outline
 fixed at RTL freeze), and the acquisition memory controller sits in the
 notch of 118.80 x 83.70 um at its northeast corner. The released layout
-(version 1.0, run final7) has 106,851 cells and 32 SRAM macros. The open
+(version 1.1, run final9) has 107,105 cells and 32 SRAM macros. The open
 items are listed at the end.
 
 Ports
@@ -68,7 +68,9 @@ Pin placement
 ~~~~~~~~~~~~~
 
 The table below is written by ``scripts/pin_table.py`` from the final DEF of
-a run. The table below is that of run final7.
+a run. The table below is that of run final9. Release 1.1 moved the
+pins of the outer edges, since the pin placer follows the macros, so the
+table differs from release 1.0's.
 
 .. include:: pins.rst
 
@@ -107,20 +109,20 @@ inputs may toggle freely while shifting, and the functional outputs toggle
 too, so the neighbours must ignore them. The resets stay asynchronous,
 bounded to 4 ns.
 
-In run final7 sign-off's slack check met every path in both modes and at
-both corners: +15.3 ps of setup slack at SS and +11.5 ps of hold slack at
+In run final9 sign-off's slack check met every path in both modes and at
+both corners: +18.5 ps of setup slack at SS and +11.1 ps of hold slack at
 FF in the functional mode, with the port budgets above.
 
 Clocks
 ------
 
 ==========  =========  ========  ===============  ===================================  ==========
-clock       frequency  period    uncertainty,     pin (run final7)                     mode
+clock       frequency  period    uncertainty,     pin (run final9)                     mode
                                  setup / hold
 ==========  =========  ========  ===============  ===================================  ==========
-core_clk    1.4 GHz    714 ps    20 / 8 ps        notch's south edge, x = 178.800, M5  functional
-host_clk    1.0 GHz    1.0 ns    30 / 8 ps        west, y = 121.104, M6                functional
-cfg_clk     100 MHz    10 ns     300 / 8 ps       west, y = 12.204, M4                 functional
+core_clk    1.4 GHz    714 ps    20 / 8 ps        notch's south edge, x = 178.812, M5  functional
+host_clk    1.0 GHz    1.0 ns    30 / 8 ps        west, y = 119.340, M4                functional
+cfg_clk     100 MHz    10 ns     300 / 8 ps       west, y = 24.588, M4                 functional
 scan_clk    250 MHz    4 ns      120 / 8 ps       all three clock pins                 shift
 ==========  =========  ========  ===============  ===================================  ==========
 
@@ -138,7 +140,7 @@ three domains have about the same insertion. The figures for core_clk are those 
 the unscheduled sinks, which are every core_clk register except the
 scheduled groups below.
 
-.. list-table:: Insertion delay in run final7, minimum / mean / maximum
+.. list-table:: Insertion delay in run final9, minimum / mean / maximum
    :header-rows: 1
    :widths: 16 10 37 37
 
@@ -148,16 +150,16 @@ scheduled groups below.
      - FF
    * - core_clk
      - 15,323
-     - 328.9 / 341.2 / 353.8 ps
-     - 187.7 / 200.0 / 215.4 ps
+     - 356.1 / 363.3 / 377.4 ps
+     - 204.2 / 213.0 / 226.2 ps
    * - host_clk
      - 832
-     - 340.0 / 342.9 / 346.3 ps
-     - 189.5 / 193.4 / 197.9 ps
+     - 357.8 / 360.8 / 364.5 ps
+     - 203.1 / 206.7 / 212.1 ps
    * - cfg_clk
      - 549
-     - 342.4 / 344.2 / 345.6 ps
-     - 194.4 / 195.8 / 197.5 ps
+     - 358.0 / 359.4 / 360.4 ps
+     - 201.5 / 203.0 / 204.5 ps
 
 ``make clock-insertion`` reads these from the final layout with sign-off's
 extracted parasitics of each corner, without derates. The SS figures agree
@@ -165,13 +167,19 @@ with the project's clock check of the same run.
 
 The core_clk neighbours must balance against the mean. The chip's clock tree
 should treat each copy's core_clk pin as a sink with an insertion of the
-measured mean, 341.2 ps at SS and 200.0 ps at FF in run final7, so that the
+measured mean, 363.3 ps at SS and 213.0 ps at FF in run final9, so that the
 neighbours' registers see their edge when the block's registers see theirs
 on average. The specification holds that mean between 320 and 380 ps at SS,
 and the lower limit is there for the neighbours' hold. The spread around
-the mean (24.9 ps at SS in run final7, limit 60 ps) is the block's own, and
+the mean (21.2 ps at SS in run final9, limit 60 ps) is the block's own, and
 its port budgets already cover it. The host fabric and the register
 requester balance against the host_clk and cfg_clk means in the same way.
+
+Release 1.1 builds every clock tree to an 80 ps transition limit (10 to
+90%) in both modes, and its trees are denser than release 1.0's. The
+core_clk mean moved from 341.2 to 363.3 ps at SS and from 200.0 to
+213.0 ps at FF, so a chip balanced to release 1.0 must move its core_clk
+taps by those amounts.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -181,13 +189,13 @@ unscheduled mean, as the Greipaldin-EQ skew schedule explains. The offsets
 are set at SS and shrink with the cell delays at FF.
 
 ==============  ========================================  ========  ================  ================
-group           sinks                                     planned   run final7, SS    run final7, FF
+group           sinks                                     planned   run final9, SS    run final9, FF
 ==============  ========================================  ========  ================  ================
-buffer          clock pins of the 16 ``fakeram_256x64``   -60 ps    -59.2 ps          -31.2 ps
+buffer          clock pins of the 16 ``fakeram_256x64``   -60 ps    -57.3 ps          -22.4 ps
                 macros
-histogram       both clock pins of the 16                 -60 ps    -59.9 ps          -27.7 ps
+histogram       both clock pins of the 16                 -60 ps    -61.4 ps          -29.4 ps
                 ``fakeregfile_128x64`` macros
-decision carry  the eight carry register copies in the    +40 ps    +41.7 ps          +27.5 ps
+decision carry  the eight carry register copies in the    +40 ps    +39.5 ps          +32.9 ps
                 decision resolver
 ==============  ========================================  ========  ================  ================
 
@@ -254,7 +262,7 @@ feeds the next from its inverting output, and the scan-inserted netlist of
 the hand-off gives the order and the polarity.
 
 ===========  ========  ===================
-chain ``k``  clock     flip-flops (run final7)
+chain ``k``  clock     flip-flops (run final9)
 ===========  ========  ===================
 0            cfg_clk   545
 1 to 13      core_clk  1,095 each
@@ -262,14 +270,14 @@ chain ``k``  clock     flip-flops (run final7)
 15           host_clk  828
 ===========  ========  ===================
 
-That is 16,700 scan flip-flops in run final7, and a load takes 1,095 shift
+That is 16,700 scan flip-flops in run final9, and a load takes 1,095 shift
 cycles (4.38 us at 250 MHz).
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of
-its grid, 1.92 um wide, 37 per net in run final7 with one strap of each net
+its grid, 1.92 um wide, 37 per net in run final9 with one strap of each net
 every 8 um and the two nets 4 um apart. Signals are routed on M2 to M7, and
 nothing of the block's grid lies in the notch.
 
@@ -286,7 +294,7 @@ and the chip's grid must supply at least that at the block's M9:
 
 ``scripts/power_sources.py`` writes these feed points from the grid into
 ``signoff/power_sources.toml``, which sign-off's drop check uses, and the
-file matches run final7's grid. The block's static drop target is 2% per rail
+file matches run final9's grid. The block's static drop target is 2% per rail
 (14 mV at 0.7 V) from these feed points down to the cells at the workload's
 power. That is the block's own
 share, and the drop in the chip's grid and package above the feed points
@@ -295,9 +303,9 @@ adds to it.
 ==============================  ======================================  =======
 figure                          measured                                run
 ==============================  ======================================  =======
-power at the workload, TT       264.8 mW, 212.3 mW of it in the macros  final7
-static drop at the bumps, VDD   1.15% (8.05 mV) at (143.3, 140.1) um    final7
-static drop at the bumps, VSS   1.71% (12.0 mV) at (279.1, 56.7) um     final7
+power at the workload, TT       264.1 mW, 212.4 mW of it in the macros  final9
+static drop at the bumps, VDD   1.39% (9.76 mV) at (270.5, 56.4) um     final9
+static drop at the bumps, VSS   1.55% (10.9 mV) at (279.1, 56.7) um     final9
 ==============================  ======================================  =======
 
 The worst VSS point is a cell near the east edge, south of the notch, and
@@ -310,7 +318,7 @@ The notch
 ---------
 
 The notch is the rectangle from (178.20, 102.06) um to the die's northeast
-corner (297.00, 185.76) um in run final7, and it belongs to the acquisition memory
+corner (297.00, 185.76) um in run final9, and it belongs to the acquisition memory
 controller. The block puts no rows, cells, wires, vias, supply shapes or
 pins there. The floorplan cuts the rows back and blocks every routing layer
 from M1 to M9 over the notch, and the grid stage cuts every supply strap
@@ -321,7 +329,7 @@ The floorplan check holds the floorplan and the placed layout to this: no
 rows, instances, signal wires, supply shapes or pin shapes in the notch.
 It cannot read routed wires, so the own check ``notch-wires`` reads the
 final DEF instead and finds no wire, via, cell origin or pin shape in the
-notch in run final7.
+notch in run final9.
 
 Hand-off views
 --------------
@@ -340,8 +348,8 @@ SDC                    constraints for the functional and the shift mode
 skew schedule          Greipaldin-EQ skew schedule, with measured offsets
 =====================  ======================================================
 
-``make handoff`` builds the views from the final layout, and run final7's
-views are those of release 1.0. ``make handoff-checks`` reads them back:
+``make handoff`` builds the views from the final layout, and run final9's
+views are those of release 1.1. ``make handoff-checks`` reads them back:
 the abstract against the final DEF, each hand-off SDC against the project's
 constraints within 1 ps, and each timing model against flat timing within
 2 ps (runs/handoff_views.rst).
@@ -371,14 +379,17 @@ OpenROAD session, beside the final DEF. It holds the abstract to the DEF
 and checks that every signal pin's centre line lies on a routing track of
 its layer, as the DEF's track grids give them: x on a vertical layer (M5)
 and y on a horizontal one (M4, M6). The supply straps on M9 are 1.92 um
-wide and are not held to the tracks. In run final7 the check fails on the
-four pins at the notch's inner corner, which are an open item below, and
-passes the rest.
+wide and are not held to the tracks. On release 1.0's views the check
+failed on the four pins at the notch's inner corner, which stood off their
+tracks. Release 1.1 places them on their tracks, and the check passes on
+run final9's views.
 
 Open items
 ----------
 
-Run final7 is signed off (SIGNOFF PASS). These items stay open:
+Run final9 is signed off (SIGNOFF PASS). Release 1.1 closed the off-track
+pins at the notch's inner corner and the router's markers between abutting
+buffer macros (runs/signoff_final9.rst). These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -387,20 +398,18 @@ Run final7 is signed off (SIGNOFF PASS). These items stay open:
    * - item
      - state
      - run
-   * - pins at the notch's inner corner
-     - ``core_rst_n``, ``sample_valid`` and ``sample_ready`` (M4) and
-       ``core_clk`` (M5) lie off their layer's routing tracks, and the
-       router flags each of them, as does the abstract check, so a chip
-       router that connects to them may meet the same. The router also
-       leaves 12 spacing markers between abutting buffer macros.
-       Sign-off's routing check does not count either kind
-     - final7
    * - DRC sample
      - sign-off's deck reads 114 of the die's 570 windows a run, and two
-       draws (the default and seed 2) passed on run final7. The pattern
+       draws (the default and seed 2) passed on run final9. The pattern
        that it found in earlier runs came from router wires on M1, and
-       run final7 has none
-     - final7
+       run final9 has none
+     - final9
+   * - overlap layer
+     - the abstract's L needs a layer of type OVERLAP, which the kit's
+       technology LEF has commented out. The hand-off adds it in OpenROAD
+       (``greipaldin_eq_overlap.tcl``), and only OpenROAD has read it so;
+       another tool needs that layer in its own technology
+     - final9
    * - macro models
      - the macros' Liberty views are typical only, so macro timing carries
        a 10% derate and the power is an estimate

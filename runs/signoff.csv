@@ -1,15 +1,15 @@
 name,figure,value
 greipaldin_eq,bench_cycles_per_record,512
-greipaldin_eq,cell_area_um2,15370.4
+greipaldin_eq,cell_area_um2,15294.7
 greipaldin_eq,core_area_um2,41077.1
 greipaldin_eq,die_area_um2,55170.7
 greipaldin_eq,excepted_endpoints,7105
 greipaldin_eq,exceptions,25
-greipaldin_eq,hold_slack_ns,0.011524
+greipaldin_eq,hold_slack_ns,0.011097
 greipaldin_eq,max_delays_ns,15.714
 greipaldin_eq,period_ns,0.714
-greipaldin_eq,power_mw,264.833
-greipaldin_eq,setup_slack_ns,0.015314
+greipaldin_eq,power_mw,264.14
+greipaldin_eq,setup_slack_ns,0.018493
 greipaldin_eq,synth_cells,91708
 greipaldin_eq,timed_endpoints,89195
-greipaldin_eq,wire_length_um,743078
+greipaldin_eq,wire_length_um,740404

@@ -34,3 +34,13 @@ ci_911471b,landing checks on a clean clone (ECO stage),106851,15370,,6.0,0.0,6.7
 t1,routing checks on a rebuild (commit 0afa9f0 before landing: router off M1; route until clean; ports buffered after repair),106851,15370,,15.3,0.0,11.5,66 (global route),drc 0 (sampled); router 16 = full route (12 macro abutment + 4 off-grid pins); sign-off routing passes,slack electrical routing drc by signoff --only: all pass but the stale pending rows; M1 wire 0 um (final6 1720 um); trim passes each closed at the first call; see signoff_final7.rst
 final7,signoff (clean rebuild of cb4097c; release 1.0),106851,15370,63.0,15.3,0.0,11.5,66 (global route),drc 0 (sampled); router 0; lvs passes,whole sign-off PASS: 28 pass; ir 1.15% VDD 1.71% VSS; power 264.8 mW (macros 212.3); own checks 8 of 8 and notch-wires; see signoff_final7.rst
 ci_0e469ab,landing checks on a clean clone (.ci/run with an empty HOME),106851,15370,,,,,,router 0 (sign-off routing check passes),13 of 13 steps pass in about 41 minutes; same layout as final7
+t2,ECO stage in the working build (pins on tracks; SRAM back-to-back gaps; 80 ps clock-path limit; tree sizing),107802,15445,,6.2,0.0,12.2,40 (global route),router 0 (full and trim routes),flow's figures; buffer group 23.4 ps early after the trim; decision carry root net 83.5 ps at SS; see signoff_final9.rst
+t3,clock trim from t2's route (leaf delay chains),,,,,,,,router 0,groups within 4.9 ps after three rounds; see signoff_final9.rst
+t4,clock trim (repeaters on the routed tree),,,,,,,,,stopped in the trim: the repeater was looked up by a changed name; see signoff_final9.rst
+t5,ECO stage (repeater found through its load),107810,15444,,6.2,0.0,12.2,40 (global route),router 0,worst clock net 77.1 ps at SS on the flow's parasitics; see signoff_final9.rst
+t6,ECO stage (trim target 74 ps),107817,15447,,6.2,0.0,12.2,40 (global route),router 0,worst clock net 74.6 ps at SS (flow's parasitics); groups within 4.9 ps; see signoff_final9.rst
+final8,signoff (clean rebuild of 075387a),107817,15447,63.0,14.6,0.0,12.4,40 (global route),drc 0 (sampled); router 0; lvs passes,SIGNOFF FAIL: crossings (two scan chains ended on crossing launch registers); 27 pass; own checks 9 of 9; clock slew 75.1 ps SS; see signoff_final9.rst
+t7,ECO stage (chain ends by the settings),107105,15295,,12.4,0.0,13.3,55 (global route),router 0,signoff --only crossings passes; see signoff_final9.rst
+final9,signoff (clean rebuild of 98b8c7f; release 1.1),107105,15295,63.0,18.5,0.0,11.1,55 (global route),drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; ir 1.39% VDD 1.55% VSS; power 264.1 mW (macros 212.4); clock slew 75.4 ps SS 68.0 ps FF; own checks 9 of 9; see signoff_final9.rst
+ci_98b8c7f,landing checks on a clean clone (.ci/run with an empty HOME; cores 0-6 beside run final9),107105,15295,,,,,,router 0 (sign-off routing check passes),13 of 13 steps pass in about 49 minutes; same layout as final9
+ci_b8a3997,landing checks on a clean clone (.ci/run with an empty HOME; cores 0-6 beside run final9's release run),107105,15295,,,,,,router 0 (sign-off routing check passes),14 of 14 steps pass in about 51 minutes (new step: lock design and bench of the 1500 MHz grade); same 1400 MHz layout as final9

@@ -10,57 +10,73 @@ all at 1.4 GHz (22.4 GBd). It is a flat, L-shaped ASAP7 block of about
 
 <img src="runs/routed_layout.png" alt="Routed layout" width="360">
 
-The routed layout of run final7, without the supply mesh: cell density in
+The routed layout of run final9, without the supply mesh: cell density in
 grey, macros in blue, the clock nets in white and the three scheduled
 groups in orange (buffer), green (histogram) and magenta (decision carry).
 The notch at the northeast belongs to the acquisition memory controller.
 The drop maps of the same run are `runs/drop_VDD.png` and
 `runs/drop_VSS.png`.
 
-## Release 1.0
+## Releases
 
-Version 1.0 is released from run final7, a whole `make signoff` from an
-empty build folder on a clean clone of commit cb4097c, and it is signed
+Each release is rebuilt from its commit by `make signoff` in a clean
+checkout, and its record is in `runs/`.
+
+| version | commit | signing run | verdict | what changed |
+|---|---|---|---|---|
+| 1.0 | cb4097c | final7 (`runs/signoff_final7.rst`, `runs/release_final7.rst`) | SIGNOFF PASS, 28 checks; `--release` PASS | first sign-off of the 1,400 MHz block |
+| 1.1 | 98b8c7f | final9 (`runs/signoff_final9.rst`, `runs/release_final9.rst`) | SIGNOFF PASS, 28 checks; `--release` PASS | pins of the notch corner on their tracks, a gap between back-to-back SRAMs, no router marker in any route, an 80 ps clock-path transition limit in both modes with trees built to it, scan chains that end on no crossing register, and an abstract that reads as an L with the kit's technology LEF unchanged; the outer pins moved with the macros (new pin table) and the core_clk insertion rose by 22 ps; function and RTL as in 1.0 |
+
+## Release 1.1
+
+Version 1.1 is released from run final9, a whole `make signoff` from an
+empty build folder on a clean clone of commit 98b8c7f, and it is signed
 off: **SIGNOFF PASS**, 28 checks passing and none open. `signoff run
---release` on the same build is recorded in `runs/release_final7.rst`, and
-`signoff/pending` is empty. Our own checks pass 8 of 8, and the notch check
-that landed after cb4097c passes on the same layout.
-`runs/signoff_final7.rst` has the report lines, and `runs/signoff.csv` its
-recorded figures. The commits after cb4097c change records, documents and
-own checks only, and no stage of the flow.
+--release` on the same build is recorded in `runs/release_final9.rst`, and
+`signoff/pending` is empty. Our own checks pass 9 of 9.
+`runs/signoff_final9.rst` has the report lines and the comparison with
+release 1.0, and `runs/signoff.csv` its recorded figures. The commits after
+98b8c7f add the 1,500 MHz grade's build, records and documents, and fix
+the pattern of one negative case of the abstract check; the 1,400 MHz
+grade's rebuild at the two-grade commit gives the same final DEF as run
+final9.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +15.3 ps | met | final7 |
-| hold at FF, both modes | 0 ps | +11.5 ps | met | final7 |
-| throughput | 512 cycles a record | 512 | met | final7 (bench `workload`) |
-| size | about 80,000 cells | 91,708 synthesized, 106,851 routed | inside the accepted range | final7 |
-| starting utilization of the L | 63% | 63.0% | met | final7 (own check) |
-| die area (goal fixed at RTL freeze) | at most 55,171 um2 | 55,171 um2 | met | final7 |
-| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 328.9 to 353.8 ps, mean 341.2 ps | met | final7 (own check) |
-| unscheduled skew within a domain | 60 ps | core 24.9, host 6.4, cfg 3.1 ps | met | final7 (own check) |
-| scheduled groups within 15 ps | 15 ps | buffer 3.5, histogram 3.6, carry 1.8 ps | met | final7 (own check) |
-| hold buffers at FF | under 7% of cell area | 4.18% | met | final7 (own check) |
-| SLVT share | at most 32% | 7.0% | met | final7 (own check) |
-| port budgets and skew at port registers | as the specification | clocks 16 of 16 | met | final7 |
-| slew, capacitance, port buffers | Liberty and SDC | 13 of 13 | met | final7 |
-| router markers, LVS | none | 0; lvs passes | met | final7 |
-| DRC | no marker | 0 (sampled windows; no router wire on M1) | met | final7 |
-| static IR drop at the assumed bumps | 2% per rail | 1.15% VDD, 1.71% VSS | met | final7 |
-| equivalence, structure, crossings, gatesim on the final netlist | pass | pass | met | final7 |
-| nothing in the notch after routing | none | none | met | final7 (own check) |
-| power at the workload (TT) | none set | 264.8 mW, 212.3 mW of it in the macros | recorded | final7 |
+| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +18.5 ps | met | final9 |
+| hold at FF, both modes | 0 ps | +11.1 ps | met | final9 |
+| throughput | 512 cycles a record | 512 | met | final9 (bench `workload`) |
+| size | about 80,000 cells | 91,708 synthesized, 107,105 routed | inside the accepted range | final9 |
+| starting utilization of the L | 63% | 63.0% | met | final9 (own check) |
+| die area (goal fixed at RTL freeze) | at most 55,171 um2 | 55,171 um2 | met | final9 |
+| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 356.1 to 377.4 ps, mean 363.3 ps | met | final9 (own check) |
+| unscheduled skew within a domain | 60 ps | core 21.2, host 6.7, cfg 2.4 ps | met | final9 (own check) |
+| scheduled groups within 15 ps | 15 ps | buffer 5.9, histogram 4.5, carry 0.5 ps | met | final9 (own check) |
+| hold buffers at FF | under 7% of cell area | 4.18% | met | final9 (own check) |
+| SLVT share | at most 32% | 6.4% | met | final9 (own check) |
+| clock-path transition, both modes (our limit, `constraints/`) | 80 ps | 75.4 ps at SS, 68.0 ps at FF | met | final9 (own check) |
+| port budgets and skew at port registers | as the specification | clocks 16 of 16 | met | final9 |
+| slew, capacitance, port buffers | Liberty and SDC | 13 of 13 | met | final9 |
+| router markers (full, trim and ECO routes), LVS | none | 0 in every route; lvs passes | met | final9 |
+| DRC | no marker | 0 (sampled windows, two draws) | met | final9 |
+| static IR drop at the assumed bumps | 2% per rail | 1.39% VDD, 1.55% VSS | met | final9 |
+| equivalence, structure, crossings, gatesim on the final netlist | pass | pass | met | final9 |
+| nothing in the notch after routing | none | none | met | final9 (own check) |
+| power at the workload (TT) | none set | 264.1 mW, 212.4 mW of it in the macros | recorded | final9 |
 
-The hand-off views of run final7 were built by its `make signoff` and read
+The hand-off views of run final9 were built by its `make signoff` and read
 back by `make handoff-checks` (`runs/handoff_views.rst`). What stays open
 is listed in the integration notes: the macros' timing and power rest on
-typical-only views, the deck samples windows, and four pins at the notch's
-inner corner lie off their layer's tracks.
+typical-only views, the deck samples windows, and the overlap layer that
+the abstract needs is added by OpenROAD commands, which only OpenROAD has
+read. The 1,500 MHz grade is not signed off: its build is in place
+(Speed grades, below) and its first timing reading is
+`runs/grade1500_first.rst`.
 
 RTL freeze: the RTL was frozen at commit ef33c83. One change followed, at
 commit c58ae5b, whose reason is the failing directed run `reset_overlap`
 (a host reset 20 ns after a core reset cleared DROPPED_COUNT). Bench,
-coverage and mutants pass on it (run final7).
+coverage and mutants pass on it (run final9).
 
 ## Checking the design
 
