@@ -122,11 +122,11 @@ The trim and ECO routes now repeat until no marker is left (up to four
 passes), not until they match the full route's count. Each closed on its
 first pass.
 
-**Global-route overflow.** Final7 ended global route with 66 overflows on
-57 gcell edges. Rebuild t2, with the pin and macro changes alone, ended
+**Global-route overflow.** Final7 ended global route with 66 overflow
+tracks on 61 gcell edges. Rebuild t2, with the pin and macro changes alone, ended
 with 40, and run final9, whose scan chains and so whose placement differ
 again, ends with 55 on 51 edges. The congestion map (``make congestion-map``,
-runs/congestion_map.png, from this run) shows where they lie:
+runs/congestion_map.png, from this run) shows where they lie::
 
     congestion_map: 49 items (39 H, 10 V), overflow 55 (H 45, V 10), 17 clusters
     cluster  bbox (um)                          items overflow     H/V
