@@ -44,3 +44,4 @@ t7,ECO stage (chain ends by the settings),107105,15295,,12.4,0.0,13.3,55 (global
 final9,signoff (clean rebuild of 98b8c7f; release 1.1),107105,15295,63.0,18.5,0.0,11.1,55 (global route),drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; ir 1.39% VDD 1.55% VSS; power 264.1 mW (macros 212.4); clock slew 75.4 ps SS 68.0 ps FF; own checks 9 of 9; see signoff_final9.rst
 ci_98b8c7f,landing checks on a clean clone (.ci/run with an empty HOME; cores 0-6 beside run final9),107105,15295,,,,,,router 0 (sign-off routing check passes),13 of 13 steps pass in about 49 minutes; same layout as final9
 ci_b8a3997,landing checks on a clean clone (.ci/run with an empty HOME; cores 0-6 beside run final9's release run),107105,15295,,,,,,router 0 (sign-off routing check passes),14 of 14 steps pass in about 51 minutes (new step: lock design and bench of the 1500 MHz grade); same 1400 MHz layout as final9
+ci_8d0ccca,landing checks on a clean clone (.ci/run with an empty HOME; the machine otherwise idle),107105,15295,,,,,,router 0 (sign-off routing check passes),14 of 14 steps pass in about 40 minutes; same layout as final9
