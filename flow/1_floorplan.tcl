@@ -273,30 +273,42 @@ proc on_track {layer_name value} {
   }
   micron $best
 }
-set pin_depth 0.5
-set south_y [expr {$notch_y - $pin_depth / 2 - 0.1}]
-set west_x [expr {$notch_x - $pin_depth / 2 - 0.1}]
-place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 [expr {$notch_x + 0.6}]] $south_y] -pin_size [list 0.024 $pin_depth]
-place_pin -pin_name core_rst_n -layer M4 -location [list $west_x [on_track M4 [expr {$notch_y + 0.6}]]] -pin_size [list $pin_depth 0.024]
-place_pin -pin_name sample_valid -layer M4 -location [list $west_x [on_track M4 [expr {$notch_y + 2.0}]]] -pin_size [list $pin_depth 0.024]
-place_pin -pin_name sample_ready -layer M4 -location [list $west_x [on_track M4 [expr {$notch_y + 3.0}]]] -pin_size [list $pin_depth 0.024]
-set sample_bits [llength [get_ports {sample_data[*]}]]
-set step [expr {($core_right - $notch_x - 4.0) / $sample_bits}]
-for {set bit 0} {$bit < $sample_bits} {incr bit} {
-  set x [on_track M5 [expr {$notch_x + 3.0 + $bit * $step}]]
-  place_pin -pin_name "sample_data\[$bit\]" -layer M5 -location [list $x $south_y] -pin_size [list 0.024 $pin_depth]
+# Another speed grade takes every signal pin's box from the 1,400 MHz grade,
+# since place_pins follows the grade's own netlist
+proc pin_box {name layer_name x1 y1 x2 y2 status} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2
+  $pin setPlacementStatus $status
 }
+if {[info exists frozen_pins]} {
+  source $frozen_pins
+} else {
+  set pin_depth 0.5
+  set south_y [expr {$notch_y - $pin_depth / 2 - 0.1}]
+  set west_x [expr {$notch_x - $pin_depth / 2 - 0.1}]
+  place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 [expr {$notch_x + 0.6}]] $south_y] -pin_size [list 0.024 $pin_depth]
+  place_pin -pin_name core_rst_n -layer M4 -location [list $west_x [on_track M4 [expr {$notch_y + 0.6}]]] -pin_size [list $pin_depth 0.024]
+  place_pin -pin_name sample_valid -layer M4 -location [list $west_x [on_track M4 [expr {$notch_y + 2.0}]]] -pin_size [list $pin_depth 0.024]
+  place_pin -pin_name sample_ready -layer M4 -location [list $west_x [on_track M4 [expr {$notch_y + 3.0}]]] -pin_size [list $pin_depth 0.024]
+  set sample_bits [llength [get_ports {sample_data[*]}]]
+  set step [expr {($core_right - $notch_x - 4.0) / $sample_bits}]
+  for {set bit 0} {$bit < $sample_bits} {incr bit} {
+    set x [on_track M5 [expr {$notch_x + 3.0 + $bit * $step}]]
+    place_pin -pin_name "sample_data\[$bit\]" -layer M5 -location [list $x $south_y] -pin_size [list 0.024 $pin_depth]
+  }
 
-# Other pins on the outer edges: decisions east, readout and host clock on
-# the west arm, register port and cfg clock below it, scan south
-set_io_pin_constraint -region "right:0-$arm_top" -pin_names [get_ports {decision_data[*] decision_valid}]
-set_io_pin_constraint -region "left:$notch_y-$core_top" \
-  -pin_names [get_ports {readout_* host_clk host_rst_n}]
-set_io_pin_constraint -region "left:$margin-$arm_top" \
-  -pin_names [get_ports {reg_* cfg_clk cfg_rst_n}]
-set_io_pin_constraint -region "bottom:*" -pin_names [get_ports {scan_*}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -exclude "top:$notch_x-$die_width" -exclude "right:$notch_y-$die_height"
+  # Other pins on the outer edges: decisions east, readout and host clock on
+  # the west arm, register port and cfg clock below it, scan south
+  set_io_pin_constraint -region "right:0-$arm_top" -pin_names [get_ports {decision_data[*] decision_valid}]
+  set_io_pin_constraint -region "left:$notch_y-$core_top" \
+    -pin_names [get_ports {readout_* host_clk host_rst_n}]
+  set_io_pin_constraint -region "left:$margin-$arm_top" \
+    -pin_names [get_ports {reg_* cfg_clk cfg_rst_n}]
+  set_io_pin_constraint -region "bottom:*" -pin_names [get_ports {scan_*}]
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -exclude "top:$notch_x-$die_width" -exclude "right:$notch_y-$die_height"
+}
 
 run_hook FLOORPLAN
 save_stage 1_floorplan

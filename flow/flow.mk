@@ -23,7 +23,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place reports picture check_floorplan test_check_floorplan early flow_clean
+.PHONY: FORCE synth floorplan pdn scan place reports picture check_floorplan test_check_floorplan early flow_clean pins_1400 check_pins check_pins_negative
 FORCE:
 
 # Synthesis
@@ -48,7 +48,7 @@ $(FLOW_BUILD)/$(1).odb: $(STAMPS)/$(1).hash
 	$$(PNR_RUN) $(firstword $(3)) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,1_floorplan,$(NETLIST),flow/1_floorplan.tcl))
+$(eval $(call layout_stage,1_floorplan,$(NETLIST),flow/1_floorplan.tcl flow/pins_1400.tcl))
 $(eval $(call layout_stage,2_pdn,$(FLOW_BUILD)/1_floorplan.odb,flow/2_pdn.tcl flow/mesh.tcl flow/notch.tcl))
 $(eval $(call layout_stage,3_scan,$(FLOW_BUILD)/2_pdn.odb,flow/3_scan.tcl))
 $(eval $(call layout_stage,4_place,$(FLOW_BUILD)/3_scan.odb,flow/4_place.tcl flow/scan_chains.tcl))
@@ -86,6 +86,22 @@ check_floorplan: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_BUILD)/4_place.odb
 
 test_check_floorplan: $(FLOW_BUILD)/4_place.odb
 	sh tests/cases/check_floorplan/run.sh $(FLOW_BUILD)/4_place.def
+
+# Pins of the 1,400 MHz grade, which every grade takes: the generator, the
+# check of this grade's floorplan against them, and its negative test (one
+# pin moved by 48 nm)
+pins_1400: $(FLOW_BUILD)/1_floorplan.odb
+	$(if $(RELEASED_GRADE),,$(error make pins_1400 writes the 1,400 MHz grade's pins only))
+	python3 scripts/pin_places.py $(FLOW_BUILD)/1_floorplan.def flow/pins_1400.tcl
+
+check_pins: $(FLOW_BUILD)/1_floorplan.odb
+	python3 scripts/pin_places.py $(FLOW_BUILD)/1_floorplan.def flow/pins_1400.tcl --check
+
+check_pins_negative: $(FLOW_BUILD)/1_floorplan.odb
+	@mkdir -p $(LOGS)
+	awk 'NR == 2 { $$4 += 48 } { print }' flow/pins_1400.tcl > $(LOGS)/pins_spoiled.tcl
+	! python3 scripts/pin_places.py $(FLOW_BUILD)/1_floorplan.def $(LOGS)/pins_spoiled.tcl --check 2> $(LOGS)/pins_negative.log
+	grep -q 'FAIL: 1 pin lines of $(LOGS)/pins_spoiled.tcl and 1 of' $(LOGS)/pins_negative.log
 
 # Sign-off's early check of the constraints and taps on the placed layout
 early: $(FLOW_BUILD)/4_place.odb
