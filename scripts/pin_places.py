@@ -43,6 +43,8 @@ def pin_lines(path):
         if len(shapes) != 1:
             fail(f"{path}: pin {name} has {len(shapes)} shapes, the floorplan gives each signal pin one")
         status, origin_x, origin_y, orientation = placement.groups()
+        # DEF writes the database's FIRM status as FIXED
+        status = {"FIXED": "FIRM"}.get(status, status)
         if orientation not in ORIENTATIONS:
             fail(f"{path}: pin {name} has an unknown orientation {orientation}")
         layer, *corners = shapes[0]
