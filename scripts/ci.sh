@@ -60,6 +60,8 @@ step function function_checks
 step function_1500 function_checks_1500
 step flow make place
 step early early_checks
+step pins make check_pins
+step pins_negative make check_pins_negative
 step floorplan make check_floorplan
 step floorplan_negative make test_check_floorplan
 step power_sources make power-sources-check
