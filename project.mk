@@ -107,3 +107,43 @@ PIN_TABLE_RUN ?=
 .PHONY: pin-table
 pin-table:
 	python3 scripts/pin_table.py $(FINAL_DEF) doc/pins.rst --run "$(PIN_TABLE_RUN)"
+
+# Worst setup path of each path class at SS on the final layout, with its
+# period budget, for the design documents. It reads the ECO's database and
+# parasitics as they stand and never asks make to rebuild them.
+PATH_CLASSES_CPUS ?= 0-6
+PATH_CLASSES_RUN = GRADE=$(GRADE) FLOW_BUILD=$(1) taskset -c $(PATH_CLASSES_CPUS) $(PNR_RUN) scripts/path_classes.tcl
+PATH_CLASSES_EMPTY := $(GRADE_BUILD)/path_classes_negative
+.PHONY: path-classes path-classes-negative
+path-classes:
+	@mkdir -p $(FLOW_BUILD)/reports $(LOGS)
+	$(call PATH_CLASSES_RUN,$(FLOW_BUILD)) > $(LOGS)/path_classes.log 2>&1 || { tail -n 20 $(LOGS)/path_classes.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/path_classes.rpt
+	@tail -n 1 $(LOGS)/path_classes.log
+
+# passes only if the report fails on a build folder without the database
+path-classes-negative:
+	@rm -rf $(PATH_CLASSES_EMPTY) && mkdir -p $(PATH_CLASSES_EMPTY)
+	! $(call PATH_CLASSES_RUN,$(PATH_CLASSES_EMPTY)) > $(PATH_CLASSES_EMPTY).log 2>&1
+	cat $(PATH_CLASSES_EMPTY).log
+	grep -q '^FAIL path_classes: no database $(PATH_CLASSES_EMPTY)/10_eco.odb$$' $(PATH_CLASSES_EMPTY).log
+
+# Leakage of each threshold flavour at TT on the final layout, and what the
+# SLVT cells add over their LVT and RVT twins, for the design documents. It
+# reads the ECO's database as it stands and never asks make to rebuild it.
+LEAKAGE_CPUS ?= 0-6
+LEAKAGE_RUN = GRADE=$(GRADE) FLOW_BUILD=$(1) taskset -c $(LEAKAGE_CPUS) $(PNR_RUN) scripts/leakage_by_vt.tcl
+LEAKAGE_EMPTY := $(GRADE_BUILD)/leakage_negative
+.PHONY: leakage leakage-negative
+leakage:
+	@mkdir -p $(FLOW_BUILD)/reports $(LOGS)
+	$(call LEAKAGE_RUN,$(FLOW_BUILD)) > $(LOGS)/leakage.log 2>&1 || { tail -n 20 $(LOGS)/leakage.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/leakage.rpt
+	@tail -n 1 $(LOGS)/leakage.log
+
+# passes only if the report fails on a build folder without the database
+leakage-negative:
+	@rm -rf $(LEAKAGE_EMPTY) && mkdir -p $(LEAKAGE_EMPTY)
+	! $(call LEAKAGE_RUN,$(LEAKAGE_EMPTY)) > $(LEAKAGE_EMPTY).log 2>&1
+	cat $(LEAKAGE_EMPTY).log
+	grep -q '^FAIL leakage_by_vt: no database $(LEAKAGE_EMPTY)/10_eco.odb$$' $(LEAKAGE_EMPTY).log
