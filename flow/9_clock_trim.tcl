@@ -127,7 +127,7 @@ proc trim_round {structural} {
   dict for {group pins} $groups {
     set values [lsort -real [lmap pin $pins { dict get $errors [get_full_name $pin] }]]
     set center [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
-    if {abs($center) <= $window / 2.0} continue
+    if {abs($center) <= $window / 2.0 || [lsearch -exact $::shifted_roots $group] >= 0} continue
     set prefix [group_prefix $group]
     set now [timed_mean $pins]
     set miss [flavour_chain ${prefix}_delay $pins [expr {$now - $center}]]
@@ -181,10 +181,90 @@ proc trim_round {structural} {
   list $moved $changed
 }
 
+# The cell one level above a group's leaves, past each leaf's own delay
+# chain, with the group's sinks below it. Only cells whose loads are all
+# leaves of the group count, so no other sink moves with them.
+proc upstream_cells {pins} {
+  global block
+  set leaves [leaf_cells $pins]
+  set below {}
+  foreach pin $pins {
+    set leaf [[net_driver [[db_pin $pin] getNet]] getInst]
+    set input [$leaf findITerm A]
+    if {[$block findInst [$leaf getName]_delay_0] ne "NULL"} {
+      set input [[$block findInst [$leaf getName]_delay_0] findITerm A]
+    }
+    set driver [net_driver [$input getNet]]
+    if {$driver eq ""} continue
+    dict lappend below [[$driver getInst] getName] $pin
+  }
+  set found {}
+  dict for {name sinks} $below {
+    set inst [$block findInst $name]
+    if {![regexp {^BUFx} [[$inst getMaster] getName]]} continue
+    set alone 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $leaves [$iterm getInst]] < 0
+          && ![string match *_delay_0 [[$iterm getInst] getName]]} { set alone 0 }
+    }
+    if {$alone} { dict set found $name $sinks }
+  }
+  return $found
+}
+
+# Sinks that sit outside the window all on one side under one cell above
+# their leaves (a gate's branch whose delay chain was fitted on placement
+# estimates, or a tree buffer far from its leaves): that cell's chain is
+# flavoured or resized, then the cell itself, toward the middle
+set shifted_roots {}
+proc trim_upstream {} {
+  global groups window block
+  set changed {}
+  set late {}
+  lassign [group_errors] core_mean errors
+  dict for {group pins} $groups {
+    dict for {name sinks} [upstream_cells $pins] {
+      set values [lsort -real [lmap pin $sinks { dict get $errors [get_full_name $pin] }]]
+      set low [lindex $values 0]
+      set high [lindex $values end]
+      if {!($low > $window || $high < -$window)} continue
+      set inst [$block findInst $name]
+      $inst setDoNotTouch 0
+      set error [expr {($low + $high) / 2.0}]
+      set before [timed_mean $sinks]
+      set chain ${name}_delay
+      if {[llength [delay_chain_cells $chain]]} {
+        flavour_chain $chain $sinks [expr {$before - $error}]
+      }
+      set miss [expr {$error + [timed_mean $sinks] - $before}]
+      set resized 0
+      if {abs($miss) > $window / 2.0 && ($miss < 0 || [llength [delay_chain_cells $chain]])} {
+        lappend changed {*}[resize_chain $chain [$inst findITerm A] $miss]
+        set miss 0.0
+        set resized 1
+      }
+      if {abs($miss) > $window / 2.0 && [trim_leaf $inst $sinks $miss 1]} { lappend changed $inst }
+      puts [format "9_clock_trim: %s above %d sinks of group %s, %+.1f to %+.1f ps off" $name [llength $sinks] $group $low $high]
+
+      # Sinks that stay late whatever the cell above them: the group's root
+      # chain loses a cell, and the leaf rounds then delay the other sinks
+      set after [expr {$low + [timed_mean $sinks] - $before}]
+      if {!$resized && $after > $window && ![dict exists $late $group]} { dict set late $group $after }
+    }
+  }
+  dict for {group after} $late {
+    if {[lsearch -exact $::shifted_roots $group] >= 0} continue
+    set prefix [group_prefix $group]
+    lappend changed {*}[resize_chain ${prefix}_delay [[$block findInst ${prefix}_root] findITerm A] $after 1]
+    lappend ::shifted_roots $group
+  }
+  return $changed
+}
+
 # A chain a whole cell longer or shorter for each unit of its cells' mean
 # delay that the flavour steps could not take. The chain is built anew at
 # its input pin, so it is placed and routed again.
-proc resize_chain {name sink_iterm miss} {
+proc resize_chain {name sink_iterm miss {whole 0}} {
   global block chain_cell
   set cells [delay_chain_cells $name]
   set sink_pin [get_pins [[$sink_iterm getInst] getName]/[[$sink_iterm getMTerm] getName]]
@@ -196,6 +276,7 @@ proc resize_chain {name sink_iterm miss} {
     set source_net [$sink_iterm getNet]
   }
   set count [expr {int(round(-$miss / $unit))}]
+  if {$count == 0 && $whole} { set count [expr {$miss > 0 ? -1 : 1}] }
   if {$count == 0} { return {} }
   if {$count > 0} {
     set cells [concat $cells [lrepeat $count $chain_cell]]
@@ -273,7 +354,37 @@ for {set round 1} {$round <= $rounds && $left} {incr round} {
   puts "9_clock_trim: round $round, $moved moves, [llength $changed] cells placed and routed, $left outside the window"
   if {!$moved} break
 }
-if {$left} { puts "9_clock_trim: $left sinks or gate registers still outside the window after $rounds rounds" }
+
+# What the rounds leave outside is trimmed a level above the leaves, and
+# the rounds run again after each such step
+for {set round 1} {$round <= $rounds && $left} {incr round} {
+  make_room
+  global_route -start_incremental
+  set changed [trim_upstream]
+  if {[llength $changed]} { place_changed $changed }
+  global_route -end_incremental
+  if {[llength $changed]} {
+    route_until_clean 9_clock_trim $reports/9_clock_trim_drc.rpt
+    extract
+  }
+  set left [outside 9_clock_trim_upstream_$round]
+  if {!$left} break
+  lassign [trim_round 0] moved changed
+  set left [outside 9_clock_trim_upstream_${round}_flavours]
+  if {!$left} break
+  make_room
+  global_route -start_incremental
+  lassign [trim_round 1] moved changed
+  if {[llength $changed]} { place_changed $changed }
+  global_route -end_incremental
+  if {[llength $changed]} {
+    route_until_clean 9_clock_trim $reports/9_clock_trim_drc.rpt
+    extract
+  }
+  set left [outside 9_clock_trim_upstream_${round}_leaves]
+  puts "9_clock_trim: upstream round $round, $moved leaf moves, $left outside the window"
+}
+if {$left} { puts "9_clock_trim: $left sinks or gate registers still outside the window after the rounds" }
 
 if {$room} {
   filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
