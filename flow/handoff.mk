@@ -3,7 +3,10 @@
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_WORK := $(FLOW_BUILD)/handoff_work
 HANDOFF_CHECK := $(FLOW_BUILD)/handoff_check
-HANDOFF_NAME := $(shell sed -n 's/^set design *//p' flow/settings.tcl)
+HANDOFF_CELL := $(shell sed -n 's/^set design *//p' flow/settings.tcl)
+# view files by speed grade: greipaldin_eq for 1,400 MHz, greipaldin_eq_1500 and so on
+HANDOFF_NAME := $(GRADE_NAME)
+export HANDOFF_NAME
 HANDOFF_CHAINS := $(shell sed -n 's/^set scan_chain_count *//p' flow/settings.tcl)
 HANDOFF_SHIFT_PERIOD := $(shell sed -n 's/^create_clock -name scan_clk -period \([0-9.]*\).*/\1/p' constraints/shift.sdc)
 HANDOFF_CORNERS := SS FF
@@ -134,7 +137,7 @@ MODEL_COMPARE = python3 scripts/handoff/compare_slack.py --tolerance $(MODEL_TOL
 
 $(HANDOFF_WORK)/model_top.v: $(HANDOFF_MANIFEST) scripts/handoff/model_wrapper.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff/model_wrapper.py $(HANDOFF)/$(HANDOFF_NAME).v --module $(HANDOFF_NAME) --output $@
+	python3 scripts/handoff/model_wrapper.py $(HANDOFF)/$(HANDOFF_NAME).v --module $(HANDOFF_CELL) --output $@
 
 handoff-model-check: $(HANDOFF_WORK)/model_top.v
 	@mkdir -p $(HANDOFF_CHECK)/model

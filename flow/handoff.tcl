@@ -6,6 +6,8 @@ set handoff $build_dir/handoff
 set work $build_dir/handoff_work
 file mkdir $handoff $work
 set part $::env(HANDOFF_PART)
+# Files are named by speed grade (HANDOFF_NAME); the cell stays $design
+set name [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : $design}]
 
 # Abstract and netlist
 if {$part eq "views"} {
@@ -13,8 +15,8 @@ if {$part eq "views"} {
   source flow/handoff_lef.tcl
   read_layouts
   read_db $build_dir/6_final.odb
-  write_block_lef $handoff/$design.lef
-  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $handoff/$design.v
+  write_block_lef $handoff/$name.lef
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $handoff/$name.v
   exit
 }
 
@@ -29,9 +31,9 @@ if {$part eq "sdc"} {
   read_one_corner $corner
   read_def $build_dir/6_final.def
   set_wire_values
-  read_spef $handoff/${design}_$corner.spef
+  read_spef $handoff/${name}_$corner.spef
   set ::clock_tree_built 1
-  handoff_sdc::write constraints/$mode.sdc $handoff/${design}_${mode}_$corner.sdc $mode $corner
+  handoff_sdc::write constraints/$mode.sdc $handoff/${name}_${mode}_$corner.sdc $mode $corner
   handoff_sdc::record $work/signoff_${mode}_$corner.txt
   exit
 }
@@ -42,8 +44,8 @@ read_one_corner $corner
 read_db $build_dir/6_final.odb
 set_wire_values
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-write_spef $handoff/${design}_$corner.spef
-read_spef $handoff/${design}_$corner.spef
+write_spef $handoff/${name}_$corner.spef
+read_spef $handoff/${name}_$corner.spef
 
 # The model is written from constraints without set_driving_cell: the
 # neighbour's driver would be counted into every arc of the model
@@ -63,4 +65,4 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $work/func_without_drivers.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $design $handoff/${name}_$corner.lib
