@@ -3,24 +3,20 @@ Greipaldin-EQ
 
 Greipaldin-EQ is the PAM4 equalization emulator of the serial-link
 analyzer, a flat L-shaped block on ASAP7 that equalizes stored records at
-16 symbols per cycle of a 1.4 GHz clock.
+16 symbols per cycle of a 1.4 GHz or 1.5 GHz clock.
 
-This is version 1.1 of the documents and of the block, released from run
-final9, which is signed off (SIGNOFF PASS). runs/signoff_final9.rst gives
-the verdict and the changes since version 1.0, and the integration notes
-list what stays open.
+This is version 1.2 of the documents and of the block. It holds both
+speed grades, signed off from one commit (SIGNOFF PASS): run final11 for the
+1,400 MHz grade, whose layout is version 1.1's, and run final10 for the
+1,500 MHz grade. runs/signoff_final10.rst gives the verdicts and what
+changed, and the integration notes list what stays open.
 
 The block comes in two speed grades that differ only in the core_clk
-period. The released 1,400 MHz grade runs it at 714 ps and a 1,500 MHz
-grade at 666 ps. Function, macros, outline, the other clocks and the port
-budgets are the same in both. The pins are meant to be too, but the flow
-still places the pins along the edges from each grade's own netlist, so
-most of them stand elsewhere in the 1,500 MHz layout. ``make gds`` builds
-the 1,400 MHz grade in ``build/flow/``, and ``make gds GRADE=1500`` builds
-the 1,500 MHz grade in ``build/grade1500/flow/``, with its hand-off views
-in ``build/grade1500/flow/handoff/``. ``make signoff GRADE=1500`` signs it
-off against its own limits. The 1,500 MHz grade has not been signed off
-yet.
+period, 714 ps for the 1,400 MHz grade and 666 ps for the 1,500 MHz grade.
+Function, macros, outline, pins, the other clocks and the port budgets are
+the same in both. ``make signoff`` builds and signs off the 1,400 MHz grade
+in ``build/``, and ``make signoff GRADE=1500`` the 1,500 MHz grade in
+``build/grade1500/``. The speed grades page gives what differs.
 
 .. toctree::
    :maxdepth: 1
@@ -29,6 +25,7 @@ yet.
    interface
    floorplan
    skew_schedule
+   speed_grades
    integration
    verification_plan
    design_review

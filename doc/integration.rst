@@ -8,9 +8,15 @@ samples per cycle of core_clk, sends 16 PAM4 decisions a cycle to the
 pattern checker, and gives the host the equalized slicer inputs and the
 histograms over AXI4-Stream. The die is 297.00 x 185.76 um (the outline
 fixed at RTL freeze), and the acquisition memory controller sits in the
-notch of 118.80 x 83.70 um at its northeast corner. The released layout
-(version 1.1, run final9) has 107,105 cells and 32 SRAM macros. The open
+notch of 118.80 x 83.70 um at its northeast corner. The 1,400 MHz grade's
+layout of release 1.2 (run final11) is release 1.1's (run final9) byte for
+byte, with 107,105 cells and 32 SRAM macros, so the figures of run final9
+below hold for it. The open
 items are listed at the end.
+
+These notes give the 1,400 MHz grade's figures. The 1,500 MHz grade has the
+same outline, abstract, pins and supply straps, and its own timing views
+and clock figures, which the Greipaldin-EQ speed grades page gives.
 
 Ports
 -----
@@ -387,7 +393,8 @@ run final9's views.
 Open items
 ----------
 
-Run final9 is signed off (SIGNOFF PASS). Release 1.1 closed the off-track
+Runs final10 (1,500 MHz) and final11 (1,400 MHz, the same layout as
+final9) are signed off (SIGNOFF PASS). Release 1.1 closed the off-track
 pins at the notch's inner corner and the router's markers between abutting
 buffer macros (runs/signoff_final9.rst). These items stay open:
 
