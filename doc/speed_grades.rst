@@ -7,7 +7,9 @@ serves an analyzer link of 60 GBd whose clock generator divides by 40, and
 runs core_clk at 666 ps (1.5 GHz rounded down to the picosecond). With 16 symbols a
 cycle the block then equalizes 22.4 or 24.0 GBd. Function, RTL, macros,
 outline, pins, ports, the other clocks and the port budgets are the same
-in both, and so is the testbench.
+in both, and so is the testbench. The testbench runs at each grade's
+period, and at 666 ps its mutant run leaves one survivor more (see the
+verification plan, Mutants that survive).
 
 .. list-table::
    :header-rows: 1
@@ -241,10 +243,16 @@ VSS    1.61% (11.3 mV) at (5.3, 28.6) um       1.55% (10.9 mV) at (279.1, 56.7) 
 =====  ======================================  =====================================
 
 The worst VDD point of the 1,500 MHz grade is a repair buffer just west
-of the notch's inner corner, with 0.06 points to spare. We did not look
-further at why the drop there rose more than elsewhere, and a change to
-that corner of the grid would be the first thing to check if the block's
-power rises.
+of the notch's inner corner, with 0.06 points to spare. It is a local
+peak: read in tiles of 10 by 10 um from sign-off's voltage files (runs
+final12 and final13, which repeat final10 and final11), the mean drop of
+the tiles rose by 7.3%, as the scaled power gives, while the tile at the
+east end of the rows that stop at the notch's west edge went from 8.90 to
+13.61 mV. The 1,500 MHz repair put a cluster of BUFx5 buffers there,
+beside two clock leaf buffers. The next worst tile reads 10.62 mV
+(1.52%). Why the row ends there are so sensitive was not looked into; that
+corner of the grid, or padding for the buffers there, would be the first
+thing to check if the block's power rises.
 
 Integration
 -----------

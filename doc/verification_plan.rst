@@ -101,7 +101,8 @@ Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
 The mutant check of sign-off 1.6d, run with ``--only bench,mutants`` and its
-default seed on the ten runs above, caught 28 of the 30 mutants drawn over
+default seed on the ten runs above at the 1,400 MHz period (the 1,500 MHz
+grade leaves an eighth survivor, mutant 25 below), caught 28 of the 30 mutants drawn over
 the whole design and 15 of the 20 drawn in control logic. The bars are 26
 and 14. None of the seven survivors can be caught by a testbench that judges
 the ports against the specification. Four of them change no port in any
@@ -181,6 +182,32 @@ edges and a FIFO flush for a host reset at least three, and during either
 still in flight when one of them begins has therefore left the line before
 the write enable is free again, and the data register that it may still
 load is written afresh before the next FIFO write.
+
+Mutant 25 at 1,500 MHz. The 1,500 MHz grade's sign-off runs the locked
+bench at a core_clk period of 0.666 ns, and there its mutant check (run
+final12, and the release run on its build) caught 27 of the 30 mutants
+drawn over the whole design: mutant 25 also survives. Run final10 gave
+the same verdict, but its notes were lost with its machine and were not
+read for this.
+At 0.714 ns the same mutant is caught by ``wide_values`` (seed 9). The
+change sets bit 2 of the command step's next value whenever the idle step
+takes no command, so an idle block walks IDLE, CLEAR_START, CLEAR and back
+without clearing anything. HIST_BUSY in the status register is then high
+in two of every three core_clk cycles. This is a miss of the bench, not a
+mutant that the ports cannot show. A copy of the RTL with the same change
+written by hand (a scratch copy, not kept) failed seven of the eleven runs
+at 0.714 ns, each with a status read of 0x24 where the model gave 0x20,
+and passed all eleven at 0.666 ns, where every status read gave the
+model's value. The snapshots were not traced. The likely cause is that
+the bench's cfg_clk period of 10 ns is 15.015 core_clk periods at
+0.666 ns (14.006 at 0.714 ns) and its host_clk period 1.5015, so status
+snapshots that cross between the clocks keep nearly the same phase against
+a three-cycle pattern of the core. A bench run whose cfg_clk period is no
+near multiple of three core_clk periods, or whose phase drifts, would be
+the better test. The
+bench is locked for the 1,500 MHz grade and was not changed, so this miss
+stays open for that grade; the mutant bars (85% and 70%) still pass at
+90% and 75%.
 
 Overlapping resets. While these mutants were studied, a random sequence of
 core and host resets (5 seeds, 40 to 80 resets each) disagreed with a model
