@@ -75,14 +75,16 @@ signoff:
 
 # Pictures for runs/ (generated, committed with their scripts): the routed
 # layout without the mesh, and each rail's drop from a sign-off run's
-# voltage files (PICTURE_RUN, the whole run by default)
+# voltage files (PICTURE_RUN, the whole run by default). A grade other
+# than 1,400 MHz adds its own suffix: runs/routed_layout_1500.png and so on.
 MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 PICTURE_RUN ?= $(SIGNOFF_OUT)
+PICTURE_SUFFIX := $(if $(RELEASED_GRADE),,_$(GRADE))
 .PHONY: pictures
 pictures:
-	python3 scripts/layout_picture.py $(FINAL_DEF) runs/routed_layout.png $(addprefix --lef ,$(MACRO_LEFS))
+	python3 scripts/layout_picture.py $(FINAL_DEF) runs/routed_layout$(PICTURE_SUFFIX).png $(addprefix --lef ,$(MACRO_LEFS))
 	for net in VDD VSS; do \
-	  python3 scripts/drop_map.py $(PICTURE_RUN)/ir/$$net.voltage.csv $(FINAL_DEF) runs/drop_$$net.png \
+	  python3 scripts/drop_map.py $(PICTURE_RUN)/ir/$$net.voltage.csv $(FINAL_DEF) runs/drop_$${net}$(PICTURE_SUFFIX).png \
 	    --net $$net $(addprefix --lef ,$(MACRO_LEFS)) || exit 1; \
 	done
 
