@@ -1,5 +1,54 @@
-Hand-off views, runs final9, final7 and handoff1
-================================================
+Hand-off views, runs final12, final13, final9, final7 and handoff1
+==================================================================
+
+Release 1.2
+-----------
+
+Release 1.2 ships the views of both speed grades, built by ``make gds
+handoff`` ahead of the sign-off command in runs final12 (1,500 MHz,
+``GRADE=1500``) and final13 (1,400 MHz), each on a clean clone of commit
+5f8ef81. The
+1,500 MHz grade's files are named ``greipaldin_eq_1500.*`` and hold the
+cell ``greipaldin_eq``, so a chip instantiates either grade under the same
+name; the 1,400 MHz grade's files keep release 1.1's names. Each timing
+view is written in an OpenROAD session of its own corner, from constraints
+without ``set_driving_cell``, as before. ``make handoff-checks`` and ``make
+handoff-checks-negative`` then ran on each build (``HANDOFF_CPUS=0-6``,
+``HANDOFF_THREADS=4``, beside the sign-off runs). The 1,500 MHz grade::
+
+    PASS handoff-lef-check
+    PASS handoff-sdc-check
+    PASS handoff-model-check
+    3 passed, 0 failed
+
+    Tracks (layer, axis, track patterns, signal pin shapes, off track)
+      M4   Y   1   218     0
+      M5   X   1   162     0
+      M6   Y   1   166     0
+      supply pin shapes, not judged: 74
+    PASS handoff_lef: outline, notch, 548 pins and obstructions on 9 layers agree with the DEF, and every signal pin stands on a track
+    PASS sdc_func_SS: 8 clock checks and 25 port buses within 1.0 ps (and func FF, shift SS and FF)
+    PASS model_SS: 0 clock checks and 17 port buses within 2.0 ps, 8 listed only (and FF)
+
+and its negative cases::
+
+    PASS handoff-lef-check-negative (spoiled abstract)
+    PASS handoff-lef-check-negative (without the overlap layer)
+    PASS handoff-model-check-negative
+    PASS handoff-scan-negative
+    PASS handoff-sdc-check-negative
+    4 passed, 0 failed
+
+The 1,400 MHz grade's checks passed 3 of 3 and its negative cases 4 of 4,
+with the same lines, on views built from run final9's layout (run final13
+wrote the same final DEF). The two grades' abstracts are the same file
+byte for byte (``cmp``), since the 1,500 MHz floorplan takes its pins,
+outline and macro places from the 1,400 MHz one.
+
+As a reading, not a check: the clock-to-output arc of ``decision_valid`` in
+the 1,500 MHz views starts at 480.0 ps in the SS view and 281.6 ps in the
+FF view (first table entry, clock insertion included), so the fast view
+does not carry the slow corner's delays.
 
 Release 1.1
 -----------

@@ -45,3 +45,15 @@ final9,signoff (clean rebuild of 98b8c7f; release 1.1),107105,15295,63.0,18.5,0.
 ci_98b8c7f,landing checks on a clean clone (.ci/run with an empty HOME; cores 0-6 beside run final9),107105,15295,,,,,,router 0 (sign-off routing check passes),13 of 13 steps pass in about 49 minutes; same layout as final9
 ci_b8a3997,landing checks on a clean clone (.ci/run with an empty HOME; cores 0-6 beside run final9's release run),107105,15295,,,,,,router 0 (sign-off routing check passes),14 of 14 steps pass in about 51 minutes (new step: lock design and bench of the 1500 MHz grade); same 1400 MHz layout as final9
 ci_8d0ccca,landing checks on a clean clone (.ci/run with an empty HOME; the machine otherwise idle),107105,15295,,,,,,router 0 (sign-off routing check passes),14 of 14 steps pass in about 40 minutes; same layout as final9
+p1,signoff --only slack electrical clocks and own checks on the 1500 MHz grade's working build (pins of the 1400 MHz grade),108510,15453,,15.1,0.0,13.7,80 (global route),router 0,sign-off's three checks pass; own checks 8 of 9: clock-schedule fails (buffer +17.6 ps and histogram +17.8 ps off); see signoff_final10.rst
+t8,clock trim of the 1500 MHz grade one level above the leaves,,,,,,,,router 0,histogram within 4.6 ps; buffer still +13.1 ps off (flow's figures); stopped in its fifth extra round; see signoff_final10.rst
+t9,and the root chain one cell shorter for a group that stays late,,,,,,,,router 0,the leaf rounds centred the root again and the buffer group swung between -37 and +12 ps; stopped; see signoff_final10.rst
+t10,root centring left to the leaf chains once the root has moved,108511,15453,,5.0,0.0,16.2,80 (global route),router 0,flow's figures; groups within 4.7 ps; 1500 MHz hand-off checks 3 of 3 and negatives 4 of 4; the 1400 MHz rebuild keeps final9's final DEF; see signoff_final10.rst
+final10,signoff of the 1500 MHz grade (clean rebuild of 5f8ef81; release 1.2),108511,15453,63.3,15.1,0.0,14.0,80 (global route),drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; ir 1.94% VDD 1.61% VSS at the scaled macro power; power 282.2 mW (macros 226.1); clock slew 75.0 ps SS 67.4 ps FF; own checks 9 of 9; see signoff_final10.rst
+final11,signoff of the 1400 MHz grade (clean rebuild of 5f8ef81; release 1.2),107105,15295,63.0,18.5,0.0,11.1,55 (global route),drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; final DEF equal to final9's (sha256 71acb9b1...); ir 1.39% VDD 1.55% VSS; power 264.1 mW; own checks 9 of 9; see signoff_final10.rst
+ci_07aa485,landing checks on a clean clone (.ci/run with an empty HOME; beside run final12's sign-off),107105,15295,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 25 minutes (new steps: pins and pins_negative); same 1400 MHz layout as final9
+final12,signoff of the 1500 MHz grade repeated on a new machine (clean rebuild of 5f8ef81; release 1.2),108511,15453,63.3,15.1,0.0,14.0,80 (global route),drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass with final10's figures; --record wrote the same rows; own checks 9 of 9; hand-off checks 3 of 3 and negatives 4 of 4; see signoff_final10.rst
+final13,signoff of the 1400 MHz grade repeated on a new machine (clean rebuild of 5f8ef81; release 1.2),107105,15295,63.0,18.5,0.0,11.1,55 (global route),drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass with final11's figures; final DEF equal to final9's; --record wrote the same rows; own checks 9 of 9; hand-off checks 3 of 3 and negatives 4 of 4; see signoff_final10.rst
+release_final12,signoff run --release on run final12's build (1500 MHz; release 1.2),108511,15453,,15.1,0.0,14.0,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq_1500: 29 pass; record 16 of 16; nothing open; see release_final12.rst
+release_final13,signoff run --release on run final13's build (1400 MHz; release 1.2),107105,15295,,18.5,0.0,11.1,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq: 29 pass; record 16 of 16; nothing open; see release_final12.rst
+drc_seed2_1.2,signoff run --only drc --seed 2 on run final12's and final13's layouts,,,,,,,,drc 0 on each (a second draw of 114 of 570 windows),PASS in 1157 s (1500 MHz) and 1172 s (1400 MHz); see release_final12.rst
