@@ -5,8 +5,9 @@ of a real-time serial-link analyzer. It takes stored records of 8,192
 eight-bit samples at 16 samples per cycle, equalizes them with a 3-tap CTLE,
 a 5-tap adaptive FFE and a one-tap lookahead DFE, and sends the decisions
 east, the stored slicer inputs and histograms to the host over AXI4-Stream,
-all at 1.4 GHz (22.4 GBd). It is a flat, L-shaped ASAP7 block of about
-107,000 cells and 32 SRAM macros.
+at 1.4 GHz (22.4 GBd) or, in its second speed grade, at 1.5 GHz (24.0 GBd).
+It is a flat, L-shaped ASAP7 block of about 107,000 cells and 32 SRAM
+macros.
 
 <img src="runs/routed_layout.png" alt="Routed layout" width="360">
 
@@ -15,7 +16,10 @@ grey, macros in blue, the clock nets in white and the three scheduled
 groups in orange (buffer), green (histogram) and magenta (decision carry).
 The notch at the northeast belongs to the acquisition memory controller.
 The drop maps of the same run are `runs/drop_VDD.png` and
-`runs/drop_VSS.png`.
+`runs/drop_VSS.png`; runs final11 and final13 of release 1.2 have the same
+layout. The 1,500 MHz grade's layout and drop maps (run final10) are
+`runs/routed_layout_1500.png`, `runs/drop_VDD_1500.png` and
+`runs/drop_VSS_1500.png`.
 
 ## Releases
 
@@ -26,57 +30,70 @@ checkout, and its record is in `runs/`.
 |---|---|---|---|---|
 | 1.0 | cb4097c | final7 (`runs/signoff_final7.rst`, `runs/release_final7.rst`) | SIGNOFF PASS, 28 checks; `--release` PASS | first sign-off of the 1,400 MHz block |
 | 1.1 | 98b8c7f | final9 (`runs/signoff_final9.rst`, `runs/release_final9.rst`) | SIGNOFF PASS, 28 checks; `--release` PASS | pins of the notch corner on their tracks, a gap between back-to-back SRAMs, no router marker in any route, an 80 ps clock-path transition limit in both modes with trees built to it, scan chains that end on no crossing register, and an abstract that reads as an L with the kit's technology LEF unchanged; the outer pins moved with the macros (new pin table) and the core_clk insertion rose by 22 ps; function and RTL as in 1.0 |
+| 1.2 | 5f8ef81 | final11 and final13 (1,400 MHz), final10 and final12 (1,500 MHz) (`runs/signoff_final10.rst`, `runs/release_final12.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the 1,500 MHz grade signed off beside the 1,400 MHz one, with the 1,400 MHz grade's pins and outline; the clock trim trims a level above the leaves where the leaves cannot; hand-off views named by grade; the 1,400 MHz grade's layout is release 1.1's (same final DEF) |
 
-## Release 1.1
+## Release 1.2
 
-Version 1.1 is released from run final9, a whole `make signoff` from an
-empty build folder on a clean clone of commit 98b8c7f, and it is signed
-off: **SIGNOFF PASS**, 28 checks passing and none open. `signoff run
---release` on the same build is recorded in `runs/release_final9.rst`, and
-`signoff/pending` is empty. Our own checks pass 9 of 9.
-`runs/signoff_final9.rst` has the report lines and the comparison with
-release 1.0, and `runs/signoff.csv` its recorded figures. The commits after
-98b8c7f add the 1,500 MHz grade's build, records and documents, and fix
-the pattern of one negative case of the abstract check; the 1,400 MHz
-grade's rebuild at the two-grade commit gives the same final DEF as run
-final9.
+Version 1.2 is released from commit 5f8ef81 and holds both speed grades,
+each signed off from one `make signoff` (with `GRADE=1500` for the faster
+grade and `SIGNOFF_RECORD=--record`) from an empty build folder on a clean
+clone of that commit: runs final10 for the 1,500 MHz grade and final11
+for the 1,400 MHz grade, **SIGNOFF PASS** with 28 checks each and none
+open, our own checks 9 of 9 each. Their build folders were lost with the
+machine before the release runs, so both were repeated the same way on a
+new machine, as runs final12 and final13, with the same verdicts, the
+same figures and the same recorded rows; `signoff run --release` then ran
+on those builds. `signoff/pending` is empty. The 1,400 MHz grade's final
+DEF is release 1.1's (run final9) byte for byte, and the RTL and
+testbench are unchanged. `runs/signoff_final10.rst` has the report lines,
+what changed for the 1,500 MHz grade and the comparison of the grades,
+`runs/release_final12.rst` the release runs and `runs/signoff.csv` both
+grades' recorded figures. `doc/speed_grades.rst` gives what differs
+between the grades.
 
-| target | specification | measured | state | run |
+| target | specification | 1,400 MHz, runs final11 and final13 | 1,500 MHz, runs final10 and final12 | state |
 |---|---|---|---|---|
-| core_clk period at SS, 5% OCV, func | 714 ps | setup slack +18.5 ps | met | final9 |
-| hold at FF, both modes | 0 ps | +11.1 ps | met | final9 |
-| throughput | 512 cycles a record | 512 | met | final9 (bench `workload`) |
-| size | about 80,000 cells | 91,708 synthesized, 107,105 routed | inside the accepted range | final9 |
-| starting utilization of the L | 63% | 63.0% | met | final9 (own check) |
-| die area (goal fixed at RTL freeze) | at most 55,171 um2 | 55,171 um2 | met | final9 |
-| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 356.1 to 377.4 ps, mean 363.3 ps | met | final9 (own check) |
-| unscheduled skew within a domain | 60 ps | core 21.2, host 6.7, cfg 2.4 ps | met | final9 (own check) |
-| scheduled groups within 15 ps | 15 ps | buffer 5.9, histogram 4.5, carry 0.5 ps | met | final9 (own check) |
-| hold buffers at FF | under 7% of cell area | 4.18% | met | final9 (own check) |
-| SLVT share | at most 32% | 6.4% | met | final9 (own check) |
-| clock-path transition, both modes (our limit, `constraints/`) | 80 ps | 75.4 ps at SS, 68.0 ps at FF | met | final9 (own check) |
-| port budgets and skew at port registers | as the specification | clocks 16 of 16 | met | final9 |
-| slew, capacitance, port buffers | Liberty and SDC | 13 of 13 | met | final9 |
-| router markers (full, trim and ECO routes), LVS | none | 0 in every route; lvs passes | met | final9 |
-| DRC | no marker | 0 (sampled windows, two draws) | met | final9 |
-| static IR drop at the assumed bumps | 2% per rail | 1.39% VDD, 1.55% VSS | met | final9 |
-| equivalence, structure, crossings, gatesim on the final netlist | pass | pass | met | final9 |
-| nothing in the notch after routing | none | none | met | final9 (own check) |
-| power at the workload (TT) | none set | 264.1 mW, 212.4 mW of it in the macros | recorded | final9 |
+| core_clk period at SS, 5% OCV, func | 714 ps / 666 ps | setup slack +18.5 ps | setup slack +15.1 ps | met |
+| hold at FF, both modes | 0 ps | +11.1 ps | +14.0 ps | met |
+| throughput | 512 cycles a record | 512 (22.4 GBd) | 512 (24.0 GBd) | met |
+| size | about 80,000 cells | 91,708 synthesized, 107,105 routed | 93,114 synthesized, 108,511 routed | inside the accepted range |
+| starting utilization of the L | 63% | 63.0% | 63.3% | met |
+| die area (goal fixed at RTL freeze) | at most 55,171 um2 | 55,171 um2 | 55,171 um2 | met |
+| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 356.1 to 377.4 ps, mean 363.3 ps | 331.1 to 350.6 ps, mean 340.1 ps | met |
+| unscheduled skew within a domain | 60 ps | core 21.2, host 6.7, cfg 2.4 ps | core 19.4, host 7.8, cfg 4.3 ps | met |
+| scheduled groups within 15 ps | 15 ps | buffer 5.9, histogram 4.5, carry 0.5 ps | buffer 7.3, histogram 5.5, carry 1.4 ps | met |
+| hold buffers at FF | under 7% of cell area | 4.18% | 4.26% | met |
+| SLVT share | at most 32% | 6.4% | 8.0% | met |
+| clock-path transition, both modes (our limit, `constraints/`) | 80 ps | 75.4 ps at SS, 68.0 ps at FF | 75.0 ps at SS, 67.4 ps at FF | met |
+| port budgets and skew at port registers | as the specification | clocks 16 of 16 | clocks 16 of 16 | met |
+| slew, capacitance, port buffers | Liberty and SDC | 13 of 13 | 13 of 13 | met |
+| router markers (full, trim and ECO routes), LVS | none | 0 in every route; lvs passes | 0 in every route; lvs passes | met |
+| DRC | no marker | 0 (sampled windows, two draws) | 0 (sampled windows, two draws) | met |
+| static IR drop at the assumed bumps | 2% per rail | 1.39% VDD, 1.55% VSS | 1.94% VDD, 1.61% VSS (macro power scaled with the clock) | met |
+| equivalence, structure, crossings, gatesim on the final netlist | pass | pass | pass | met |
+| nothing in the notch after routing | none | none | none | met |
+| power at the workload (TT) | none set | 264.1 mW, 212.4 mW in the macros | 282.2 mW, 226.1 mW in the macros | recorded |
+| leakage that the SLVT cells add over LVT (TT, `make leakage`) | none set | 91 uW | 130 uW | recorded |
 
-The hand-off views of run final9 were built by its `make signoff` and read
+The hand-off views of both runs were built by their `make signoff` and read
 back by `make handoff-checks` (`runs/handoff_views.rst`). What stays open
 is listed in the integration notes: the macros' timing and power rest on
 typical-only views, the deck samples windows, and the overlap layer that
 the abstract needs is added by OpenROAD commands, which only OpenROAD has
-read. The 1,500 MHz grade is not signed off: its build is in place
-(Speed grades, below) and its first timing reading is
-`runs/grade1500_first.rst`.
+read. The 1,500 MHz grade's VDD drop has 0.06 points to spare, at a local
+peak where repair buffers cluster at the row ends beside the notch's inner
+corner (elsewhere its drop rose 7.3%, as the scaled power gives;
+`runs/signoff_final10.rst`); no change was tried there. At 1,500 MHz the
+locked bench's mutant run leaves one more survivor than at 1,400 MHz
+(mutant 25, 27 of 30 caught against a bar of 85%): a miss of the bench at
+that clock ratio, not of the design, listed in the verification plan
+(Mutants that survive). The bench is locked for this grade and was not
+changed.
 
 RTL freeze: the RTL was frozen at commit ef33c83. One change followed, at
 commit c58ae5b, whose reason is the failing directed run `reset_overlap`
 (a host reset 20 ns after a core reset cleared DROPPED_COUNT). Bench,
-coverage and mutants pass on it (run final9).
+coverage and mutants pass on it (runs final10 to final13).
 
 ## Checking the design
 
