@@ -8,8 +8,11 @@ analyzer, a flat L-shaped block on ASAP7 that equalizes stored records at
 This is version 1.2 of the documents and of the block. It holds both
 speed grades, signed off from one commit (SIGNOFF PASS): run final11 for the
 1,400 MHz grade, whose layout is version 1.1's, and run final10 for the
-1,500 MHz grade. runs/signoff_final10.rst gives the verdicts and what
-changed, and the integration notes list what stays open.
+1,500 MHz grade, repeated on a new machine as runs final13 and final12
+with the same figures. ``signoff run --release`` passed on the builds of
+final12 and final13 (runs/release_final12.rst). runs/signoff_final10.rst
+gives the verdicts and what changed, and the integration notes list what
+stays open.
 
 The block comes in two speed grades that differ only in the core_clk
 period, 714 ps for the 1,400 MHz grade and 666 ps for the 1,500 MHz grade.

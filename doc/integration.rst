@@ -394,7 +394,8 @@ Open items
 ----------
 
 Runs final10 (1,500 MHz) and final11 (1,400 MHz, the same layout as
-final9) are signed off (SIGNOFF PASS). Release 1.1 closed the off-track
+final9) are signed off (SIGNOFF PASS), and so are their repeats final12
+and final13, on whose builds ``signoff run --release`` passed. Release 1.1 closed the off-track
 pins at the notch's inner corner and the router's markers between abutting
 buffer macros (runs/signoff_final9.rst). These items stay open:
 
@@ -407,10 +408,11 @@ buffer macros (runs/signoff_final9.rst). These items stay open:
      - run
    * - DRC sample
      - sign-off's deck reads 114 of the die's 570 windows a run, and two
-       draws (the default and seed 2) passed on run final9. The pattern
-       that it found in earlier runs came from router wires on M1, and
-       run final9 has none
-     - final9
+       draws (the default and seed 2) passed on run final9, and on runs
+       final12 and final13 for release 1.2 (each grade's layout). The
+       pattern that it found in earlier runs came from router wires on
+       M1, and these runs have none
+     - final9, final12, final13
    * - overlap layer
      - the abstract's L needs a layer of type OVERLAP, which the kit's
        technology LEF has commented out. The hand-off adds it in OpenROAD
@@ -421,3 +423,12 @@ buffer macros (runs/signoff_final9.rst). These items stay open:
      - the macros' Liberty views are typical only, so macro timing carries
        a 10% derate and the power is an estimate
      - every run
+   * - drop at 1,500 MHz
+     - the VDD drop is 1.94% of the 2% bar, at a local peak where repair
+       buffers cluster at the row ends beside the notch's inner corner;
+       elsewhere it rose 7.3% with the scaled power. No change was tried
+     - final10, final12
+   * - bench at 666 ps
+     - the locked bench's mutant run leaves mutant 25 alive at the
+       1,500 MHz period (caught at 714 ps); see the verification plan
+     - final12
