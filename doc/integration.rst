@@ -425,7 +425,8 @@ buffer macros (runs/signoff_final9.rst). These items stay open:
      - every run
    * - drop at 1,500 MHz
      - the VDD drop is 1.94% of the 2% bar, at a local peak where repair
-       buffers cluster at the row ends beside the notch's inner corner;
+       buffers cluster at the row ends beside the notch's inner corner,
+       whose VDD rails are fed from one side by a strap about 8 um away;
        elsewhere it rose 7.3% with the scaled power. No change was tried
      - final10, final12
    * - bench at 666 ps

@@ -250,9 +250,17 @@ the tiles rose by 7.3%, as the scaled power gives, while the tile at the
 east end of the rows that stop at the notch's west edge went from 8.90 to
 13.61 mV. The 1,500 MHz repair put a cluster of BUFx5 buffers there,
 beside two clock leaf buffers. The next worst tile reads 10.62 mV
-(1.52%). Why the row ends there are so sensitive was not looked into; that
-corner of the grid, or padding for the buffers there, would be the first
-thing to check if the block's power rises.
+(1.52%).
+
+The DEF's straps show why those row ends are weak for VDD alone: above
+y = 110.04 um the easternmost VDD strap on M7 that reaches the rows is at
+x = 169.08 um, about 8 um short of the rows' ends at the notch, while a VSS
+strap runs the full height at x = 177.08 um. A short VDD strap at
+x = 175.064 um covers y = 103.21 to 110.04 um only. So the VDD rails of
+those rows are fed from one side, about 8 um away, and the buffers at their
+ends draw through that stub. No change was tried; a full-height VDD strap
+at the notch's west edge, or padding for the buffers there, would be the
+first thing to try if the block's power rises.
 
 Integration
 -----------

@@ -240,8 +240,12 @@ of BUFx5 buffers there (rebuffer6889 to rebuffer6930, two of them at the
 worst point) beside two BUFx12f clock leaf buffers, and the instances in
 x 170 to 178.2, y 108 to 115 draw 264 uW in sign-off's power report,
 against 227 uW at 1,400 MHz. The next worst tile reads 10.62 mV (1.52%).
-Why the row ends there are so sensitive (the straps' places against the
-notch) was not looked into, and no change was tried. DRC ran on two draws of sampled windows for each grade (114
+The DEF's straps (read from run final12's final DEF) show why: above
+y = 110.04 um the easternmost VDD strap on M7 that reaches those rows is
+at x = 169.08 um, about 8 um short of their ends, and the short VDD strap at
+x = 175.064 um stops at y = 110.04 um, while a VSS strap runs the full
+height at x = 177.08 um. The VDD rails there are fed from one side only.
+No change was tried. DRC ran on two draws of sampled windows for each grade (114
 of 570 windows each, the second with ``--seed 2`` beside the release runs,
 runs/release_final12.rst); the other windows were not run. The trim's new
 rounds were seen on the two cases above (a late gate branch and a late

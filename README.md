@@ -82,7 +82,8 @@ typical-only views, the deck samples windows, and the overlap layer that
 the abstract needs is added by OpenROAD commands, which only OpenROAD has
 read. The 1,500 MHz grade's VDD drop has 0.06 points to spare, at a local
 peak where repair buffers cluster at the row ends beside the notch's inner
-corner (elsewhere its drop rose 7.3%, as the scaled power gives;
+corner, whose VDD rails are fed from one side by a strap about 8 um away
+(elsewhere its drop rose 7.3%, as the scaled power gives;
 `runs/signoff_final10.rst`); no change was tried there. At 1,500 MHz the
 locked bench's mutant run leaves one more survivor than at 1,400 MHz
 (mutant 25, 27 of 30 caught against a bar of 85%): a miss of the bench at
