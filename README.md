@@ -49,7 +49,9 @@ testbench are unchanged. `runs/signoff_final10.rst` has the report lines,
 what changed for the 1,500 MHz grade and the comparison of the grades,
 `runs/release_final12.rst` the release runs and `runs/signoff.csv` both
 grades' recorded figures. `doc/speed_grades.rst` gives what differs
-between the grades.
+between the grades. The commits after 5f8ef81 add documents, run
+records, pictures and the grade suffix of `make pictures`; none of them
+changes what the flow or sign-off reads.
 
 | target | specification | 1,400 MHz, runs final11 and final13 | 1,500 MHz, runs final10 and final12 | state |
 |---|---|---|---|---|
@@ -75,8 +77,9 @@ between the grades.
 | power at the workload (TT) | none set | 264.1 mW, 212.4 mW in the macros | 282.2 mW, 226.1 mW in the macros | recorded |
 | leakage that the SLVT cells add over LVT (TT, `make leakage`) | none set | 91 uW | 130 uW | recorded |
 
-The hand-off views of both runs were built by their `make signoff` and read
-back by `make handoff-checks` (`runs/handoff_views.rst`). What stays open
+The hand-off views of runs final12 and final13 were built ahead of their
+sign-off command and read back by `make handoff-checks`, 3 of 3 for each
+grade, with the negative cases 4 of 4 (`runs/handoff_views.rst`). What stays open
 is listed in the integration notes: the macros' timing and power rest on
 typical-only views, the deck samples windows, and the overlap layer that
 the abstract needs is added by OpenROAD commands, which only OpenROAD has
