@@ -58,3 +58,4 @@ release_final12,signoff run --release on run final12's build (1500 MHz; release 
 release_final13,signoff run --release on run final13's build (1400 MHz; release 1.2),107105,15295,,18.5,0.0,11.1,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq: 29 pass; record 16 of 16; nothing open; see release_final12.rst
 drc_seed2_1.2,signoff run --only drc --seed 2 on run final12's and final13's layouts,,,,,,,,drc 0 on each (a second draw of 114 of 570 windows),PASS in 1157 s (1500 MHz) and 1172 s (1400 MHz); see release_final12.rst
 ci_8883987,landing checks on a clean clone (.ci/run with an empty HOME; the machine otherwise idle),107105,15295,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in about 25 minutes; same layout as final9
+ci_55a380b,landing checks on a clean clone (.ci/run with an empty HOME; the machine otherwise idle),107105,15295,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in about 25 minutes; same layout as final9; the commit after it changes only the README
