@@ -216,6 +216,16 @@ S is at most 16.7 um and L at most 8.3 um. So:
   array 0, west of the sample buffer row and in the west arm east of
   histogram 3, where the strap at x = 97.08 um lies over the register
   file's edge and the rows reached VSS only 16 um away.
+* rows that end at the notch's west edge, above its inner corner, hold the
+  sample pins' port buffers and input registers and the repair buffers
+  around them, which draw current as densely as the macro bands (33 uA/um).
+  There each net needs a stack within 2.7 um of the row end
+  (``landing_notch_end``, from r j L^2/2 at 3.5 mV). VSS has a regular
+  strap at x = 177.08 um, at the row ends (177.12 um), but VDD's nearest
+  was at 169.08 um, so those VDD rails were fed from one side over 8 um.
+  That made the 1,500 MHz grade's VDD drop peak, 1.94% at (176.6,
+  111.5) um in runs final10 and final12. ``channel_landing_straps`` now
+  adds a full-height VDD strap at x = 174.456 um for both grades.
 * in the rows along each macro row (5.4 um deep) and within 12 um of the
   core_clk pin, where the clock pads, pin registers and root buffers draw
   up to 33 uA/um, ``band_landing_straps`` adds short straps under the other

@@ -52,10 +52,16 @@ proc via_array {name bottom cut top size spacing enclosure rows columns} {
 # grid). The M7 straps that pdngen drew are read back, and for each row that
 # misses, a strap goes into the row a third of the way across the stretch
 # that misses, which evens the drop of the open end against the span to the
-# next strap. Returns {net x} pairs in microns, core-relative, for pdngen.
-proc channel_landing_straps {layer max_end max_gap keep_apart} {
+# next strap. Rows that end at the notch's west edge, where the sample
+# pins' buffers and registers draw current as densely as the macro bands,
+# need each net within notch_end of that end. Returns {net x} pairs in
+# microns, core-relative, for pdngen.
+proc channel_landing_straps {layer max_end max_gap keep_apart notch_end} {
   set block [ord::get_db_block]
   set core_x [micron [[$block getCoreArea] xMin]]
+  lassign [notch_rect] notch_x1 notch_y1
+  set notch_x1 [micron $notch_x1]
+  set notch_y1 [micron $notch_y1]
   set straps {}
   foreach name {VDD VSS} {
     set centres {}
@@ -83,7 +89,9 @@ proc channel_landing_straps {layer max_end max_gap keep_apart} {
         if {[lindex $inside 0] - $x0 > $max_end} {
           lappend wanted [expr {$x0 + ([lindex $inside 0] - $x0) / 3}]
         }
-        if {$x1 - [lindex $inside end] > $max_end} {
+        set end_limit $max_end
+        if {$x1 > $notch_x1 - 2.0 && [micron [$box yMin]] >= $notch_y1} { set end_limit $notch_end }
+        if {$x1 - [lindex $inside end] > $end_limit} {
           lappend wanted [expr {$x1 - ($x1 - [lindex $inside end]) / 3}]
         }
         foreach a [lrange $inside 0 end-1] b [lrange $inside 1 end] {

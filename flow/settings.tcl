@@ -49,6 +49,7 @@ set landing_width 0.544
 # every macro_link_pitch (doc/floorplan.rst, power grid)
 set landing_max_end 8.3
 set landing_max_gap 16.7
+set landing_notch_end 2.7
 set band_depth 5.4
 set root_reach 12.0
 set macro_strap_offset 0.45
