@@ -4,7 +4,7 @@
 source flow/common.tcl
 source flow/notch.tcl
 set_thread_count $thread_count
-load_stage 4_place
+load_stage 4_spares
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports

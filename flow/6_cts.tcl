@@ -6,7 +6,7 @@ source flow/backend.tcl
 source flow/clock_tree.tcl
 source flow/notch.tcl
 set_thread_count $thread_count
-load_backend_stage 4_place
+load_backend_stage 4_spares
 read_sdc constraints/func.sdc
 source $build_dir/schedule.tcl
 set block [ord::get_db_block]

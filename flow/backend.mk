@@ -28,7 +28,7 @@ $(FLOW_BUILD)/$(1).odb: $(STAMPS)/$(1).hash
 	@grep -E "^$(1)[:_ ]|^(after|group|trunk|antenna|rows)" $(LOGS)/$(1).log || true
 endef
 
-$(eval $(call backend_stage,6_cts,$(FLOW_BUILD)/4_place.odb $(SCHEDULE),flow/6_cts.tcl flow/clock_tree.tcl flow/notch.tcl))
+$(eval $(call backend_stage,6_cts,$(FLOW_BUILD)/4_spares.odb $(SCHEDULE),flow/6_cts.tcl flow/clock_tree.tcl flow/notch.tcl))
 $(eval $(call backend_stage,7_groute,$(FLOW_BUILD)/6_cts.odb,flow/7_global_route.tcl))
 $(eval $(call backend_stage,8_route,$(FLOW_BUILD)/7_groute.odb,flow/8_detail_route.tcl))
 $(eval $(call backend_stage,9_finish,$(FLOW_BUILD)/8_route.odb,flow/9_finish.tcl))

@@ -23,7 +23,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place reports picture check_floorplan test_check_floorplan early flow_clean pins_1400 check_pins check_pins_negative
+.PHONY: FORCE synth floorplan pdn scan place spares reports picture check_floorplan test_check_floorplan early flow_clean pins_1400 check_pins check_pins_negative
 FORCE:
 
 # Synthesis
@@ -52,10 +52,11 @@ $(eval $(call layout_stage,1_floorplan,$(NETLIST),flow/1_floorplan.tcl flow/pins
 $(eval $(call layout_stage,2_pdn,$(FLOW_BUILD)/1_floorplan.odb,flow/2_pdn.tcl flow/mesh.tcl flow/notch.tcl))
 $(eval $(call layout_stage,3_scan,$(FLOW_BUILD)/2_pdn.odb,flow/3_scan.tcl))
 $(eval $(call layout_stage,4_place,$(FLOW_BUILD)/3_scan.odb,flow/4_place.tcl flow/scan_chains.tcl))
+$(eval $(call layout_stage,4_spares,$(FLOW_BUILD)/4_place.odb,flow/4_spares.tcl))
 
-# Reports at the first placement
-$(STAMPS)/5_reports.hash: $(FLOW_BUILD)/4_place.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/4_place.odb flow/5_reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+# Reports at the first placement, spares in
+$(STAMPS)/5_reports.hash: $(FLOW_BUILD)/4_spares.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/4_spares.odb flow/5_reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW_BUILD)/reports/5_summary.rpt: $(STAMPS)/5_reports.hash
 	@mkdir -p $(LOGS)
@@ -65,27 +66,27 @@ $(FLOW_BUILD)/reports/5_summary.rpt: $(STAMPS)/5_reports.hash
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
 scan: $(FLOW_BUILD)/3_scan.odb
-place: $(FLOW_BUILD)/4_place.odb
+place: $(FLOW_BUILD)/4_spares.odb
 reports: $(FLOW_BUILD)/reports/5_summary.rpt
 
 # Picture of the placed layout
-picture: $(FLOW_BUILD)/4_place.png
-$(FLOW_BUILD)/4_place.png: $(FLOW_BUILD)/4_place.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_BUILD)/4_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+picture: $(FLOW_BUILD)/4_spares.png
+$(FLOW_BUILD)/4_spares.png: $(FLOW_BUILD)/4_spares.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/4_spares.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_VIEWER) -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # Floorplan and scan check on the placed layout, and its negative test
 CHECK_RUN = CHECK_SETTINGS=$(1) CHECK_DEF=$(2) CHECK_STAGE=$(3) $(PICTURE_VIEWER) -exit -no_init scripts/check_floorplan.tcl
 
-check_floorplan: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_BUILD)/4_place.odb
+check_floorplan: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_BUILD)/4_spares.odb
 	@mkdir -p $(LOGS)
 	$(call CHECK_RUN,flow/settings.tcl,$(FLOW_BUILD)/1_floorplan.def,floorplan) > $(LOGS)/check_floorplan.log 2>&1; \
-	  first=$$?; $(call CHECK_RUN,flow/settings.tcl,$(FLOW_BUILD)/4_place.def,place) >> $(LOGS)/check_floorplan.log 2>&1; \
+	  first=$$?; $(call CHECK_RUN,flow/settings.tcl,$(FLOW_BUILD)/4_spares.def,place) >> $(LOGS)/check_floorplan.log 2>&1; \
 	  second=$$?; grep -E "^(PASS|FAIL)|passed, " $(LOGS)/check_floorplan.log; test $$first = 0 -a $$second = 0
 
-test_check_floorplan: $(FLOW_BUILD)/4_place.odb
-	sh tests/cases/check_floorplan/run.sh $(FLOW_BUILD)/4_place.def
+test_check_floorplan: $(FLOW_BUILD)/4_spares.odb
+	sh tests/cases/check_floorplan/run.sh $(FLOW_BUILD)/4_spares.def
 
 # Pins of the 1,400 MHz grade, which every grade takes: the generator, the
 # check of this grade's floorplan against them, and its negative test (one
@@ -104,8 +105,8 @@ check_pins_negative: $(FLOW_BUILD)/1_floorplan.odb
 	grep -q 'FAIL: 1 pin lines of $(LOGS)/pins_spoiled.tcl and 1 of' $(LOGS)/pins_negative.log
 
 # Sign-off's early check of the constraints and taps on the placed layout
-early: $(FLOW_BUILD)/4_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(GRADE_BUILD)/signoff/$(GRADE_NAME).early
+early: $(FLOW_BUILD)/4_spares.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_spares.def --out $(GRADE_BUILD)/signoff/$(GRADE_NAME).early
 
 flow_clean:
 	rm -rf $(FLOW_BUILD)

@@ -80,3 +80,39 @@ set scan_chain_ends {
 # Placement
 set place_density 0.60
 set region_density_limit 0.60
+
+# Spare cells (doc/floorplan.rst, spare cells). Each cluster holds this mix,
+# named spare_<cluster>_<role><index>, with its inputs on TIELO cells named
+# spare_<cluster>_tie<index> that drive nets spare_<cluster>_low<index>.
+set spare_prefix spare
+set spare_mix {
+  reg   SDFHx1_ASAP7_75t_R  4
+  ao22  AO22x1_ASAP7_75t_L  2
+  and2  AND2x2_ASAP7_75t_L  2
+  or2   OR2x2_ASAP7_75t_L   2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2  NOR2x1_ASAP7_75t_L  2
+  inv   INVx1_ASAP7_75t_L   2
+  ao222 AO222x2_ASAP7_75t_L 1
+  xor2  XOR2x1_ASAP7_75t_L  1
+  buf   BUFx4_ASAP7_75t_L   2
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16
+# Clusters stand on a grid of this pitch (x y), named c<column>r<row> from
+# the die's southwest corner, and every register lies within spare_reach
+# (Manhattan, um) of a complete cluster's centre
+set spare_pitch {22.68 22.68}
+set spare_reach 36.0
+# Units whose nearest complete cluster the spare listing names, by register
+# name (a number in the pattern names one unit of a row)
+set spare_units {
+  "register file"          {^u_register_file\.}
+  "configuration transfer" {^u_config_transfer\.}
+  "status transfer"        {^u_status_transfer\.}
+  "readout FIFO"           {^u_readout_fifo\.}
+  "decision outputs"       {^u_decision_resolver\.}
+  "lane"                   {^gen_lane\[(\d+)\]\.}
+  "LMS unit"               {^u_lms_adapter\.}
+  "histogram updater"      {^gen_histogram\[(\d+)\]\.}
+}

@@ -88,7 +88,7 @@ if {$stage eq "floorplan"} {
     [format "%.1f%% of the L, target %.0f%%" [expr {100 * $figure}] [expr {100 * $start_utilization}]]
 } else {
   result [expr {$figure >= $start_utilization - 0.015 && $figure < 0.90}] utilization.placed \
-    [format "%.1f%% of the L after scan, trees and repair" [expr {100 * $figure}]]
+    [format "%.1f%% of the L after scan, trees and repair, spare cells counted" [expr {100 * $figure}]]
 }
 
 lassign [outline] width height notch
@@ -360,16 +360,19 @@ if {$stage eq "place"} {
     "$chains chains of [lsort -integer $lengths] flops[expr {[llength $broken] ? ", [join $broken {; }]" : ""}]"
   result [expr {[llength $mixed] == 0}] scan.domains "every chain within one clock domain[expr {[llength $mixed] ? ": not so [join $mixed {; }]" : ""}]"
 
+  # Spare registers stay out of the chains, with their inputs tied
   set plain_flops 0
   set unchained 0
+  set spare_registers 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [string match ${spare_prefix}_* [$inst getName]]} { incr spare_registers; continue }
     if {[string match DFFHQN* $master] && ![regexp $scan_excluded_regexp [plain [$inst getName]]]} { incr plain_flops }
     if {[string match SDFH* $master] && ![dict exists $visited [$inst getName]]} { incr unchained }
     if {[string match SDFH* $master] && [regexp $scan_excluded_regexp [plain [$inst getName]]]} { incr plain_flops }
   }
   result [expr {$plain_flops == 0 && $unchained == 0}] scan.coverage \
-    "[dict size $visited] scan flops in chains, $unchained scan flops outside, $plain_flops flops of the wrong kind"
+    "[dict size $visited] scan flops in chains, $unchained scan flops outside, $plain_flops flops of the wrong kind, $spare_registers spare registers left out"
 }
 
 } message]} {
