@@ -13,10 +13,15 @@ HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 HANDOFF_SCAN_REPORT := $(FLOW_BUILD)/reports/4_scan_chains.rpt
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_lef.tcl flow/handoff_overlap.tcl flow/handoff_sdc.tcl flow/notch.tcl \
-  scripts/handoff/scan_description.py scripts/signoff/scan_chains.py
+  scripts/handoff/scan_description.py scripts/signoff/scan_chains.py scripts/spare_cells.py
 HANDOFF_LEF := $(HANDOFF)/$(HANDOFF_NAME).lef
 HANDOFF_OVERLAP := $(HANDOFF)/$(HANDOFF_NAME)_overlap.tcl
 HANDOFF_MANIFEST := $(HANDOFF)/$(HANDOFF_NAME).sha256
+HANDOFF_SPARES := $(HANDOFF)/$(HANDOFF_NAME)_spares.csv
+SPARE_LEFS := $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+SPARE_CHECK = python3 scripts/spare_cells.py $(1) $(addprefix --lef ,$(SPARE_LEFS)) --settings flow/settings.tcl \
+  --output $(2) --units $(3)
 HANDOFF_CPUS ?= $(BACKEND_CPUS)
 HANDOFF_THREADS ?= 8
 HANDOFF_RUN = taskset -c $(HANDOFF_CPUS) $(PNR_RUN)
@@ -29,6 +34,7 @@ SDC_TOLERANCE := 1.0
 MODEL_TOLERANCE := 2.0
 
 .PHONY: handoff handoff-checks handoff-checks-negative handoff-lef-check handoff-sdc-check handoff-model-check \
+  handoff-spares-check handoff-spares-negative \
   handoff-lef-check-negative handoff-sdc-check-negative handoff-model-check-negative handoff-scan-negative
 
 # The views, rebuilt whole into a fresh folder: abstract and netlist, then
@@ -53,6 +59,9 @@ $(HANDOFF_MANIFEST): $(STAMPS)/handoff.hash
 	done; done
 	python3 scripts/handoff/scan_description.py $(HANDOFF)/$(HANDOFF_NAME).v --chains $(HANDOFF_CHAINS) \
 	  --flow-report $(HANDOFF_SCAN_REPORT) --period-ps $(HANDOFF_SHIFT_PERIOD) --output $(HANDOFF)/$(HANDOFF_NAME)_scan.stil
+	$(call SPARE_CHECK,$(FINAL_DEF),$(HANDOFF_SPARES),$(HANDOFF)/$(HANDOFF_NAME)_spare_units.csv) > $(LOGS)/handoff_spares.log 2>&1 \
+	  || { tail -20 $(LOGS)/handoff_spares.log; exit 1; }
+	@tail -n 1 $(LOGS)/handoff_spares.log
 	ln -f $(FINAL_GDS) $(HANDOFF)/$(HANDOFF_NAME).gds 2>/dev/null || cp $(FINAL_GDS) $(HANDOFF)/$(HANDOFF_NAME).gds
 	cp flow/handoff_overlap.tcl $(HANDOFF_OVERLAP)
 	@grep -h -E '^(abstract|hand-off SDC):' $(LOGS)/handoff_*.log
@@ -166,9 +175,20 @@ handoff-scan-negative: $(HANDOFF_MANIFEST)
 	  --flow-report $(HANDOFF_CHECK)/negative/scan_chains.rpt --period-ps $(HANDOFF_SHIFT_PERIOD) \
 	  --output $(HANDOFF_CHECK)/negative/scan.stil,$(HANDOFF_CHECK)/negative/scan.out,'chain 3: [0-9]+ flops in the netlist. 1 in')
 
+# Spare cells: the listing's check on the final DEF, and its bad cases (a
+# spare's input on a functional net among them)
+handoff-spares-check: $(HANDOFF_MANIFEST)
+	@mkdir -p $(HANDOFF_CHECK)
+	$(call SPARE_CHECK,$(FINAL_DEF),$(HANDOFF_CHECK)/spares.csv,$(HANDOFF_CHECK)/spare_units.csv)
+	cmp $(HANDOFF_CHECK)/spares.csv $(HANDOFF_SPARES)
+
+handoff-spares-negative:
+	sh tests/cases/spare_cells/run.sh
+
 # Every check runs; the summary fails if one did
-HANDOFF_CHECKS := handoff-lef-check handoff-sdc-check handoff-model-check
-HANDOFF_NEGATIVE := handoff-lef-check-negative handoff-sdc-check-negative handoff-model-check-negative handoff-scan-negative
+HANDOFF_CHECKS := handoff-lef-check handoff-sdc-check handoff-model-check handoff-spares-check
+HANDOFF_NEGATIVE := handoff-lef-check-negative handoff-sdc-check-negative handoff-model-check-negative handoff-scan-negative \
+  handoff-spares-negative
 
 handoff-checks handoff-checks-negative: $(HANDOFF_MANIFEST)
 	@mkdir -p $(HANDOFF_CHECK)

@@ -3,6 +3,7 @@
 for the shift testbench."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -13,6 +14,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 # the repair also drives data with clock inverters (CKINVDC), an inverter all the same
 INVERTER = re.compile(r"^(INV|CKINV)")
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "settings.tcl")
 
 
 def plain(name):
@@ -22,6 +24,19 @@ def plain(name):
 def fail(message):
     print(f"SCAN CHAINS FAIL: {message}")
     sys.exit(1)
+
+
+def spare_prefix(settings):
+    """The spare prefix from the flow settings. Spare registers carry it and
+    stay off the chains."""
+    try:
+        text = open(settings).read()
+    except OSError as error:
+        raise ValueError(f"cannot read {settings}: {error}")
+    found = re.findall(r"^\s*set\s+spare_prefix\s+(\w+)\s*$", text, re.M)
+    if len(found) != 1:
+        raise ValueError(f"{settings} sets spare_prefix {len(found)} times, not once")
+    return found[0]
 
 
 def read_netlist(path):
@@ -82,7 +97,14 @@ def main():
     parser.add_argument("--flow-report", help="the flow's chain report; traced lengths must agree with it")
     parser.add_argument("--include", required=True, help="SystemVerilog include for the testbench")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spare-prefix", help="spare registers' prefix, else read from --settings")
+    parser.add_argument("--settings", default=SETTINGS)
     args = parser.parse_args()
+
+    try:
+        prefix = args.spare_prefix or spare_prefix(args.settings)
+    except ValueError as error:
+        fail(str(error))
 
     cells, readers, alias = read_netlist(args.netlist)
     if not cells:
@@ -94,6 +116,8 @@ def main():
         port = f"scan_out[{index}]"
         port_nets[alias.get(port, port)] = port
     scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    spares = {name for name in scan_flops if name.startswith(prefix + "_")}
+    scan_flops -= spares
 
     chains = []
     on_chain = set()
@@ -124,6 +148,9 @@ def main():
             fail(f"chain {index} ends at {flops[-1]}, whose output reaches {[port for port, _ in ends] or 'no scan output'}, not {expected}")
         chains.append((index, len(flops), ends[0][1], flops[0], flops[-1]))
 
+    chained_spares = sorted(on_chain & spares)
+    if chained_spares:
+        fail(f"{len(chained_spares)} spare registers are on a chain, such as {chained_spares[:3]}")
     if on_chain != scan_flops:
         missing = sorted(scan_flops - on_chain)
         fail(f"{len(missing)} scan flops are on no chain, such as {missing[:3]}")
@@ -152,7 +179,8 @@ def main():
         handle.write("chain flops inverts first last\n")
         for index, length, inverts, first, last in chains:
             handle.write(f"{index} {length} {int(inverts)} {first} {last}\n")
-    print(f"SCAN CHAINS PASS: {len(chains)} chains, {len(on_chain)} scan flops, lengths {sorted(c[1] for c in chains)}")
+    print(f"SCAN CHAINS PASS: {len(chains)} chains, {len(on_chain)} scan flops, lengths {sorted(c[1] for c in chains)}, "
+          f"{len(spares)} spare registers ({prefix}_*) left out")
 
 
 if __name__ == "__main__":
