@@ -48,12 +48,32 @@ dict for {group pins} $groups {
 # Trunk: a root at the pin and one tap for each part of the L. The west arm
 # is what lies above the long arm; the long arm is split at the median of
 # its sinks, so each tap serves about a third of the sinks.
+# A clock gate counts at the centre of its registers, where the tree builder
+# will move it. Placement can leave it by its enable logic in another part of
+# the L: the 1,400 MHz grade's lane gates stood in the west arm, and the
+# west-arm tap's tree then crossed the L to the long arm and set the whole
+# tree's insertion (runs/signoff_final14.rst).
+proc sink_place {inst} {
+  lassign [$inst getLocation] x y
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return [list [micron $x] [micron $y]] }
+  set xs {}
+  set ys {}
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [[$load getInst] getLocation] load_x load_y
+    lappend xs [micron $load_x]
+    lappend ys [micron $load_y]
+  }
+  if {![llength $xs]} { return [list [micron $x] [micron $y]] }
+  list [mean $xs] [mean $ys]
+}
+
 lassign [notch_rect] notch_x notch_y die_x die_y
 set clock_net [$block findNet core_clk]
 set sinks {}
 foreach iterm [$clock_net getITerms] {
-  lassign [[$iterm getInst] getLocation] x y
-  lappend sinks [list $iterm [micron $x] [micron $y]]
+  lappend sinks [list $iterm {*}[sink_place [$iterm getInst]]]
 }
 set long_arm_x {}
 foreach sink $sinks {
