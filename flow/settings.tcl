@@ -111,7 +111,7 @@ set spare_units {
   "configuration transfer" {^u_config_transfer\.}
   "status transfer"        {^u_status_transfer\.}
   "readout FIFO"           {^u_readout_fifo\.}
-  "decision outputs"       {^u_decision_resolver\.}
+  "decision outputs"       {^decision_(?:data|valid)\b}
   "lane"                   {^gen_lane\[(\d+)\]\.}
   "LMS unit"               {^u_lms_adapter\.}
   "histogram updater"      {^gen_histogram\[(\d+)\]\.}

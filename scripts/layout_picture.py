@@ -6,7 +6,8 @@
 Cell area per pixel is shown in grey, macros in dark blue with a light
 outline, the routed clock nets in white, and the three scheduled groups'
 nets and cells in colour: buffer group orange, histogram group green,
-decision carry magenta. Supply nets are left out.
+decision carry magenta. Spare cells are cyan, with a cyan frame around each
+cluster. Supply nets are left out.
 """
 
 import argparse
@@ -22,6 +23,8 @@ GROUPS = (("clock_group_buffer", (255, 150, 0)),
           ("clock_group_histogram", (40, 220, 60)),
           ("clock_group_decision_carry", (255, 60, 255)))
 CLOCK = (235, 235, 235)
+SPARE = (0, 230, 230)
+SPARE_NAME = re.compile(r"spare_(c\d+r\d+)_")
 
 
 def group_colour(name):
@@ -62,6 +65,7 @@ def main():
     density = numpy.zeros((height, width))
     macros = []
     group_cells = []
+    clusters = {}
     pattern = r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)"
     for name, master, x, y, orient in re.findall(pattern, text[start:end]):
         px, py = pixel(int(x), int(y))
@@ -76,6 +80,9 @@ def main():
         colour = group_colour(name)
         if colour:
             group_cells.append((px, py, colour))
+        spare = SPARE_NAME.match(name)
+        if spare:
+            clusters.setdefault(spare.group(1), []).append((px, py))
 
     image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
     shade = numpy.clip(density / 3.0, 0, 1)
@@ -115,12 +122,21 @@ def main():
         fail(f"{args.def_file} has no routed clock nets")
     for px, py, colour in group_cells:
         image[max(py - 2, 0):py + 3, max(px - 2, 0):px + 3] = colour
+    for cells in clusters.values():
+        xs = [px for px, _ in cells]
+        ys = [py for _, py in cells]
+        left, right = max(min(xs) - 6, 0), min(max(xs) + 6, width - 1)
+        bottom, top = max(min(ys) - 6, 0), min(max(ys) + 6, height - 1)
+        image[bottom, left:right + 1] = image[top, left:right + 1] = SPARE
+        image[bottom:top + 1, left] = image[bottom:top + 1, right] = SPARE
+        for px, py in cells:
+            image[py, px] = SPARE
 
     image[0, :] = image[-1, :] = (150, 150, 150)
     image[:, 0] = image[:, -1] = (150, 150, 150)
     write_png(args.out_png, image)
     print(f"layout_picture: {len(macros)} macros, {clock_nets} clock nets, "
-          f"{len(group_cells)} group cells, {args.out_png}")
+          f"{len(group_cells)} group cells, {len(clusters)} spare clusters, {args.out_png}")
 
 
 if __name__ == "__main__":
