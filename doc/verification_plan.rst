@@ -74,8 +74,17 @@ of the Greipaldin-EQ design review.
    * - ``idle_commands``
      - Stop, dump, clear and start after the sample input has gone idle,
        written back to back and as one write, and a clear written while a
-       dump is stalled by ``readout_tready``.
+       dump is stalled by ``readout_tready``. At the end the settled status
+       is read at three consecutive core_clk phases of the status snapshot,
+       idle and then with a start waiting for a record, and every read must
+       equal the model (see Mutant 25 at 1,500 MHz below).
      - R5, S1
+   * - ``reset_overlap``
+     - Core and host resets that overlap in either order at their minimum
+       lengths, and pairs 20 ns and 300 ns apart, each with a dump in flight
+       and a record packet waiting. DROPPED_COUNT must follow the interface
+       specification (see Overlapping resets below).
+     -
 
 Every run must pass on the RTL and on the synthesized and routed netlists.
 Test inputs that the project writes are kept in tests/cases/.
@@ -100,11 +109,11 @@ testbench passes. A mutant that survives gets a better test, not a waiver.
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The mutant check of sign-off 1.6d, run with ``--only bench,mutants`` and its
-default seed on the ten runs above at the 1,400 MHz period (the 1,500 MHz
-grade leaves an eighth survivor, mutant 25 below), caught 28 of the 30 mutants drawn over
-the whole design and 15 of the 20 drawn in control logic. The bars are 26
-and 14. None of the seven survivors can be caught by a testbench that judges
+The mutant check of sign-off 1.6d, run with its default seed on the eleven
+runs above, catches 28 of the 30 mutants drawn over the whole design and
+15 of the 20 drawn in control logic at both core_clk periods (runs m25-1400
+and m25-1500, under Mutant 25 at 1,500 MHz below). The bars are 26 and 14.
+None of the seven survivors can be caught by a testbench that judges
 the ports against the specification. Four of them change no port in any
 cycle as long as every reset keeps the minimum length of the interface
 specification. Two change ``decision_data`` only while ``decision_valid`` is
@@ -183,31 +192,73 @@ still in flight when one of them begins has therefore left the line before
 the write enable is free again, and the data register that it may still
 load is written afresh before the next FIFO write.
 
-Mutant 25 at 1,500 MHz. The 1,500 MHz grade's sign-off runs the locked
-bench at a core_clk period of 0.666 ns, and there its mutant check (run
-final12, and the release run on its build) caught 27 of the 30 mutants
-drawn over the whole design: mutant 25 also survives. Run final10 gave
-the same verdict, but its notes were lost with its machine and were not
-read for this.
-At 0.714 ns the same mutant is caught by ``wide_values`` (seed 9). The
-change sets bit 2 of the command step's next value whenever the idle step
-takes no command, so an idle block walks IDLE, CLEAR_START, CLEAR and back
-without clearing anything. HIST_BUSY in the status register is then high
-in two of every three core_clk cycles. This is a miss of the bench, not a
-mutant that the ports cannot show. A copy of the RTL with the same change
-written by hand (a scratch copy, not kept) failed seven of the eleven runs
-at 0.714 ns, each with a status read of 0x24 where the model gave 0x20,
-and passed all eleven at 0.666 ns, where every status read gave the
-model's value. The snapshots were not traced. The likely cause is that
-the bench's cfg_clk period of 10 ns is 15.015 core_clk periods at
-0.666 ns (14.006 at 0.714 ns) and its host_clk period 1.5015, so status
-snapshots that cross between the clocks keep nearly the same phase against
-a three-cycle pattern of the core. A bench run whose cfg_clk period is no
-near multiple of three core_clk periods, or whose phase drifts, would be
-the better test. The
-bench is locked for the 1,500 MHz grade and was not changed, so this miss
-stays open for that grade; the mutant bars (85% and 70%) still pass at
-90% and 75%.
+Mutant 25 at 1,500 MHz. The change sets bit 2 of the command step's next
+value whenever the idle step takes no command, so an idle block walks IDLE,
+CLEAR_START, CLEAR and back without clearing anything. HIST_BUSY in the
+status register is then high in two of every three core_clk cycles. At
+0.714 ns the bench caught it with ``wide_values`` (seed 9), but at the
+1,500 MHz grade's 0.666 ns it survived (run final12 and the release run on
+its build, 27 of 30 caught). Run final10 gave the same verdict, but its
+notes were lost with its machine and were not read for this.
+
+The status snapshots show the fault at both periods. The status transfer
+loads its holding register on the third core_clk edge after the cfg side
+drops its acknowledge, and one handshake takes exactly six cfg_clk cycles,
+so a snapshot is taken every 60 ns. That is 84.034 core_clk cycles at
+0.714 ns and 90.090 at 0.666 ns. Both are close to a multiple of three, so
+successive snapshots creep through the three-cycle walk, by 0.034 and
+0.090 of a cycle each. They stay in the two busy cycles for about 3.6 us
+at 0.714 ns but only 1.3 us at 0.666 ns. The bench's status check reads
+the status registers until they agree with the model, for up to 3 us,
+because a snapshot may be 2 us old. At 0.666 ns the idle cycle always comes round
+within that time and the late match is taken. At 0.714 ns a check that
+starts early in the busy cycles sees 0x24 for more than 3 us and fails.
+We traced a copy of the RTL with the change written by hand in
+``wide_values``:
+
+=========  ================================================  ==========
+period     last status check                                 verdict
+=========  ================================================  ==========
+0.714 ns   every snapshot from 6.27 us to 9.45 us is busy,    fail
+           eight reads of 0x24, error at 9.447 us, first
+           idle snapshot at 9.449 us
+0.666 ns   three reads of 0x24, then 0x20 at 7.20 us,        pass
+           1.2 us after the check began
+=========  ================================================  ==========
+
+An earlier version of this plan said that every status read at 0.666 ns
+gave the model's value, and took the cfg_clk period of 15.015 core_clk
+periods for the likely cause. Both were wrong. That ratio does not hold the
+snapshots in one phase (they move faster at 0.666 ns than at 0.714 ns), and
+host_clk plays no part in the status path. The miss lies in the retry of
+the status check, which hides a status bit that is wrong in only some core
+cycles whenever the snapshots pass through those cycles within 3 us.
+
+``idle_commands`` now ends with a check that no clock ratio can hide. The
+block is left idle, and then with a start waiting for a record. In each
+state the bench reads the status until it agrees with the model, then
+locks cfg_clk to core_clk at 18 core cycles a period and waits 2 us, so
+that no older snapshot remains. Because 18 is a multiple of three, every
+snapshot now falls in the same cycle of any three-cycle pattern. The bench
+then slips cfg_clk by one core cycle at each of three steps, reads the
+status registers for 2 us after each slip, and fails on any read that
+differs from the model. Elsewhere cfg_clk runs free at 10 ns as before.
+At each core_clk period tried, from 0.500 to 1.000 ns, the hand-made copy
+fails the new check and the RTL passes ``idle_commands``.
+
+Runs m25-1400 and m25-1500 of the mutant check (sign-off 1.6d, with
+``--only lock,design,bench,mutants,coverage`` and the default seed, on the
+eleven runs above) give these results:
+
+==========  ========  ================  ================  ===========================  ================
+run         period    all mutants       control logic     mutant 25                    lines, branches
+==========  ========  ================  ================  ===========================  ================
+final12     0.666 ns  27 of 30 (90%)    15 of 20 (75%)    survived                     not compared
+m25-1500    0.666 ns  28 of 30 (93.3%)  15 of 20 (75%)    caught by ``idle_commands``  100%, 99.26%
+m25-1400    0.714 ns  28 of 30 (93.3%)  15 of 20 (75%)    caught by ``workload``       100%, 99.51%
+==========  ========  ================  ================  ===========================  ================
+
+The survivors of both runs are the seven in the table above.
 
 Overlapping resets. While these mutants were studied, a random sequence of
 core and host resets (5 seeds, 40 to 80 resets each) disagreed with a model

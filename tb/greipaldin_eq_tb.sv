@@ -79,6 +79,10 @@ module greipaldin_eq_tb;
   longint         host_cycle;
   int             records_made;
 
+  // cfg_clk locked to core_clk (half period in core cycles, 0 runs it free)
+  int             cfg_half_cycles;
+  int             cfg_slip_cycles;
+
   // protocol checkers
   int  readout_protocol_errors;
   int  register_protocol_errors;
@@ -467,6 +471,32 @@ module greipaldin_eq_tb;
         return;
       end
     end
+  endtask
+
+  // Reads the settled status for 2 us at each of several core phases and
+  // fails on any read that differs. check_status waits out stale snapshots,
+  // and with them a bit that is wrong in only some core cycles. cfg_clk is
+  // locked to 18 core cycles, so every snapshot falls in one core phase, and
+  // each step slips it by one cycle.
+  task automatic check_status_phases(int steps);
+    bit [31:0] value;
+    bit [31:0] expected;
+    realtime deadline;
+    check_status();
+    cfg_half_cycles = 9;
+    #2100.0;
+    for (int step = 0; step < steps; step++) begin
+      cfg_slip_cycles = 1;
+      deadline = $realtime + 2100.0;
+      while ($realtime < deadline)
+        for (int a = ADDR_STATUS; a <= ADDR_LEVEL23; a++) begin
+          read_register(a, value);
+          expected = model.read_register(a);
+          if (value !== expected)
+            error($sformatf("register %h reads %h in phase step %0d, the model gives %h", a, value, step + 1, expected));
+        end
+    end
+    cfg_half_cycles = 0;
   endtask
 
   // resets
@@ -1314,6 +1344,13 @@ module greipaldin_eq_tb;
     queue_channel_records(1);
     wait_idle();
     check_status();
+
+    // idle, then with a start waiting for a record
+    phase = "idle status at each core phase";
+    check_status_phases(3);
+    issue_command(CMD_HIST_START);
+    check_status_phases(3);
+    issue_command(CMD_HIST_STOP);
   endtask
 
   // run
@@ -1341,6 +1378,8 @@ module greipaldin_eq_tb;
     core_cycle = 0;
     host_cycle = 0;
     records_made = 0;
+    cfg_half_cycles = 0;
+    cfg_slip_cycles = 0;
     core_reset_active = 0;
     host_reset_active = 0;
     cfg_reset_active = 0;
@@ -1386,7 +1425,19 @@ module greipaldin_eq_tb;
       end
       begin
         #1.7;
-        forever #5.0 cfg_clk = ~cfg_clk;
+        forever begin
+          if (cfg_half_cycles == 0) #5.0;
+          else begin
+            repeat (cfg_half_cycles) @(posedge core_clk);
+            while (cfg_slip_cycles > 0) begin
+              @(posedge core_clk);
+              cfg_slip_cycles--;
+            end
+            // clear of the core_clk edge
+            #(0.3 * core_period);
+          end
+          cfg_clk = ~cfg_clk;
+        end
       end
       begin
         #(watchdog_us * 1000.0);
