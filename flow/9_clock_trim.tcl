@@ -302,14 +302,45 @@ proc make_room {} {
   set room 1
 }
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization, with the standard cells
+# right beside them that drive no clock. Without those neighbours a leaf
+# sized up to BUFx24 found no free place nearer than 47.6 um (run s2), which
+# took its sinks 30 ps off their schedule. Incremental routing takes the
+# neighbours' nets along.
+set neighbour_reach {3.0 0.54}
 proc place_changed {changed} {
-  global block
+  global block neighbour_reach
+  lassign $neighbour_reach reach_x reach_y
+  set windows {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - [um $reach_x]}] [expr {[$box yMin] - [um $reach_y]}] \
+      [expr {[$box xMax] + [um $reach_x]}] [expr {[$box yMax] + [um $reach_y]}]]
+  }
   set held {}
+  set freed {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { lappend held $inst; $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set near 0
+    if {![$master isBlock] && ![$inst isDoNotTouch]} {
+      foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} { set near 1; break }
+      }
+    }
+    if {$near} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set near 0 }
+      }
+    }
+    if {$near} { lappend freed $inst; continue }
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
   }
   foreach inst $changed { $inst setPlacementStatus PLACED }
+  puts "place_changed: [llength $changed] cells, [llength $freed] neighbours free to move"
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
   check_placement -verbose
