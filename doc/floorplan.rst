@@ -268,6 +268,139 @@ macro, one or two single-cut stacks on every other bar near one edge, put
 M6 pads block one M6 track in twelve at the straps, so the wires from a
 macro's pin channel can still cross it on M6.
 
+Spare cells
+-----------
+
+The chip takes this block's base layers (cells, wells, implants and their
+places) as they stand at tapeout, so a fix found later must be made in the
+metal masks alone. For that the flow places clusters of spare cells over the
+whole standard-cell area, with their inputs tied low and their outputs open.
+A fix reconnects the cells of a nearby cluster by metal and leaves every
+other cell where it is.
+
+Mix
+~~~
+
+A small fix in this block takes a few registers with the design's
+synchronous reset and enable, their next-state gates, a gate on a valid or
+an enable, one more term in a read multiplexer, or a repeater for a long new
+wire. One cluster holds what such a fix needs, for fixes in general and not
+for any one change:
+
+======  ====================  =====  ===============================================
+role    cell                  count  use
+======  ====================  =====  ===============================================
+reg     SDFHx1_ASAP7_75t_R    4      register, the design's own scan flop, so that a
+                                     new register can also join a chain by metal
+ao22    AO22x1_ASAP7_75t_L    2      enable (load or hold) ahead of a register, or a
+                                     multiplexer term
+and2    AND2x2_ASAP7_75t_L    2      synchronous reset, or a gate on a valid
+or2     OR2x2_ASAP7_75t_L     2      set, or an enable made of two conditions
+nand2   NAND2x1_ASAP7_75t_L   2      decode, general logic
+nor2    NOR2x1_ASAP7_75t_L    2      decode, general logic
+inv     INVx1_ASAP7_75t_L     2      QN back to Q, or an inverted control
+ao222   AO222x2_ASAP7_75t_L   1      a read multiplexer term of three sources
+xor2    XOR2x1_ASAP7_75t_L    1      compare or toggle
+buf     BUFx4_ASAP7_75t_L     2      repeater for a new long wire
+tie     TIELOx1_ASAP7_75t_L   4      ties the 52 inputs, at most 16 each
+======  ====================  =====  ===============================================
+
+A register with synchronous reset and enable takes one SDFHx1, one AO22 and
+one AND2, and the INV turns its QN back into Q where the fix needs it. The
+gates are LVT, the faster of the design's two main flavours, so that a
+spare on a new path is no slower than the logic it joins. The registers are
+RVT, as most of the design's are.
+
+Count
+~~~~~
+
+We take about 1% of the standard-cell instances, enough for a handful of
+fixes of the size above in every region of the block: 20 cells a cluster on
+the grid below gives 57 clusters, 1,140 spare cells and 228 tie cells. The
+spares are 175 um2 and the ties 10 um2, about 1.2% of the cell area
+(``build/flow/reports/4_spares.rpt`` gives the figures of each run, with and
+without the spares).
+
+Spread
+~~~~~~
+
+A fix that takes a spare at a distance d from where it is needed adds up to
+2d of new wire, out to the spare and back. With the platform's average
+signal wire (32.3 ohm/um, 0.173 fF/um) and the drive of an x1 gate at SS
+(about 5.2 ps/fF in the Liberty tables of NAND2x1, AO22x1 and INVx1, LVT),
+that wire costs about 1.80 d + 0.0112 d^2 ps. In a whole core_clk period at
+SS (666 ps at 1,500 MHz) such a wire could go 176 um out and back. We allow
+a fix one eighth of the period, 83 ps, which gives 37 um: every register
+must lie within 36 um (Manhattan, from its centre to the centre of the
+cluster) of a complete cluster (``spare_reach``).
+
+The clusters stand on a grid of 22.68 um from the die's southwest corner,
+named ``c<column>r<row>`` (``spare_pitch``). Each grid point takes the
+nearest place, within a third of the pitch, where four rows have room for
+the cluster, so points over the macros, the notch and the narrow channels
+get none. The grid covers both arms and the region beside the notch. The
+largest distance from a register to a complete cluster is about 22 um, half
+the reach, and the hand-off's spare check fails beyond 36 um.
+
+The spare listing of the hand-off names, for each of these units, the
+complete cluster nearest to the centre of its registers, and the farthest
+of its registers from its own nearest cluster. The decision output
+registers stand in two groups, beside the notch's inner corner and in the
+long arm, so each group has its row. In run final14 (1,400 MHz):
+
+========================================  ========  ============  ============
+unit                                      cluster   distance, um  farthest
+                                                                  register, um
+========================================  ========  ============  ============
+register file (register port)             c03r00    8.6           22.1
+configuration transfer                    c04r01    15.5          21.7
+status transfer                           c04r00    14.9          20.9
+readout FIFO                              c03r02    2.6           22.4
+decision outputs, group at the notch      c07r05    10.4          11.8
+decision outputs, group in the long arm   c10r02    7.8           11.8
+lanes 0 to 3                              c06r02    3.3 to 16.1   21.5
+lane 4                                    c06r01    8.3           20.9
+lanes 5 to 7                              c07r01    4.6 to 19.7   22.0
+lane 8                                    c08r02    18.4          21.7
+lanes 9 and 11                            c09r01    11.7 and 7.0  21.4
+lane 10                                   c09r02    12.1          22.0
+lanes 12 and 15                           c10r02    16.9 and 2.7  21.7
+lane 13                                   c11r01    20.7          21.7
+lane 14                                   c11r02    6.9           21.9
+LMS unit                                  c05r02    3.9           22.3
+histogram updater 0                       c01r00    5.0           19.2
+histogram updater 1                       c02r02    12.8          19.3
+histogram updater 2                       c01r04    4.2           20.7
+histogram updater 3                       c03r04    7.9           21.0
+========================================  ========  ============  ============
+
+Clock pins, scan and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare register's clock pin is tied low like its other inputs, and not
+hung on a leaf of a tree. Every arm holds registers of core_clk, host_clk
+and cfg_clk, and a spare on one clock's leaf would serve that domain alone,
+while a tied pin leaves the domain to the fix and keeps the spares out of
+the trees, the skew schedule and the clock power. A fix connects the clock
+pin to the nearest leaf net of its domain, which adds one pin (about
+0.6 fF) to that leaf.
+
+The stage runs after the chains are stitched, so the spare registers are in
+no chain. The floorplan check, the scan tracer and the scan description
+leave them out by their names, and fail if one is on a chain. A fix whose
+new register must be scanned can stitch the spare into a chain by metal.
+
+Spare gates, tie cells and tie nets are dont_touch, so the repairs and the
+clock stages neither remove, resize nor buffer them. Spare registers are
+left free, because a dont_touch register stops the tree builder; with a
+tied clock and open outputs they are on no path that a repair could take
+up. The hand-off's spare check shows each cluster complete and unconnected
+on the final layout.
+
+Cells are named ``spare_<cluster>_<role><index>`` (``spare_c04r02_reg0``),
+and the tie cells ``spare_<cluster>_tie<index>``, each driving the net
+``spare_<cluster>_low<index>``.
+
 Clocks
 ------
 

@@ -337,6 +337,41 @@ It cannot read routed wires, so the own check ``notch-wires`` reads the
 final DEF instead and finds no wire, via, cell origin or pin shape in the
 notch in run final9.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+The block carries 57 clusters of spare cells for fixes after tapeout that
+change metal masks only. Each cluster holds four scan registers and
+sixteen gates (AO22, AND2, OR2, NAND2, NOR2, INV, AO222, XOR2 and BUFx4
+repeaters), with every input tied low through the cluster's TIELO cells and
+every output open. The floorplan document's spare cells section gives the
+mix, the grid and the reach: every register lies within 36 um of a complete
+cluster. The hand-off carries the listing ``greipaldin_eq_spares.csv``
+(instance, cell, place, cluster), generated from the final DEF by
+``scripts/spare_cells.py``, and ``greipaldin_eq_spare_units.csv`` with the
+cluster nearest to each named unit. The script checks that every cluster is
+complete and unconnected, and the hand-off fails if it is not.
+
+A fix is planned from the listing as follows:
+
+#. Synthesize the changed RTL and compare it with the released netlist to
+   find the logic that differs, and write it as registers and gates of the
+   mix.
+#. Take the spares from the complete clusters nearest to where each new
+   function connects (the units table gives the cluster of each unit), so
+   that each new wire stays within the reach.
+#. For each spare taken, disconnect the inputs that the fix uses from their
+   tie net (``spare_<cluster>_low<n>``) and connect them, and the output,
+   to the functional nets. A new register's clock pin goes to the nearest
+   leaf net of its domain, which adds one pin to that leaf.
+#. Route only the changed nets, from the released routed database, and
+   rerun the full sign-off. Every cell, the fill included, keeps its place,
+   so only the metal and via masks that the new wires use change.
+
+After a fix the clusters whose cells were taken are no longer complete,
+and the spare check reports each of them, so a fixed layout needs its own
+list of the spares it used.
+
 Hand-off views
 --------------
 

@@ -7,9 +7,13 @@ serves an analyzer link of 60 GBd whose clock generator divides by 40, and
 runs core_clk at 666 ps (1.5 GHz rounded down to the picosecond). With 16 symbols a
 cycle the block then equalizes 22.4 or 24.0 GBd. Function, RTL, macros,
 outline, pins, ports, the other clocks and the port budgets are the same
-in both, and so is the testbench. The testbench runs at each grade's
-period, and at 666 ps its mutant run leaves one survivor more (see the
-verification plan, Mutants that survive).
+in both, and so is the testbench, which runs at each grade's period. Up
+to release 1.2 its mutant run left one survivor more at 666 ps (mutant 25),
+and release 1.3 adds the check that catches it at both periods (see the
+verification plan, Mutants that survive). The figures on this page are
+release 1.2's (runs final10 and final11). Release 1.3 adds spare cells,
+a VDD strap beside the notch and a change to the clock trunk, and its
+figures for both grades are in runs/signoff_final14.rst.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +41,8 @@ verification plan, Mutants that survive).
      - 3.00 mW a 256x64 SRAM, 2.50 mW a register file
      - 3.22 mW and 2.68 mW
    * - release
-     - 1.0, 1.1, 1.2
-     - 1.2
+     - 1.0, 1.1, 1.2, 1.3
+     - 1.2, 1.3
 
 How a grade is built
 --------------------
