@@ -225,7 +225,11 @@ S is at most 16.7 um and L at most 8.3 um. So:
   was at 169.08 um, so those VDD rails were fed from one side over 8 um.
   That made the 1,500 MHz grade's VDD drop peak, 1.94% at (176.6,
   111.5) um in runs final10 and final12. ``channel_landing_straps`` now
-  adds a full-height VDD strap at x = 174.456 um for both grades.
+  puts a strap of the missing net at the row end, 1 um from the other
+  net's (``landing_notch_apart``), which adds a full-height VDD strap at
+  x = 176.08 um for both grades. A first version put it a third of the
+  way back from the row end, at 174.456 um, which halved the peak but left
+  the rails 2.7 um past their last VDD stack (run final15a).
 * in the rows along each macro row (5.4 um deep) and within 12 um of the
   core_clk pin, where the clock pads, pin registers and root buffers draw
   up to 33 uA/um, ``band_landing_straps`` adds short straps under the other

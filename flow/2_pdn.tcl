@@ -67,7 +67,7 @@ pdngen -skip_trim
 # get one of their own, and the grid is drawn again with it
 source flow/notch.tcl
 source flow/mesh.tcl
-set channel_straps [channel_landing_straps $landing_layer $landing_max_end $landing_max_gap 2.0 $landing_notch_end]
+set channel_straps [channel_landing_straps $landing_layer $landing_max_end $landing_max_gap 2.0 $landing_notch_end $landing_notch_apart]
 if {[llength $channel_straps]} {
   pdngen -ripup
   foreach strap $channel_straps {

@@ -53,10 +53,11 @@ proc via_array {name bottom cut top size spacing enclosure rows columns} {
 # misses, a strap goes into the row a third of the way across the stretch
 # that misses, which evens the drop of the open end against the span to the
 # next strap. Rows that end at the notch's west edge, where the sample
-# pins' buffers and registers draw current as densely as the macro bands,
-# need each net within notch_end of that end. Returns {net x} pairs in
-# microns, core-relative, for pdngen.
-proc channel_landing_straps {layer max_end max_gap keep_apart notch_end} {
+# pins' buffers and registers and the clock root draw current as densely as
+# the macro bands, need each net within notch_end of that end: a strap goes
+# to the row end, notch_apart from the other net's. Returns {net x} pairs
+# in microns, core-relative, for pdngen.
+proc channel_landing_straps {layer max_end max_gap keep_apart notch_end notch_apart} {
   set block [ord::get_db_block]
   set core_x [micron [[$block getCoreArea] xMin]]
   lassign [notch_rect] notch_x1 notch_y1
@@ -84,26 +85,29 @@ proc channel_landing_straps {layer max_end max_gap keep_apart notch_end} {
       }
       set wanted {}
       if {![llength $inside]} {
-        lappend wanted [expr {($x0 + $x1) / 2}]
+        lappend wanted [list [expr {($x0 + $x1) / 2}] $keep_apart]
       } else {
         if {[lindex $inside 0] - $x0 > $max_end} {
-          lappend wanted [expr {$x0 + ([lindex $inside 0] - $x0) / 3}]
+          lappend wanted [list [expr {$x0 + ([lindex $inside 0] - $x0) / 3}] $keep_apart]
         }
-        set end_limit $max_end
-        if {$x1 > $notch_x1 - 2.0 && [micron [$box yMin]] >= $notch_y1} { set end_limit $notch_end }
-        if {$x1 - [lindex $inside end] > $end_limit} {
-          lappend wanted [expr {$x1 - ($x1 - [lindex $inside end]) / 3}]
+        if {$x1 > $notch_x1 - 2.0 && [micron [$box yMin]] >= $notch_y1} {
+          if {$x1 - [lindex $inside end] > $notch_end} { lappend wanted [list $x1 $notch_apart] }
+        } elseif {$x1 - [lindex $inside end] > $max_end} {
+          lappend wanted [list [expr {$x1 - ($x1 - [lindex $inside end]) / 3}] $keep_apart]
         }
         foreach a [lrange $inside 0 end-1] b [lrange $inside 1 end] {
-          if {$b - $a > $max_gap + 0.01} { lappend wanted [expr {($a + $b) / 2}] }
+          if {$b - $a > $max_gap + 0.01} { lappend wanted [list [expr {($a + $b) / 2}] $keep_apart] }
         }
       }
-      foreach x $wanted {
-        # on the landing straps' own grid of M7 tracks, clear of the other net
+      foreach entry $wanted {
+        lassign $entry x apart
+        # on the landing straps' own grid of M7 tracks, inside the row and
+        # clear of the other net
         set x [expr {$core_x + round(($x - $core_x) / 0.064) * 0.064}]
+        set x [expr {min($x, $x1 - 0.272)}]
         foreach other [dict get $straps [expr {$name eq "VDD" ? "VSS" : "VDD"}]] {
-          if {abs($other - $x) < $keep_apart} {
-            set x [expr {$other + ($x < $other ? -$keep_apart : $keep_apart)}]
+          if {abs($other - $x) < $apart} {
+            set x [expr {$other + ($x < $other ? -$apart : $apart)}]
           }
         }
         dict lappend straps $name $x

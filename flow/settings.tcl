@@ -50,6 +50,7 @@ set landing_width 0.544
 set landing_max_end 8.3
 set landing_max_gap 16.7
 set landing_notch_end 2.7
+set landing_notch_apart 1.0
 set band_depth 5.4
 set root_reach 12.0
 set macro_strap_offset 0.45
