@@ -23,6 +23,9 @@ set root_cell BUFx12f_ASAP7_75t_SL
 set tap_cell BUFx16f_ASAP7_75t_SL
 set tree_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set trunk_delay_cell BUFx4f_ASAP7_75t_L
+set insertion_bottom 320.0
+set insertion_top 380.0
+set trunk_delay_room 18.0
 set tree_skew 30
 set setup_margin 10
 set hold_margin 5
@@ -142,9 +145,31 @@ set_dont_touch [get_cells {clock_trunk_root clock_trunk_delay}]
 detailed_placement
 estimate_parasitics -placement
 
+# The delay cell comes out again where the tree builder has made the tree
+# late enough by itself: with it the latest register would stand less than
+# trunk_delay_room under the window's top, and without it the earliest
+# stays 10 ps above the bottom. The 1,400 MHz tree of run
+# final14a came out 24 ps later than run s3's on the same netlist.
+without_derates
+set arrivals [lsort -real [unscheduled_arrivals core_clk {}]]
+set delay_ps [expr {[arrival [get_pins clock_trunk_delay/Y]] - [arrival [get_pins clock_trunk_delay/A]]}]
+if {[lindex $arrivals end] > $insertion_top - $trunk_delay_room && [lindex $arrivals 0] - $delay_ps > $insertion_bottom + 10.0} {
+  unset_dont_touch [get_cells {clock_trunk_root clock_trunk_delay}]
+  [$root findITerm A] disconnect
+  [$trunk_delay findITerm A] disconnect
+  [$trunk_delay findITerm Y] disconnect
+  odb::dbInst_destroy $trunk_delay
+  odb::dbNet_destroy $delayed_net
+  [$root findITerm A] connect $root_input
+  set_dont_touch [get_cells clock_trunk_root]
+  estimate_parasitics -placement
+  puts [format "trunk delay: left out, registers %.1f to %.1f ps with its %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $delay_ps]
+} else {
+  puts [format "trunk delay: kept, registers %.1f to %.1f ps with its %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $delay_ps]
+}
+
 # Scheduled groups. Arrivals are nominal, as the schedule is written; the
 # constraints bring the derates back.
-without_derates
 estimate_parasitics -placement
 set grouped {}
 dict for {group pins} $groups { foreach pin $pins { dict set grouped [get_full_name $pin] $group } }
