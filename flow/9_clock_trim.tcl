@@ -346,6 +346,20 @@ proc place_changed {changed} {
   check_placement -verbose
 }
 
+# Nets of two pins or more without wires. A chain that loses a cell places
+# nothing new, but the incremental session still removes the wires of the
+# nets whose pins changed (run final15b: two open histogram branch nets).
+proc unwired_nets {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
+}
+
 extract
 read_constraints_on_tree
 report_backend_timing 9_clock_trim_before
@@ -377,7 +391,7 @@ for {set round 1} {$round <= $rounds && $left} {incr round} {
   lassign [trim_round 1] moved changed
   if {[llength $changed]} { place_changed $changed }
   global_route -end_incremental
-  if {[llength $changed]} {
+  if {[llength $changed] || [unwired_nets]} {
     route_until_clean 9_clock_trim $reports/9_clock_trim_drc.rpt
     extract
   }
@@ -394,7 +408,7 @@ for {set round 1} {$round <= $rounds && $left} {incr round} {
   set changed [trim_upstream]
   if {[llength $changed]} { place_changed $changed }
   global_route -end_incremental
-  if {[llength $changed]} {
+  if {[llength $changed] || [unwired_nets]} {
     route_until_clean 9_clock_trim $reports/9_clock_trim_drc.rpt
     extract
   }
@@ -408,7 +422,7 @@ for {set round 1} {$round <= $rounds && $left} {incr round} {
   lassign [trim_round 1] moved changed
   if {[llength $changed]} { place_changed $changed }
   global_route -end_incremental
-  if {[llength $changed]} {
+  if {[llength $changed] || [unwired_nets]} {
     route_until_clean 9_clock_trim $reports/9_clock_trim_drc.rpt
     extract
   }
