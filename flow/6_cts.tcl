@@ -26,6 +26,7 @@ set trunk_delay_cell BUFx4f_ASAP7_75t_L
 set insertion_bottom 320.0
 set insertion_top 380.0
 set trunk_delay_room 18.0
+set port_wire_reach 30.0
 set tree_skew 30
 set setup_margin 10
 set hold_margin 5
@@ -309,10 +310,23 @@ proc fit_groups {stage} {
 # domains are timed against its mean arrival, which the core_clk sinks
 # make. A return buffer at each root, behind a delay chain, brings the two
 # trees to that mean.
+# The return buffer stands at the tree's root, unless that lies more than
+# port_wire_reach from the pin: the neighbour's BUFx2 then drives the long
+# wire to the chain, and the buffer and its chain move to the pin. The
+# cfg_clk port's wire of 38 um to its chain reached 82.7 ps at SS in run
+# final14c, over the 80 ps limit, where 32 um had passed.
 foreach clock {host_clk cfg_clk} {
   set port_net [$block findNet $clock]
   set loads [$port_net getITerms]
   lassign [pin_location [get_pins [[lindex $loads 0] getName]]] x y
+  set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set port_x [micron [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  set port_y [micron [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+  if {abs($x - $port_x) + abs($y - $port_y) > $port_wire_reach} {
+    puts [format "%s: return buffer moved from the root at %.1f %.1f um to the pin" $clock $x $y]
+    set x [expr {[micron [[$block getCoreArea] xMin]] + 1.0}]
+    set y $port_y
+  }
   set return [new_cell clock_${clock}_return [lindex $group_cells 0] $x $y]
   set tree_net [new_clock_net clock_${clock}_tree]
   foreach iterm $loads {
