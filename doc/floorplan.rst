@@ -343,8 +343,9 @@ named ``c<column>r<row>`` (``spare_pitch``). Each grid point takes the
 nearest place, within a third of the pitch, where four rows have room for
 the cluster, so points over the macros, the notch and the narrow channels
 get none. The grid covers both arms and the region beside the notch. The
-largest distance from a register to a complete cluster is about 22 um, half
-the reach, and the hand-off's spare check fails beyond 36 um.
+largest distance from a register to a complete cluster is 22.4 and 22.5 um in runs
+final14 and final15, well inside the reach, and the hand-off's spare check
+fails beyond 36 um.
 
 The spare listing of the hand-off names, for each of these units, the
 complete cluster nearest to the centre of its registers, and the farthest
@@ -356,26 +357,25 @@ long arm, so each group has its row. In run final14 (1,400 MHz):
 unit                                      cluster   distance, um  farthest
                                                                   register, um
 ========================================  ========  ============  ============
-register file (register port)             c03r00    8.6           22.1
+register file (register port)             c03r00    8.7           22.1
 configuration transfer                    c04r01    15.5          21.7
-status transfer                           c04r00    14.9          20.9
-readout FIFO                              c03r02    2.6           22.4
-decision outputs, group at the notch      c07r05    10.4          11.8
-decision outputs, group in the long arm   c10r02    7.8           11.8
-lanes 0 to 3                              c06r02    3.3 to 16.1   21.5
-lane 4                                    c06r01    8.3           20.9
+status transfer                           c04r00    14.9          20.6
+readout FIFO                              c03r02    2.6           22.3
+decision outputs, group at the notch      c07r05    9.8           11.6
+decision outputs, group in the long arm   c10r02    7.3           10.7
+lanes 0 to 3                              c06r02    3.2 to 15.8   21.5
+lane 4                                    c06r01    8.3           21.5
 lanes 5 to 7                              c07r01    4.6 to 19.7   22.0
-lane 8                                    c08r02    18.4          21.7
-lanes 9 and 11                            c09r01    11.7 and 7.0  21.4
-lane 10                                   c09r02    12.1          22.0
-lanes 12 and 15                           c10r02    16.9 and 2.7  21.7
-lane 13                                   c11r01    20.7          21.7
-lane 14                                   c11r02    6.9           21.9
+lane 8                                    c08r02    18.6          21.9
+lanes 9 and 11                            c09r01    11.9 and 7.2  20.3
+lane 10                                   c09r02    11.6          22.4
+lanes 12 and 15                           c10r02    16.8 and 2.7  21.8
+lanes 13 and 14                           c11r02    20.6 and 6.8  21.9
 LMS unit                                  c05r02    3.9           22.3
-histogram updater 0                       c01r00    5.0           19.2
-histogram updater 1                       c02r02    12.8          19.3
-histogram updater 2                       c01r04    4.2           20.7
-histogram updater 3                       c03r04    7.9           21.0
+histogram updater 0                       c01r00    4.9           19.1
+histogram updater 1                       c02r02    12.9          19.3
+histogram updater 2                       c01r04    4.1           20.8
+histogram updater 3                       c03r04    7.7           20.7
 ========================================  ========  ============  ============
 
 Clock pins, scan and protection

@@ -8,11 +8,13 @@ samples per cycle of core_clk, sends 16 PAM4 decisions a cycle to the
 pattern checker, and gives the host the equalized slicer inputs and the
 histograms over AXI4-Stream. The die is 297.00 x 185.76 um (the outline
 fixed at RTL freeze), and the acquisition memory controller sits in the
-notch of 118.80 x 83.70 um at its northeast corner. The 1,400 MHz grade's
-layout of release 1.2 (run final11) is release 1.1's (run final9) byte for
-byte, with 107,105 cells and 32 SRAM macros, so the figures of run final9
-below hold for it. The open
-items are listed at the end.
+notch of 118.80 x 83.70 um at its northeast corner. Release 1.3 is the
+tapeout base. Its 1,400 MHz layout (run final14) has 109,028 cells, 1,368
+of them spare and tie cells for metal-only fixes, and 32 SRAM macros. The
+figures below are run final14's where they name it. The pin places and the
+scan chains are those of run final9 (release 1.1) unchanged, and the port
+budgets, clocks and resets are the same in every release. The open items
+are listed at the end.
 
 These notes give the 1,400 MHz grade's figures. The 1,500 MHz grade has the
 same outline, abstract, pins and supply straps, and its own timing views
@@ -74,9 +76,10 @@ Pin placement
 ~~~~~~~~~~~~~
 
 The table below is written by ``scripts/pin_table.py`` from the final DEF of
-a run. The table below is that of run final9. Release 1.1 moved the
-pins of the outer edges, since the pin placer follows the macros, so the
-table differs from release 1.0's.
+a run. The table below is that of run final14, whose pins are those of
+runs final9 and final11. Release 1.1 moved the pins of the outer edges,
+since the pin placer follows the macros, so the table differs from
+release 1.0's.
 
 .. include:: pins.rst
 
@@ -115,8 +118,8 @@ inputs may toggle freely while shifting, and the functional outputs toggle
 too, so the neighbours must ignore them. The resets stay asynchronous,
 bounded to 4 ns.
 
-In run final9 sign-off's slack check met every path in both modes and at
-both corners: +18.5 ps of setup slack at SS and +11.1 ps of hold slack at
+In run final14 sign-off's slack check met every path in both modes and at
+both corners: +46.7 ps of setup slack at SS and +12.4 ps of hold slack at
 FF in the functional mode, with the port budgets above.
 
 Clocks
@@ -146,7 +149,7 @@ three domains have about the same insertion. The figures for core_clk are those 
 the unscheduled sinks, which are every core_clk register except the
 scheduled groups below.
 
-.. list-table:: Insertion delay in run final9, minimum / mean / maximum
+.. list-table:: Insertion delay in run final14, minimum / mean / maximum
    :header-rows: 1
    :widths: 16 10 37 37
 
@@ -156,16 +159,16 @@ scheduled groups below.
      - FF
    * - core_clk
      - 15,323
-     - 356.1 / 363.3 / 377.4 ps
-     - 204.2 / 213.0 / 226.2 ps
+     - 330.3 / 338.9 / 350.1 ps
+     - 190.6 / 199.1 / 212.1 ps
    * - host_clk
      - 832
-     - 357.8 / 360.8 / 364.5 ps
-     - 203.1 / 206.7 / 212.1 ps
+     - 335.0 / 337.5 / 340.1 ps
+     - 191.5 / 194.0 / 196.3 ps
    * - cfg_clk
      - 549
-     - 358.0 / 359.4 / 360.4 ps
-     - 201.5 / 203.0 / 204.5 ps
+     - 342.9 / 344.2 / 347.2 ps
+     - 193.1 / 194.7 / 197.3 ps
 
 ``make clock-insertion`` reads these from the final layout with sign-off's
 extracted parasitics of each corner, without derates. The SS figures agree
@@ -173,11 +176,11 @@ with the project's clock check of the same run.
 
 The core_clk neighbours must balance against the mean. The chip's clock tree
 should treat each copy's core_clk pin as a sink with an insertion of the
-measured mean, 363.3 ps at SS and 213.0 ps at FF in run final9, so that the
+measured mean, 338.9 ps at SS and 199.1 ps at FF in run final14, so that the
 neighbours' registers see their edge when the block's registers see theirs
 on average. The specification holds that mean between 320 and 380 ps at SS,
 and the lower limit is there for the neighbours' hold. The spread around
-the mean (21.2 ps at SS in run final9, limit 60 ps) is the block's own, and
+the mean (19.9 ps at SS in run final14, limit 60 ps) is the block's own, and
 its port budgets already cover it. The host fabric and the register
 requester balance against the host_clk and cfg_clk means in the same way.
 
@@ -185,7 +188,11 @@ Release 1.1 builds every clock tree to an 80 ps transition limit (10 to
 90%) in both modes, and its trees are denser than release 1.0's. The
 core_clk mean moved from 341.2 to 363.3 ps at SS and from 200.0 to
 213.0 ps at FF, so a chip balanced to release 1.0 must move its core_clk
-taps by those amounts.
+taps by those amounts. Release 1.3 builds the 1,400 MHz tree without the
+trunk's delay cell where the tree builder makes it late by itself, and the
+mean moved from 363.3 to 338.9 ps at SS and from 213.0 to 199.1 ps at FF:
+a chip balanced to release 1.1 or 1.2 must move its taps again. The
+1,500 MHz grade's mean is 338.5 ps at SS (run final15).
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -195,13 +202,13 @@ unscheduled mean, as the Greipaldin-EQ skew schedule explains. The offsets
 are set at SS and shrink with the cell delays at FF.
 
 ==============  ========================================  ========  ================  ================
-group           sinks                                     planned   run final9, SS    run final9, FF
+group           sinks                                     planned   run final14, SS   run final14, FF
 ==============  ========================================  ========  ================  ================
-buffer          clock pins of the 16 ``fakeram_256x64``   -60 ps    -57.3 ps          -22.4 ps
+buffer          clock pins of the 16 ``fakeram_256x64``   -60 ps    -53.8 ps          -17.9 ps
                 macros
-histogram       both clock pins of the 16                 -60 ps    -61.4 ps          -29.4 ps
+histogram       both clock pins of the 16                 -60 ps    -56.7 ps          -25.1 ps
                 ``fakeregfile_128x64`` macros
-decision carry  the eight carry register copies in the    +40 ps    +39.5 ps          +32.9 ps
+decision carry  the eight carry register copies in the    +40 ps    +39.8 ps          +22.1 ps
                 decision resolver
 ==============  ========================================  ========  ================  ================
 
@@ -268,7 +275,7 @@ feeds the next from its inverting output, and the scan-inserted netlist of
 the hand-off gives the order and the polarity.
 
 ===========  ========  ===================
-chain ``k``  clock     flip-flops (run final9)
+chain ``k``  clock     flip-flops (run final14)
 ===========  ========  ===================
 0            cfg_clk   545
 1 to 13      core_clk  1,095 each
@@ -276,14 +283,15 @@ chain ``k``  clock     flip-flops (run final9)
 15           host_clk  828
 ===========  ========  ===================
 
-That is 16,700 scan flip-flops in run final9, and a load takes 1,095 shift
-cycles (4.38 us at 250 MHz).
+That is 16,700 scan flip-flops in run final14, as in run final9, and a
+load takes 1,095 shift cycles (4.38 us at 250 MHz). The 228 spare
+registers are in no chain.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of
-its grid, 1.92 um wide, 37 per net in run final9 with one strap of each net
+its grid, 1.92 um wide, 37 per net in runs final9 and final14 with one strap of each net
 every 8 um and the two nets 4 um apart. Signals are routed on M2 to M7, and
 nothing of the block's grid lies in the notch.
 
@@ -300,7 +308,8 @@ and the chip's grid must supply at least that at the block's M9:
 
 ``scripts/power_sources.py`` writes these feed points from the grid into
 ``signoff/power_sources.toml``, which sign-off's drop check uses, and the
-file matches run final9's grid. The block's static drop target is 2% per rail
+file matches the grid of runs final14 and final15 (release 1.3 added M7
+straps only, which the file does not name). The block's static drop target is 2% per rail
 (14 mV at 0.7 V) from these feed points down to the cells at the workload's
 power. That is the block's own
 share, and the drop in the chip's grid and package above the feed points
@@ -309,14 +318,14 @@ adds to it.
 ==============================  ======================================  =======
 figure                          measured                                run
 ==============================  ======================================  =======
-power at the workload, TT       264.1 mW, 212.4 mW of it in the macros  final9
-static drop at the bumps, VDD   1.39% (9.76 mV) at (270.5, 56.4) um     final9
-static drop at the bumps, VSS   1.55% (10.9 mV) at (279.1, 56.7) um     final9
+power at the workload, TT       267.0 mW, 212.4 mW of it in the macros  final14
+static drop at the bumps, VDD   1.28% (8.98 mV) at (144.0, 140.1) um    final14
+static drop at the bumps, VSS   1.53% (10.7 mV) at (5.3, 28.6) um       final14
 ==============================  ======================================  =======
 
-The worst VSS point is a cell near the east edge, south of the notch, and
-the drop maps of the run are runs/drop_VDD.png and runs/drop_VSS.png. Four
-copies draw about 1.06 W at the workload. The macros' Liberty views are
+The worst VSS point is a register file's supply at the southwest corner,
+and the drop maps of the run are runs/drop_VDD.png and runs/drop_VSS.png.
+Four copies draw about 1.07 W at the workload. The macros' Liberty views are
 typical only, so every figure that rests on them, the power among them, is
 an estimate.
 
@@ -324,7 +333,7 @@ The notch
 ---------
 
 The notch is the rectangle from (178.20, 102.06) um to the die's northeast
-corner (297.00, 185.76) um in run final9, and it belongs to the acquisition memory
+corner (297.00, 185.76) um in run final14, and it belongs to the acquisition memory
 controller. The block puts no rows, cells, wires, vias, supply shapes or
 pins there. The floorplan cuts the rows back and blocks every routing layer
 from M1 to M9 over the notch, and the grid stage cuts every supply strap
@@ -335,7 +344,7 @@ The floorplan check holds the floorplan and the placed layout to this: no
 rows, instances, signal wires, supply shapes or pin shapes in the notch.
 It cannot read routed wires, so the own check ``notch-wires`` reads the
 final DEF instead and finds no wire, via, cell origin or pin shape in the
-notch in run final9.
+notch in runs final14 and final15.
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -389,11 +398,13 @@ SDC                    constraints for the functional and the shift mode
 skew schedule          Greipaldin-EQ skew schedule, with measured offsets
 =====================  ======================================================
 
-``make handoff`` builds the views from the final layout, and run final9's
-views are those of release 1.1. ``make handoff-checks`` reads them back:
-the abstract against the final DEF, each hand-off SDC against the project's
-constraints within 1 ps, and each timing model against flat timing within
-2 ps (runs/handoff_views.rst).
+``make handoff`` builds the views from the final layout, and runs final14
+and final15 built those of release 1.3. ``make handoff-checks`` reads them
+back: the abstract against the final DEF, each hand-off SDC against the
+project's constraints within 1 ps, each timing model against flat timing
+within 2 ps (runs/handoff_views.rst), and the spare listing against the
+final DEF. The hand-off also lists the spare cells (Spare cells and
+metal-only fixes above).
 
 Reading the abstract
 ~~~~~~~~~~~~~~~~~~~~
@@ -423,16 +434,16 @@ and y on a horizontal one (M4, M6). The supply straps on M9 are 1.92 um
 wide and are not held to the tracks. On release 1.0's views the check
 failed on the four pins at the notch's inner corner, which stood off their
 tracks. Release 1.1 places them on their tracks, and the check passes on
-run final9's views.
+the views of runs final9, final14 and final15.
 
 Open items
 ----------
 
-Runs final10 (1,500 MHz) and final11 (1,400 MHz, the same layout as
-final9) are signed off (SIGNOFF PASS), and so are their repeats final12
-and final13, on whose builds ``signoff run --release`` passed. Release 1.1 closed the off-track
-pins at the notch's inner corner and the router's markers between abutting
-buffer macros (runs/signoff_final9.rst). These items stay open:
+Runs final14 (1,400 MHz) and final15 (1,500 MHz) of release 1.3 are
+signed off (SIGNOFF PASS, our own checks 9 of 9 each). Release 1.3 closed the 1,500 MHz drop peak beside the notch,
+the 1,400 MHz tree's small margin under the insertion limit, and the bench
+miss of mutant 25 at 666 ps (runs/signoff_final14.rst). These items stay
+open:
 
 .. list-table::
    :header-rows: 1
@@ -443,28 +454,17 @@ buffer macros (runs/signoff_final9.rst). These items stay open:
      - run
    * - DRC sample
      - sign-off's deck reads 114 of the die's 570 windows a run, and two
-       draws (the default and seed 2) passed on run final9, and on runs
-       final12 and final13 for release 1.2 (each grade's layout). The
-       pattern that it found in earlier runs came from router wires on
-       M1, and these runs have none
-     - final9, final12, final13
+       draws (the default and seed 2) passed on each grade's layout of
+       releases 1.2 and 1.3. The pattern that it found in earlier runs
+       came from router wires on M1, and these runs have none
+     - final14, final15
    * - overlap layer
      - the abstract's L needs a layer of type OVERLAP, which the kit's
        technology LEF has commented out. The hand-off adds it in OpenROAD
        (``greipaldin_eq_overlap.tcl``), and only OpenROAD has read it so;
        another tool needs that layer in its own technology
-     - final9
+     - final14
    * - macro models
      - the macros' Liberty views are typical only, so macro timing carries
        a 10% derate and the power is an estimate
      - every run
-   * - drop at 1,500 MHz
-     - the VDD drop is 1.94% of the 2% bar, at a local peak where repair
-       buffers cluster at the row ends beside the notch's inner corner,
-       whose VDD rails are fed from one side by a strap about 8 um away;
-       elsewhere it rose 7.3% with the scaled power. No change was tried
-     - final10, final12
-   * - bench at 666 ps
-     - the locked bench's mutant run leaves mutant 25 alive at the
-       1,500 MHz period (caught at 714 ps); see the verification plan
-     - final12

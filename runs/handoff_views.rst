@@ -1,5 +1,51 @@
-Hand-off views, runs final12, final13, final9, final7 and handoff1
-==================================================================
+Hand-off views, runs final14, final15, final12, final13, final9, final7 and handoff1
+====================================================================================
+
+Release 1.3
+-----------
+
+Release 1.3 ships the views of both speed grades, built by ``make gds
+handoff`` ahead of the sign-off command in runs final14 (1,400 MHz) and
+final15 (1,500 MHz, ``GRADE=1500``) on clean clones, and adds the spare
+cell listing (``greipaldin_eq_spares.csv``, ``_1500_spares.csv``) with the
+cluster nearest to each named unit (``_spare_units.csv``), written by
+``scripts/spare_cells.py`` from the final DEF inside the manifest rule, so
+the checksums cover them. ``make handoff-checks`` and ``make
+handoff-checks-negative`` ran on each build before its sign-off command.
+The 1,500 MHz grade (run final15)::
+
+    PASS handoff-lef-check
+    PASS handoff-sdc-check
+    PASS handoff-model-check
+    PASS handoff-spares-check
+    4 passed, 0 failed
+
+    PASS handoff_lef: outline, notch, 548 pins and obstructions on 9 layers agree with the DEF, and every signal pin stands on a track
+    PASS sdc_func_SS: 8 clock checks and 25 port buses within 1.0 ps (and func FF, shift SS and FF)
+    PASS model_SS: 0 clock checks and 17 port buses within 2.0 ps, 8 listed only (and FF)
+    PASS spare_cells: 57 clusters, 1140 spares (174.52 um2), 228 tie cells, largest register distance 22.45 um
+
+and its negative cases, 5 of 5, the spare listing's among them::
+
+    functional_input: did fail as expected: FAIL spare_cells: spare_c00r00_and20 input A is on net lane_tap, not on a tie net of c00r00
+    missing_cell: did fail as expected: FAIL spare_cells: cluster c02r00 has no spare_c02r00_nor21 (NOR2x1_ASAP7_75t_L)
+    output_on_net: did fail as expected: FAIL spare_cells: spare_c01r01_buf0 output Y is on net flag_out
+    beyond_reach: did fail as expected: FAIL spare_cells: register u_status_transfer.flag$_DFF_P_ is 72.23 um from the nearest complete cluster c01r01, beyond 36 um
+    unplaced_tie: did fail as expected: FAIL spare_cells: spare_c01r01_tie0 is unplaced
+    unparsed: did fail as expected: FAIL spare_cells: .../unparsed.def line 102: cannot parse 'NEW M2 ( 41337 4995 ) VIA23 ?'
+    chains_stray: did fail as expected: SCAN CHAINS FAIL: 1 scan flops are on no chain, such as ['stray_reg']
+    chains_spare: did fail as expected: SCAN CHAINS FAIL: 1 spare registers are on a chain, such as ['spare_c00r00_reg2']
+
+The bad cases are small DEFs and netlists in ``tests/cases/spare_cells``:
+a spare's input on a functional net, a cluster without one of its cells,
+a spare output on a net, a register beyond the reach, an unplaced tie
+cell and a DEF line that cannot be read, and for the scan tools a flop off
+the chains and a spare register on one. The 1,400 MHz grade (run final14)
+passed 4 of 4 with the same lines but its own spare line (``PASS
+spare_cells: 57 clusters, 1140 spares (174.52 um2), 228 tie cells, largest
+register distance 22.40 um``), and its negative cases 5 of 5. The two grades' abstracts are the same file byte for byte, and
+the same as release 1.2's: the spare cells and the new VDD strap lie
+inside the block and change no pin or obstruction.
 
 Release 1.2
 -----------

@@ -59,3 +59,17 @@ release_final13,signoff run --release on run final13's build (1400 MHz; release 
 drc_seed2_1.2,signoff run --only drc --seed 2 on run final12's and final13's layouts,,,,,,,,drc 0 on each (a second draw of 114 of 570 windows),PASS in 1157 s (1500 MHz) and 1172 s (1400 MHz); see release_final12.rst
 ci_8883987,landing checks on a clean clone (.ci/run with an empty HOME; the machine otherwise idle),107105,15295,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in about 25 minutes; same layout as final9
 ci_55a380b,landing checks on a clean clone (.ci/run with an empty HOME; the machine otherwise idle),107105,15295,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in about 25 minutes; same layout as final9; the commit after it changes only the README
+s1,layout of the 1400 MHz grade with spare cells (57 clusters) and the first VDD strap at the notch edge (working build),109899,15639,,1.0,0.0,15.3,,router 0 in every route,flow's timing; insertion 338.1 to 375.9 ps; sign-off subset (placement structure crossings lvs grid equiv electrical parasitics slack macros routing) passed with the spares in; see signoff_final14.rst
+s2,s1 with clock gates counted at their registers' centre when the trunk is split (working build),108578,15552,,3.5,0.0,13.4,,router 0 in every route,insertion 328.4 to 345.8 ps; a histogram leaf sized up to BUFx24 legalized 47.6 um away and one group sink ended 30.4 ps off its schedule; see signoff_final14.rst
+s3,s2 with the trim's legalization freeing the changed cells' neighbours (working build),108570,15551,,3.5,0.0,13.4,,router 0 in every route,groups within 3.7 ps; insertion 327.3 to 344.8 ps; sign-off subset (design bench rtl power ir clocks gatesim) passed; final DEF equal to final14a's
+final15a,signoff of the 1500 MHz grade at 872bb82 (clean clone; first notch strap at 174.456 um),110210,15840,63.3,18.6,0.0,10.2,,drc 0 (sampled); router 0 in every route; lvs passes,SIGNOFF PASS 28; VDD drop peak beside the notch 6.50 mV (from 13.61) but its 8 um bin still 0.09 mV above its neighbours; own checks 9 of 9; see signoff_final14.rst
+final14a,flow of the 1400 MHz grade at 872bb82 (clean clone),108570,15551,,3.5,0.0,13.4,,router 0 in every route,stopped during its sign-off run when the grid changed
+final14b,flow of the 1400 MHz grade at 85d45dc (clean clone; VDD strap at the row end),108932,15531,,6.4,0.0,11.8,,router 0 in every route,flow's insertion 348.3 to 370.5 ps (tree builder latency 24 ps above s3's); stopped before sign-off
+s4,final14b with the trunk's delay cell left out where the tree is late by itself (working build),109056,15666,,7.6,0.0,9.8,,router 0 in every route,insertion 327.0 to 349.7 ps; groups within 7.0 ps; final DEF equal to final14's
+final15b,signoff of the 1500 MHz grade at ce4f211 (clean clone),109151,15693,63.3,,,,,lvs fails: 2 nets open,SIGNOFF FAIL: lvs and parasitics on two histogram branch nets that a trim round left without wires; see signoff_final14.rst
+final15,signoff of the 1500 MHz grade (clean clone of d866729; release 1.3),109151,15693,63.3,20.9,0.0,12.2,,drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; own checks 9 of 9; hand-off checks 4 of 4 and negatives 5 of 5; the flow at d68544b writes the same final DEF; see signoff_final14.rst
+final14c,signoff of the 1400 MHz grade (clean clone of d866729),109056,15666,63.0,18.8,0.0,10.3,,drc 0 (sampled); router 0 in every route; lvs passes,sign-off PASS 28 but own checks 8 of 9: clock slew 82.7 ps at the cfg_clk return chain's input at SS (limit 80 ps); see signoff_final14.rst
+release_final15,signoff run --release on run final15's build (1500 MHz; release 1.3),109151,15693,,20.9,0.0,12.2,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq_1500: 29 pass; record 16 of 16; see release_final14.rst
+drc_seed2_final15,signoff run --only drc --seed 2 on run final15's layout,,,,,,,,drc 0 (a second draw of 114 of 570 windows),PASS in 1739 s; see release_final14.rst
+ci_d866729,landing checks on a clean clone (.ci/run with an empty HOME; beside sign-off runs on the same machine),109056,15666,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 36 minutes
+final14,signoff of the 1400 MHz grade (clean clone of d68544b; release 1.3),109028,15706,63.0,46.7,0.0,12.4,,drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; own checks 9 of 9 (clock slew 78.3 ps at SS); insertion 330.3 to 350.1 ps; hand-off checks 4 of 4 and negatives 5 of 5; see signoff_final14.rst
