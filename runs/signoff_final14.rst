@@ -285,10 +285,11 @@ unscheduled sink stands 29.9 ps under 380 ps, and the earliest 10.3 ps over
 end within 10.5 ps (buffer), 8.6 ps (histogram) and 0.3 ps (decision carry)
 of their offsets, the hold buffers take 4.19% of the cell area and the
 worst clock-path slew is 78.3 ps at SS. The buffer group ends further from
-its offset than in release 1.2 (10.5 against 5.9 ps, limit 15 ps): without
-the trunk's delay cell the group root has about 20 ps less room ahead of
-the unscheduled registers, and its root chain keeps one cell, so the trim
-fits it by leaves alone. The 1,500 MHz tree (run final15)
+its offset than in release 1.2 (10.5 against 5.9 ps, limit 15 ps). Its
+root chain takes whole delay cells of about 18 ps, and at the tree stage
+no cell left the group 9.2 ps early and one cell 8.9 ps late; the trim's
+leaf steps then brought the flow's reading to 6.0 ps, which sign-off's
+parasitics read as 10.5 ps. The 1,500 MHz tree (run final15)
 keeps its trunk delay cell and reads 330.5 to 349.9 ps, as in release 1.2.
 
 Mutant 25
