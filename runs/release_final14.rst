@@ -28,9 +28,17 @@ rows, written again from its report.json in the format of ``--record``
 (six significant digits), which gives release 1.2's committed rows back
 exactly when applied to run final12's report.
 
-The 1,400 MHz grade (from 22:54 UTC): the same reset had undone run
-final14's recorded rows, and they were written again from its report.json
-in the same way before the release run reached its record check. It had not ended when this record was written.
+The 1,400 MHz grade (22:54 to 23:35 UTC, beside its second DRC draw)::
+
+    PASS  record       16 of 16 items passed
+    figures: bench_cycles_per_record=512 synth_cells=91708 die_area_um2=55171 core_area_um2=41077 cell_area_um2=15706 wire_length_um=7.5192e+05 power_mw=267.04 period_ns=0.714 setup_slack_ns=0.046717 hold_slack_ns=0.012374 timed_endpoints=89195 exceptions=25 excepted_endpoints=7105 max_delays_ns=15.714
+    SIGNOFF PASS greipaldin_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed again with run final14's figures. The same reset had
+undone run final14's recorded rows in its clone, and they were written
+again from its report.json in the same way before the release run reached
+its record check, which then compared run final14's figures with run
+final14's rows.
 
 Second draw of DRC windows
 --------------------------
@@ -42,7 +50,7 @@ run of final14c (``-j 3``), and on run final14's beside its release run
 (``-j 4``)::
 
     1,500 MHz (run final15):  PASS  drc          3 of 3 items passed, 1739 s
-    1,400 MHz (run final14):  not ended when this record was written
+    1,400 MHz (run final14):  PASS  drc          3 of 3 items passed, 1514 s
 
 A draw on run final14c's layout, which final14 replaced, passed as well
 (1733 s).
