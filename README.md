@@ -31,7 +31,7 @@ checkout, and its record is in `runs/`.
 | 1.0 | cb4097c | final7 (`runs/signoff_final7.rst`, `runs/release_final7.rst`) | SIGNOFF PASS, 28 checks; `--release` PASS | first sign-off of the 1,400 MHz block |
 | 1.1 | 98b8c7f | final9 (`runs/signoff_final9.rst`, `runs/release_final9.rst`) | SIGNOFF PASS, 28 checks; `--release` PASS | pins of the notch corner on their tracks, a gap between back-to-back SRAMs, no router marker in any route, an 80 ps clock-path transition limit in both modes with trees built to it, scan chains that end on no crossing register, and an abstract that reads as an L with the kit's technology LEF unchanged; the outer pins moved with the macros (new pin table) and the core_clk insertion rose by 22 ps; function and RTL as in 1.0 |
 | 1.2 | 5f8ef81 | final11 and final13 (1,400 MHz), final10 and final12 (1,500 MHz) (`runs/signoff_final10.rst`, `runs/release_final12.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the 1,500 MHz grade signed off beside the 1,400 MHz one, with the 1,400 MHz grade's pins and outline; the clock trim trims a level above the leaves where the leaves cannot; hand-off views named by grade; the 1,400 MHz grade's layout is release 1.1's (same final DEF) |
-| 1.3 | d68544b | final14 (1,400 MHz), final15 (1,500 MHz) (`runs/signoff_final14.rst`, `runs/release_final14.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the tapeout base: 57 clusters of spare cells for metal-only fixes, with a listing in the hand-off; a VDD strap at the row ends beside the notch's inner corner; clock gates counted at their registers when the trunk is split, and the trunk's delay cell left out where the tree is late by itself (1,400 MHz insertion 30 ps earlier); a bench check that catches mutant 25 at both periods; function, RTL, pins, outline, macros and groups as in 1.2 |
+| 1.3 | d68544b | final14 (1,400 MHz), final15 (1,500 MHz) (`runs/signoff_final14.rst`, `runs/release_final14.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the tapeout base: 57 clusters of spare cells for metal-only fixes, with a listing in the hand-off; a VDD strap at the row ends beside the notch's inner corner; clock gates counted at their registers when the trunk is split, and the trunk's delay cell left out where the tree is late by itself (1,400 MHz insertion about 25 ps earlier); a bench check that catches mutant 25 at both periods; function, RTL, pins, outline, macros and groups as in 1.2 |
 
 ## Release 1.3
 
