@@ -75,3 +75,4 @@ ci_d866729,landing checks on a clean clone (.ci/run with an empty HOME; beside s
 final14,signoff of the 1400 MHz grade (clean clone of d68544b; release 1.3),109028,15706,63.0,46.7,0.0,12.4,,drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; own checks 9 of 9 (clock slew 78.3 ps at SS); insertion 330.3 to 350.1 ps; hand-off checks 4 of 4 and negatives 5 of 5; see signoff_final14.rst
 release_final14,signoff run --release on run final14's build (1400 MHz; release 1.3),109028,15706,,46.7,0.0,12.4,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq: 29 pass; record 16 of 16; see release_final14.rst
 drc_seed2_final14,signoff run --only drc --seed 2 on run final14's layout,,,,,,,,drc 0 (a second draw of 114 of 570 windows),PASS in 1514 s; see release_final14.rst
+ci_7e4a1c2,landing checks on a clean clone (.ci/run with an empty HOME; the machine otherwise idle),109028,15706,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 31 minutes; same layout as final14; the commits after it change only the README and this table
