@@ -127,7 +127,10 @@ set_false_path -hold -from $fifo_storage -to [get_clocks host_clk]
 # The cfg side's holding register is loaded only while the handshake is idle
 # and is read on core_clk after the request has crossed, bounded as above
 set_max_delay $core_clk_period -ignore_clock_latency -from $config_holding -to [get_clocks core_clk]
-# It stays still while the core takes it, so hold is not checked there
+# The core takes it only while its synchronized request is high. It is loaded
+# again only after the acknowledge has fallen, or after a cfg reset once the
+# guard has outlasted the request's synchronizer, so it stays still while the
+# core may take it and hold is not checked there
 set_false_path -hold -from $config_holding -to [get_clocks core_clk]
 
 # The core side's status holding register, read on cfg_clk after its request

@@ -1,8 +1,9 @@
 // Configuration and commands from cfg_clk to core_clk. The cfg side loads a
 // holding register only while the four-phase handshake is idle and raises the
-// request; the core side takes the holding register on a rising request and
-// acknowledges. A transfer that carries a command waits at the core until the
-// previous command has finished.
+// request. The core side takes the holding register while the synchronized
+// request is high and acknowledges. A transfer that carries a command waits
+// until record control has room for it, and the COMMAND write is acknowledged
+// only once the core has taken it.
 
 module config_transfer
   import greipaldin_eq_pkg::*;
@@ -37,6 +38,7 @@ module config_transfer
   logic configuration_needed;
   logic configuration_needed_sync;
   logic send_pending;
+  logic carrying_command;
   logic load;
   logic [$clog2(RESET_GUARD_CYCLES + 1)-1:0] guard;
 
@@ -56,22 +58,29 @@ module config_transfer
     .q     (configuration_needed_sync)
   );
 
-  // After a cfg reset the core may still be taking the holding register of a
-  // cut transfer, so loading waits for a few cycles.
+  // A cfg reset cuts the request, and the core goes on taking the holding
+  // register until it has seen the request fall. Loading waits a few cycles
+  // after the reset so that the core sees it first.
   assign load = request == 1'b0 && !acknowledge_sync && guard == '0 && (send_pending || command_request);
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
-      request       <= 1'b0;
-      send_pending  <= 1'b1;
-      command_taken <= 1'b0;
-      guard         <= RESET_GUARD_CYCLES[$bits(guard)-1:0];
+      request          <= 1'b0;
+      carrying_command <= 1'b0;
+      send_pending     <= 1'b1;
+      command_taken    <= 1'b0;
+      guard            <= RESET_GUARD_CYCLES[$bits(guard)-1:0];
     end else begin
       if (guard != '0) guard <= guard - 1'b1;
       send_pending  <= config_written | configuration_needed_sync | (send_pending & ~load);
-      command_taken <= load & command_request;
-      if (load)                            request <= 1'b1;
-      else if (request && acknowledge_sync) request <= 1'b0;
+      command_taken <= request & acknowledge_sync & carrying_command;
+      if (load) begin
+        request          <= 1'b1;
+        carrying_command <= command_request;
+      end else if (request && acknowledge_sync) begin
+        request          <= 1'b0;
+        carrying_command <= 1'b0;
+      end
     end
   end
 
@@ -97,8 +106,9 @@ module config_transfer
 
   // request_seen starts low after a core reset, so a request that is still high
   // counts as new and the holding register is delivered again. The command in
-  // it is dropped, because it may have been cut by the reset.
-  assign deliver = pending && (stale || holding_command == '0 || core_command_ready);
+  // it is dropped, because it may have been cut by the reset. A request that
+  // falls before delivery was cut by a cfg reset and is dropped whole.
+  assign deliver = pending && request_sync && (stale || holding_command == '0 || core_command_ready);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -115,8 +125,8 @@ module config_transfer
       request_seen       <= request_sync;
       core_config_valid  <= deliver;
       core_command_valid <= deliver && !stale && holding_command != '0;
-      if (request_sync && !request_seen) pending <= 1'b1;
-      else if (deliver)                  pending <= 1'b0;
+      if (request_sync && !request_seen)  pending <= 1'b1;
+      else if (deliver || !request_sync) pending <= 1'b0;
       if (deliver)            acknowledge <= 1'b1;
       else if (!request_sync) acknowledge <= 1'b0;
     end

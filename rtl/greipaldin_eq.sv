@@ -511,7 +511,6 @@ module greipaldin_eq
 
   status_transfer u_status_transfer (
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
     .cfg_clk         (cfg_clk),
     .cfg_reset       (cfg_reset),
     .core_status     (core_status),

@@ -4,8 +4,9 @@
 // the first macro pair of a half while the second pair of the stored record is
 // still read, which keeps one record every 512 cycles. Configuration and LMS
 // restarts wait for an empty pipeline, histogram commands run one at a time in
-// order, and finished records and histogram dumps leave through the readout
-// FIFO as whole packets in the order they became ready.
+// order, and a record waits while a command that it must see is still queued.
+// Finished records and histogram dumps leave through the readout FIFO as
+// whole packets in the order they became ready.
 
 module record_control
   import greipaldin_eq_pkg::*;
@@ -259,7 +260,10 @@ module record_control
   } step_t;
 
   step_t      step;
+  command_t   command_queued;
   command_t   command_left;
+  command_t   command_waiting;
+  logic       command_next;
   logic       stopping;
   logic       dump_queue;
   logic       dump_done;
@@ -272,12 +276,18 @@ module record_control
   // A record packet that becomes ready in the same cycle goes first.
   assign dump_queue = step == STEP_DUMP_WAIT && hist_clear_busy == '0 && !(record_end && slicer_tag.output_write);
 
-  // A start or restart queued behind a dump or clear holds the next record, so
-  // that the record sees the commands as if they had taken effect at once.
-  assign command_hold = command_left.hist_start || command_left.adapt_restart
-                        || step == STEP_START || step == STEP_RESTART;
+  // A start, restart or stop that has not yet taken effect holds the next
+  // record, so that the record sees every command acknowledged before it as if
+  // it had taken effect at once. A stop holds only while counting runs, since
+  // it changes nothing else.
+  assign command_waiting = command_queued | command_left;
+  assign command_hold    = command_waiting.hist_start || command_waiting.adapt_restart
+                           || (command_waiting.hist_stop && counting)
+                           || step == STEP_START || step == STEP_RESTART;
 
-  assign core_command_ready = step == STEP_IDLE && command_left == '0 && !reset;
+  // One command waits in the queue while the one before it runs.
+  assign command_next       = step == STEP_IDLE && command_left == '0 && command_queued != '0;
+  assign core_command_ready = command_queued == '0 && !reset;
   assign restart_request    = step == STEP_RESTART && !restart_pending;
 
   always_ff @(posedge clk) begin
@@ -289,6 +299,7 @@ module record_control
   always_ff @(posedge clk) begin
     if (reset) begin
       step                 <= STEP_IDLE;
+      command_queued       <= '0;
       command_left         <= '0;
       stopping             <= 1'b0;
       status_hist_running  <= 1'b0;
@@ -363,7 +374,9 @@ module record_control
           step <= STEP_IDLE;
       endcase
 
-      if (core_command_valid) command_left <= core_command;
+      if (core_command_valid) command_queued <= core_command;
+      else if (command_next)  command_queued <= '0;
+      if (command_next) command_left <= command_queued;
     end
   end
 
@@ -554,9 +567,12 @@ module record_control
   // ---------------------------------------------------------------------------
   // counters
 
+  // The counts are cleared as the command arrives, ahead of commands still
+  // running, so records that end after its acknowledge are counted. Only
+  // CMD_REJECTED waits for its turn, since an earlier clear or dump may set it.
   logic counter_clear;
 
-  assign counter_clear = step == STEP_IDLE && command_left.counter_clear;
+  assign counter_clear = core_command_valid && core_command.counter_clear;
 
   always_ff @(posedge clk) begin
     if (reset || counter_clear) status_record_count <= '0;

@@ -1,14 +1,12 @@
 // Status snapshot from core_clk to cfg_clk. The core side reloads its holding
 // register each time the four-phase handshake returns to idle, so the cfg copy
-// is renewed continuously.
+// is renewed continuously. The handshake runs through a core reset, which only
+// changes the status it carries, and both sides restart on a cfg reset.
 
 module status_transfer
   import greipaldin_eq_pkg::*;
-#(
-  parameter int RESET_GUARD_CYCLES = 64
-) (
+(
   input  logic    core_clk,
-  input  logic    core_reset,
   input  logic    cfg_clk,
   input  logic    cfg_reset,
   input  status_t core_status,
@@ -22,31 +20,32 @@ module status_transfer
   logic acknowledge;
 
   // core side
+  logic core_side_reset;
   logic acknowledge_sync;
   logic load;
-  logic [$clog2(RESET_GUARD_CYCLES + 1)-1:0] guard;
+
+  // The cfg side is reset first and takes nothing until the core side has
+  // followed it, so a cut request is never taken.
+  bit_synchronizer u_cfg_reset_sync (
+    .clk   (core_clk),
+    .reset (1'b0),
+    .d     (cfg_reset),
+    .q     (core_side_reset)
+  );
 
   bit_synchronizer u_acknowledge_sync (
     .clk   (core_clk),
-    .reset (core_reset),
+    .reset (core_side_reset),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
 
-  // A core reset can cut a request that the cfg side is still about to take.
-  // The guard covers its synchronizer and capture (three cfg cycles) before the
-  // holding register may change.
-  assign load = !request && !acknowledge_sync && guard == '0;
+  assign load = !request && !acknowledge_sync;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      request <= 1'b0;
-      guard   <= RESET_GUARD_CYCLES[$bits(guard)-1:0];
-    end else begin
-      if (guard != '0) guard <= guard - 1'b1;
-      if (load)                             request <= 1'b1;
-      else if (request && acknowledge_sync) request <= 1'b0;
-    end
+    if (core_side_reset)                  request <= 1'b0;
+    else if (load)                        request <= 1'b1;
+    else if (request && acknowledge_sync) request <= 1'b0;
   end
 
   always_ff @(posedge core_clk)

@@ -62,7 +62,7 @@ reason = "raw reset into the reset synchronizer's asynchronous clear"
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_transfer.holding_config", "u_config_transfer.holding_command"]
-reason = "cfg holding register, stable while the request is high; the core loads it on the synchronized request"
+reason = "cfg holding register, loaded only once the core has seen the request low (acknowledge fallen, or the guard after a cfg reset outlasting the request synchronizer); the core loads it only while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
