@@ -38,8 +38,8 @@ output_ns = [0.5, 1.0]
 # Crossings between core_clk, host_clk and cfg_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_transfer.acknowledge", "u_config_transfer.configuration_needed", "u_config_transfer.request", "u_readout_fifo.core_acknowledge", "u_readout_fifo.core_request", "u_readout_fifo.delivered_gray", "u_readout_fifo.host_acknowledge", "u_readout_fifo.host_request", "u_readout_fifo.read_gray", "u_readout_fifo.write_gray", "u_status_transfer.acknowledge", "u_status_transfer.request"]
-reason = "Gray pointers of the readout FIFO and the four-phase request and acknowledge levels, each through a two-stage bit_synchronizer"
+from = ["u_cfg_reset_sync.u_release_sync.q", "u_config_transfer.acknowledge", "u_config_transfer.configuration_needed", "u_config_transfer.request", "u_readout_fifo.core_acknowledge", "u_readout_fifo.core_request", "u_readout_fifo.delivered_gray", "u_readout_fifo.host_acknowledge", "u_readout_fifo.host_request", "u_readout_fifo.read_gray", "u_readout_fifo.write_gray", "u_status_transfer.acknowledge", "u_status_transfer.request"]
+reason = "Gray pointers of the readout FIFO, the four-phase request and acknowledge levels, and the cfg reset level that resets the status transfer's core side, each through a two-stage bit_synchronizer"
 
 [[crossing]]
 scheme = "reset"
