@@ -139,6 +139,21 @@ core_clk is synchronous with the acquisition memory controller and the
 pattern checker. host_clk and cfg_clk are asynchronous to it and to each
 other, and cross only inside the block.
 
+Timing is signed off at these frequencies, so no clock may run faster. Each
+may run slower, at any phase to the others, as long as the core_clk
+frequency stays between one and two times the host_clk frequency and at
+least six times the cfg_clk frequency, and cfg_clk stays at 10 MHz or more.
+The lower limit on host_clk comes from the readout. A record's packet is
+256 beats, one per host_clk cycle with ``readout_tready`` high, and it must
+leave within the 512 core_clk cycles of its record for the block to take
+one record every 512 cycles. With a slower host_clk the records follow the
+readout at one per 256 host_clk cycles, unless RECORD_READOUT is clear. The
+other limits hold the reset windows that the interface specification gives
+in cycles, the 2 us age of the status snapshot, and the seven cfg_clk
+cycles after which a register write reaches the next record. At the nominal
+core_clk, host_clk may thus run down to 700 MHz (751 MHz in the 1,500 MHz
+grade), and the three clocks may each run up to 20% slow in any mix.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 
@@ -222,8 +237,10 @@ Resets
 
 ``core_rst_n``, ``host_rst_n`` and ``cfg_rst_n`` are active low, asserted
 asynchronously and released inside the block on their own clock. The
-domain's clock must run during its reset, and the core's recovery also needs
-cfg_clk running, because it waits for the configuration transfer.
+domain's clock must run during its reset. The core's recovery also needs
+cfg_clk running, because it waits for the configuration transfer, and a cfg
+reset needs core_clk running, because the core side of both transfers must
+follow it.
 
 ============  =========  ===================  ==============================================
 reset         clock      minimum length       after the release
@@ -247,14 +264,19 @@ sample input carries no record marker. It can simply wait for
 
 A packet that a core reset cuts on the readout is completed with filler
 beats (``readout_tuser`` 3). A host reset drops the packet being read out
-and any packet in the FIFO, and counts them in DROPPED_COUNT. A core reset
-clears DROPPED_COUNT only when the host side is in reset at the same time,
-as at power-up. Because both resets reach the core through synchronizers, a
-host reset that starts less than 16 core_clk cycles (11.4 ns) after
-``core_rst_n`` is released may clear the count or leave it, and one that
-starts later never clears it. So a host reset that must keep the count starts at
-least 16 core_clk cycles after the core reset ends, and COUNTER_CLEAR
-clears it at any time.
+and any packet in the FIFO, and counts them in DROPPED_COUNT. These are the
+oldest packets not yet delivered. Every later packet, one that becomes ready
+while ``host_rst_n`` is low included, waits and is sent whole.
+
+A core reset clears DROPPED_COUNT only when the host side is in reset at
+the same time, as at power-up. Because both resets reach the core through
+synchronizers, a host reset that starts less than 17 core_clk cycles
+(12.1 ns) after ``core_rst_n`` is released may clear the count or leave it,
+and a host reset that ends less than 25 core_clk cycles (17.9 ns) before
+``core_rst_n`` falls may also clear it. So a host reset that must keep the
+count starts at least 17 core_clk cycles after a core reset ends and ends
+at least 25 before the next one starts, and COUNTER_CLEAR clears it at any
+time.
 
 Test mode
 ---------

@@ -95,7 +95,8 @@ The register port is a four-phase handshake on cfg_clk. The requester sets
 block completes the access and raises ``reg_ack``, with ``reg_rdata`` valid
 for a read. The requester then lowers ``reg_req``, and the block lowers
 ``reg_ack``. The request fields must stay stable while ``reg_req`` is high.
-``reg_rdata`` is zero after a write.
+``reg_rdata`` is zero after a write. A request that is still high when the
+cfg recovery ends is taken as a new access.
 
 An access to an address that is not listed completes normally. A write to it
 changes nothing, and a read returns zero.
@@ -103,8 +104,8 @@ changes nothing, and a read returns zero.
 Registers
 ---------
 
-Addresses are word addresses. RW registers read back what was written,
-with unused bits zero.
+Addresses are word addresses. RW registers read back what was written.
+Unused bits of every register read as zero.
 
 =======  ==============  ====  ===========  ====================================
 address  name            type  reset        fields
@@ -121,9 +122,10 @@ address  name            type  reset        fields
                                             17 freeze_dfe, 18 freeze_level
 0x0008   COMMAND         WO    0            0 ADAPT_RESTART, 1 HIST_START,
                                             2 HIST_STOP, 3 HIST_CLEAR,
-                                            4 HIST_DUMP, 5 COUNTER_CLEAR
+                                            4 HIST_DUMP, 5 COUNTER_CLEAR,
+                                            and it reads as zero
 0x0010   STATUS          RO    0x00000000   see below
-0x0011   RECORD_COUNT    RO    0            records processed
+0x0011   RECORD_COUNT    RO    0            records whose processing has ended
 0x0012   DROPPED_COUNT   RO    0            packets dropped by a host reset
 0x0013   FFE_TAP01       RO                 9:0 f0, 25:16 f1
 0x0014   FFE_TAP23       RO                 9:0 f2, 25:16 f3
@@ -148,30 +150,42 @@ bit  name             meaning
 5    CORE_READY       the core is out of reset and holds the configuration
 ===  ===============  =========================================================
 
-COUNTER_CLEAR sets RECORD_COUNT, DROPPED_COUNT and CMD_REJECTED to zero.
+COUNTER_CLEAR sets RECORD_COUNT and DROPPED_COUNT to zero when the core
+takes the write, before ``reg_ack`` and ahead of earlier commands that still
+wait, so every record that ends after the acknowledge is counted. It clears
+CMD_REJECTED in command order, because an earlier clear or dump may still
+set it.
+
 A core reset clears DROPPED_COUNT only when the host side is in reset at
 the same time, as at power-up, so that a core reset alone keeps the count
 of packets that earlier host resets dropped. Because both resets reach the
-core through synchronizers, a host reset that starts less than 16 core_clk
-cycles after core_rst_n is released may count either way, and one that
-starts later never clears the count.
+core through synchronizers, a host reset that starts less than 17 core_clk
+cycles after core_rst_n is released, or ends less than 25 core_clk cycles
+before core_rst_n falls, may also clear the count. One that starts later,
+or ends earlier, never clears it.
 
 The RO registers from 0x0010 on are a snapshot of the core's state that the
 status transfer renews continuously. A snapshot is at most 2 us old while
 cfg_clk and core_clk run. After a cfg reset they read zero until the first
-snapshot arrives, at most 2 us later. The taps and levels read as ``F >>> 6``,
-``B >>> 6`` and ``A >>> 6`` (see the LMS in the specification).
+snapshot arrives, at most 2 us later. A core reset does not stop the
+transfer, so the snapshot follows the core into its reset state (CORE_READY
+clear, RECORD_COUNT zero) and out again. The taps and levels read as
+``F >>> 6``, ``B >>> 6`` and ``A >>> 6`` (see the LMS in the specification).
+They are undefined while CORE_READY is low.
 
 Commands
 ~~~~~~~~
 
 A write to COMMAND with several bits set is carried out as if the bits had
 been written one at a time in this order: COUNTER_CLEAR, HIST_STOP,
-HIST_DUMP, HIST_CLEAR, HIST_START, ADAPT_RESTART. A COMMAND write is
-acknowledged once the command has been taken for transfer, which is after
-the core has accepted the previous command. A command that the core
-accepts while a stop is pending or a clear or dump is running waits for it
-to finish. So a COMMAND write may take as long as a stalled dump.
+HIST_DUMP, HIST_CLEAR, HIST_START, ADAPT_RESTART.
+
+Record control runs one command and holds one more waiting behind it, and
+the waiting command moves on once the running one has finished. A COMMAND
+write is acknowledged only when the core has taken its command, so it waits
+for ``reg_ack`` while another command is already waiting, for example behind
+a dump that ``readout_tready`` stalls. A transfer without a command never
+waits, and configuration written meanwhile reaches the core at once.
 
 Resets
 ------
@@ -181,39 +195,46 @@ The minimum length of each reset is 4 cycles of its own clock, and the
 domain's clock must run during its reset. After the release, the domain
 finishes its recovery (below) on its own before its port accepts a
 transfer. The core's recovery also needs cfg_clk running, because it waits
-for the configuration transfer.
+for the configuration transfer, and a cfg reset needs core_clk running,
+because the core side of both transfers must follow it.
 
 A port may still move a transfer on the first 3 rising edges of its clock
 after its reset input falls. A sample beat or register write that moves
-there is lost with the rest of the domain's state. From the fourth edge on,
-until the recovery ends, ``sample_ready``, ``decision_valid``,
-``readout_tvalid`` and ``reg_ack`` are low as their domain requires.
+there is lost with the rest of the domain's state. A packet whose last
+readout beat moves there may or may not be counted in DROPPED_COUNT. From
+the fourth edge on, until the recovery ends, ``sample_ready``,
+``decision_valid``, ``readout_tvalid`` and ``reg_ack`` are low as their
+domain requires.
 
 =============  ==============================================================
 reset alone    effect
 =============  ==============================================================
 core_rst_n     Every stored sample and record in progress is dropped, the
                LMS state is loaded from the configuration, counting stops,
-               RECORD_COUNT returns to zero and the histograms are cleared
-               (128 cycles). A readout packet that has started on the host
-               side is completed with filler beats (``tuser`` 3), and one
-               that has not started is dropped. The readout FIFO returns to
-               empty on both sides. A command that has not taken effect
-               is dropped, also when its transfer is delivered again
-               after the reset, and the COMMAND write that carried it is
-               acknowledged as usual. The configuration transfer then
-               sends the register file's whole configuration, and
+               RECORD_COUNT and CMD_REJECTED return to zero and the
+               histograms are cleared (128 cycles). A readout packet that
+               has started on the host side is completed with filler beats
+               (``tuser`` 3), and one that has not started is dropped. A
+               packet that the host side starts in the first 7 host_clk
+               cycles after core_rst_n falls counts as started. The
+               readout FIFO returns to empty on both sides. Commands that
+               have not taken effect are dropped. A COMMAND write
+               acknowledged after core_rst_n falls may be carried out or
+               dropped, unless it was requested after core_rst_n rose, and
+               it is acknowledged either way. The configuration transfer
+               then sends the register file's whole configuration, and
                ``sample_ready`` stays low until it has arrived.
 host_rst_n     ``readout_tvalid`` falls. The packet being read out and any
-               packet in the FIFO are dropped and counted in DROPPED_COUNT,
-               and the readout FIFO returns to empty on both sides.
-               Processing goes on, and the next packet starts with its
-               first beat.
+               packet in the FIFO are dropped and counted in DROPPED_COUNT.
+               These are the oldest packets not yet delivered. Every later
+               packet, one that becomes ready while host_rst_n is low
+               included, waits and is sent whole. The readout FIFO returns
+               to empty on both sides, and processing goes on.
 cfg_rst_n      Every register returns to its reset value and ``reg_ack``
                falls. A transfer in flight is completed or dropped whole.
                The configuration transfer then sends the default
-               configuration, without commands, to the core, which applies
-               it as any other configuration.
+               configuration to the core, which applies it as any other
+               configuration.
 =============  ==============================================================
 
 When the resets are asserted together the outcome is that of each one
@@ -242,6 +263,6 @@ readout, record and dump packets   whole packets, in the order they became
                                    ready
 register write and config          the core receives the values of the last
 transfer in flight                 write in a later transfer, and never a mix
-COMMAND writes                     carried out in order, never merged
+COMMAND writes                     taken in the order written, never merged
 status read and status transfer    returns the last complete snapshot
 =================================  ============================================

@@ -150,11 +150,12 @@ give no error, every update has landed by the end of its record, and the
 next record starts from the final state whatever the gap between them.
 
 The accumulators are loaded with ``F[j] = f_init[j] * 64``,
-``B = b_init * 64`` and ``A[l] = T[l] * 64`` from the end of a core reset,
-and from the moment an ``ADAPT_RESTART`` command takes effect, which is
-only while no record is in the pipeline. Until the next record starts they
-follow the configuration, so a configuration written in between is the
-one that the record starts from, and the status shows these values.
+``B = b_init * 64`` and ``A[l] = T[l] * 64`` once the core holds its
+configuration after a core reset, and from the moment an ``ADAPT_RESTART``
+command takes effect, which is only while no record is in the pipeline.
+Until the next record starts they follow the configuration, so a
+configuration written in between is the one that the record starts from,
+and the status shows these values.
 
 Configuration
 -------------
@@ -165,7 +166,14 @@ move to core_clk through the configuration transfer. The core takes a new
 configuration, and carries out ``ADAPT_RESTART``, only while no record is in
 the pipeline. A record that is ready to start waits until the pipeline has
 drained and the new configuration is in place, so every record is processed
-with one configuration from its first block to its last. The testbench
+with one configuration from its first block to its last.
+
+A record whose last sample is accepted 70 ns (seven cfg_clk cycles) or more
+after a write's ``reg_ack`` is processed with the written values, and a write
+acknowledged less than 70 ns before a record's last sample applies from that
+record or the next. The 70 ns cover a transfer that is still in flight when
+the write is acknowledged (one handshake, six cfg_clk cycles) and the six
+core_clk cycles in which the core then takes the new transfer. The testbench
 changes the configuration only while the block is idle, and then knows
 exactly which records see it.
 
@@ -208,14 +216,22 @@ anything else.
 A clear or a dump does nothing and sets ``CMD_REJECTED`` when, at the
 moment it would take effect, counting runs or a start waits for a record,
 and no stop is pending. A command that waits behind a stop is judged after
-the stop has taken effect. A record that is ready to start waits while a
-HIST_START or ADAPT_RESTART waits behind a clear or dump, so every record
-sees the commands written before it as if they had taken effect at once. A command never overtakes
-an earlier one: a command that arrives while a stop is pending or a clear
-or dump is running waits until it has finished, and commands take effect
-in the order of the register writes. So the usual sequence of stop, dump,
+the stop has taken effect.
+
+Apart from COUNTER_CLEAR, which zeroes the counts as it arrives (see
+Registers in the interface specification), a command never overtakes an
+earlier one. A command that arrives while a stop is pending or a clear or
+dump is running waits until it has finished, and commands take effect in
+the order of the register writes. So the usual sequence of stop, dump,
 clear and start, written back to back, returns the counts as they stood
 when counting stopped and then restarts from zero.
+
+The next record waits while a HIST_START or ADAPT_RESTART that the core has
+taken has not yet taken effect, and while a HIST_STOP that it has taken has
+not taken effect and counting runs. A COMMAND write is acknowledged only
+once the core has taken its command, so every record whose last sample is
+accepted after that ``reg_ack`` counts and adapts as if the command had
+taken effect at once.
 
 Readout
 -------
@@ -224,8 +240,9 @@ The readout carries two kinds of packet: the stored inputs of a record
 (256 beats, when ``RECORD_READOUT`` is set at the record's start), and a
 histogram dump (512 beats). Packets leave whole and in the order in which
 they became ready. A record's packet becomes ready when its processing
-ends, and a dump when its command takes effect. Formats are in the
-interface specification.
+ends, and a dump when its command takes effect. A dump that waits behind a
+stop goes after the packet of the record at whose end the stop takes
+effect. Formats are in the interface specification.
 
 Clocks and resets
 -----------------
@@ -254,11 +271,26 @@ Only three kinds of crossing exist:
 
 A holding register is loaded only while its handshake is idle and is
 cleared by no reset, so a reset can cut a transfer short but never deliver
-a mix of old and new bits. The receiving side acts on a request that rises,
-and after its own reset it treats a request that is still high as new.
-After a reset of either side, the configuration transfer sends the complete
-configuration without commands, so the core's copy always equals the
+a mix of old and new bits.
+
+The core takes the configuration holding register once for each rise of the
+request, and only while its synchronized request is high. A request that
+falls before delivery was cut by a cfg reset, and the transfer is dropped
+whole. A transfer that carries a command is taken only when record control
+has room for the command, and one without a command is taken at once. After
+a core reset the core treats a request that is still high as new and drops
+the command in it. The cfg side reloads the holding register only after the
+acknowledge has fallen, or after a cfg reset once a guard of four cfg_clk
+cycles has run out, so that the core has seen the request fall. After a
+reset of either side the configuration transfer sends the complete
+configuration and repeats no command, so the core's copy always equals the
 register file.
+
+Both sides of the status transfer are reset by the cfg reset, the core side
+through a two-stage synchronizer on core_clk, and a core reset leaves the
+transfer running. The cfg side takes the holding register on a request that
+rises, and the core side reloads it each time the handshake returns to
+idle.
 
 Test
 ----
