@@ -79,7 +79,8 @@
    "+test=histogram_forwarding +seed=8",
    "+test=wide_values +seed=9",
    "+test=idle_commands +seed=10",
-   "+test=reset_overlap +seed=11 +watchdog_us=200"
+   "+test=reset_overlap +seed=11 +watchdog_us=200",
+   "+test=command_transfer +seed=12 +watchdog_us=200"
   ],
   "timescale": "1ns/1ps"
  },

@@ -10,6 +10,14 @@ and a four-phase checker on the register port watch the protocols all the
 time. A run fails on the first mismatch, on a protocol violation, on an
 unknown value on a control output and on its watchdog.
 
+The bench's own script also arms a checker on the configuration transfer.
+It fails a run when the core takes the holding register while its
+synchronized request is low, or within one core_clk period of a load on
+the cfg side. Such a capture can mix old and new bits in silicon but shows
+nothing at the ports of a simulation without delays. The checker reads
+names inside the RTL, so it is compiled only with ``INTERNAL_CHECKS``
+defined and is left out of the netlist simulations.
+
 The sample source is a model of the acquisition memory controller. It
 sends records of PAM4 symbols through a simple channel, and after a core
 reset it abandons its record and starts again at beat 0, as the interface
@@ -19,7 +27,11 @@ Runs
 ----
 
 Each run is selected by name and takes a seed. The review items are those
-of the Greipaldin-EQ design review.
+of the Greipaldin-EQ design review. Sign-off takes at most twelve runs, so
+``command_transfer`` runs four parts in turn, and each part can also be
+selected alone by its own name (``waiting_commands``,
+``config_behind_command``, ``cfg_reset_in_command`` and
+``status_in_core_reset``).
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +97,16 @@ of the Greipaldin-EQ design review.
        and a record packet waiting. DROPPED_COUNT must follow the interface
        specification (see Overlapping resets below).
      -
+   * - ``command_transfer``
+     - Records that arrive while acknowledged commands wait behind a
+       running or stalled dump, or behind a restart that waits for the
+       previous record to drain, must count and adapt as if the commands had
+       taken effect at once. A CTLE write and a COUNTER_CLEAR written behind
+       a stalled dump must reach the next record. A cfg reset cuts a
+       COMMAND write that waits for ``reg_ack`` behind a stalled dump, and
+       the status read 2 us into a 4 us core reset must show CORE_READY
+       clear and RECORD_COUNT zero.
+     - S1, S2
 
 Every run must pass on the RTL and on the synthesized and routed netlists.
 Test inputs that the project writes are kept in tests/cases/.

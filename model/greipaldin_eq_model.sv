@@ -247,6 +247,31 @@ package greipaldin_eq_model;
       endcase
     endfunction
 
+    // Expected read while core_rst_n is held low, in the bits that the mask
+    // sets. Counting has stopped, no record runs, RECORD_COUNT and
+    // CMD_REJECTED are zero and the core is not ready. HIST_BUSY, the taps
+    // and the levels are left open.
+    function bit [31:0] reset_read(int address);
+      return 0;
+    endfunction
+
+    function bit [31:0] reset_read_mask(int address);
+      bit [31:0] mask;
+      mask = 0;
+      case (address)
+        ADDR_STATUS: begin
+          mask[STATUS_HIST_RUNNING] = 1'b1;
+          mask[STATUS_HIST_STOPPING] = 1'b1;
+          mask[STATUS_CMD_REJECTED] = 1'b1;
+          mask[STATUS_RECORD_ACTIVE] = 1'b1;
+          mask[STATUS_CORE_READY] = 1'b1;
+        end
+        ADDR_RECORD_COUNT: mask = 32'hFFFF_FFFF;
+        default: ;
+      endcase
+      return mask;
+    endfunction
+
     // core reset and ADAPT_RESTART
     function void load_accumulators();
       for (int j = 0; j < 5; j++) ffe_acc[j] = settings.ffe_init[j] * 64;
@@ -270,6 +295,7 @@ package greipaldin_eq_model;
       stop_pending = 0;
       restart_pending = 1;
       record_count = 0;
+      cmd_rejected = 0;
       if (host_in_reset) dropped_count = 0;
     endfunction
 

@@ -78,6 +78,8 @@ module greipaldin_eq_tb;
   longint         core_cycle;
   longint         host_cycle;
   int             records_made;
+  int             records_stored;
+  realtime        last_stored_time;
 
   // cfg_clk locked to core_clk (half period in core cycles, 0 runs it free)
   int             cfg_half_cycles;
@@ -114,6 +116,38 @@ module greipaldin_eq_tb;
     .rdata       (reg_rdata),
     .errors      (register_protocol_errors)
   );
+
+`ifdef INTERNAL_CHECKS
+  // Configuration handshake. The core may take the holding register only
+  // while its synchronized request is high, and never within a core_clk
+  // period of a load, when the bits may still be changing. The names are
+  // those of the RTL, so netlist simulations build without this block.
+  realtime last_load_time;
+  realtime last_deliver_time;
+
+  initial begin
+    last_load_time = -1.0e9;
+    last_deliver_time = -1.0e9;
+  end
+
+  always @(posedge cfg_clk)
+    if (dut.u_config_transfer.load === 1'b1) begin
+      last_load_time = $realtime;
+      if (checks_armed && last_deliver_time == $realtime)
+        error("the core took the configuration holding register on the cfg_clk edge that loaded it");
+    end
+
+  always @(posedge core_clk)
+    if (checks_armed && dut.u_config_transfer.deliver === 1'b1) begin
+      last_deliver_time = $realtime;
+      if (dut.u_config_transfer.request_sync !== 1'b1)
+        error($sformatf("the core took the configuration holding register with the synchronized request low (request %b)",
+                        dut.u_config_transfer.request));
+      if ($realtime - last_load_time < core_period)
+        error($sformatf("the core took the configuration holding register %0.3f ns after a load",
+                        $realtime - last_load_time));
+    end
+`endif
 
   function automatic void error(string message);
     errors++;
@@ -153,6 +187,8 @@ module greipaldin_eq_tb;
         send_beat++;
         if (send_beat == BLOCKS) begin
           stored_queue.push_back(sending);
+          records_stored++;
+          last_stored_time = $realtime;
           sending = null;
         end
       end
@@ -360,6 +396,7 @@ module greipaldin_eq_tb;
   // register port
 
   bit register_busy;
+  realtime last_ack_time;
 
   task automatic register_access(input bit write, input int address, input bit [31:0] data,
                                  output bit [31:0] read_data, output bit completed, input bit at_edge = 0);
@@ -383,6 +420,7 @@ module greipaldin_eq_tb;
       if (reg_ack === 1'b1) break;
     end
     read_data = reg_rdata;
+    last_ack_time = $realtime;
     reg_req <= 1'b0;
     while (1) begin
       @(posedge cfg_clk);
@@ -418,6 +456,15 @@ module greipaldin_eq_tb;
     bit completed;
     if (model.command(bits)) expect_dump_packet();
     register_access(1, ADDR_COMMAND, bits, unused, completed);
+  endtask
+
+  // A COMMAND write that a cfg reset may cut off. The model takes the
+  // command only once reg_ack has come, so a dump among its bits must not be
+  // able to reach the readout before the write completes.
+  task automatic try_command(bit [31:0] bits, output bit completed);
+    bit [31:0] unused;
+    register_access(1, ADDR_COMMAND, bits, unused, completed);
+    if (completed && model.command(bits)) expect_dump_packet();
   endtask
 
   // A command written while a record is processed. A dump among its bits
@@ -670,12 +717,20 @@ module greipaldin_eq_tb;
     return readout_beats_moved >= count;
   endfunction
 
+  function automatic bit stored_at_least(int count);
+    return records_stored >= count;
+  endfunction
+
   task automatic wait_records_completed(int count);
     while (!completed_at_least(count)) @(posedge core_clk);
   endtask
 
   task automatic wait_decision_beat(int beat);
     while (!decision_reached(beat)) @(posedge core_clk);
+  endtask
+
+  task automatic wait_records_stored(int count);
+    while (!stored_at_least(count)) @(posedge core_clk);
   endtask
 
   task automatic wait_readout_beats(int count);
@@ -1353,6 +1408,235 @@ module greipaldin_eq_tb;
     issue_command(CMD_HIST_STOP);
   endtask
 
+  // Counting stopped and cleared, counters cleared and the default
+  // configuration restarted, so that each part starts from a known state
+  task automatic fresh_start();
+    wait_idle();
+    issue_command(CMD_HIST_STOP | CMD_HIST_CLEAR | CMD_COUNTER_CLEAR);
+    restore_defaults();
+    issue_command(CMD_ADAPT_RESTART);
+    wait_idle();
+    check_status();
+  endtask
+
+  // A command written while a dump runs on the readout, then a record stored
+  // while the dump still runs. The record must see the command.
+  task automatic record_behind_dump(bit [31:0] bits);
+    int checked;
+    int stored;
+    realtime acknowledged;
+    checked = packets_checked;
+    stored = records_stored;
+    issue_command(bits);
+    acknowledged = last_ack_time;
+    queue_channel_records(1);
+    wait_records_stored(stored + 1);
+    $display("NOTE %t: record stored %0.0f ns after reg_ack of command %h", $realtime,
+             last_stored_time - acknowledged, bits);
+    if (packets_checked != checked) error("the dump had left before the record was stored, so the test proves nothing");
+  endtask
+
+  // Commands that wait behind a dump or a draining pipeline, and the record
+  // that arrives meanwhile
+  task automatic test_waiting_commands();
+    int stored;
+    realtime acknowledged;
+
+    phase = "start behind a dump";
+    fresh_start();
+    channel.set(48, 12, 28, 4);
+    issue_command(CMD_HIST_START);
+    queue_channel_records(1);
+    wait_idle();
+    issue_command(CMD_HIST_STOP);
+    issue_command(CMD_HIST_DUMP);
+    record_behind_dump(CMD_HIST_START);
+    wait_idle();
+    issue_command(CMD_HIST_STOP | CMD_HIST_DUMP);
+    wait_idle();
+    check_status();
+
+    // the record must start from the restarted LMS state
+    phase = "restart behind a dump";
+    write_register(ADDR_ADAPT, 32'h0000_0555);
+    issue_command(CMD_ADAPT_RESTART);
+    issue_command(CMD_HIST_START);
+    queue_channel_records(1);
+    wait_idle();
+    issue_command(CMD_HIST_STOP);
+    issue_command(CMD_HIST_DUMP);
+    record_behind_dump(CMD_HIST_DUMP | CMD_HIST_CLEAR | CMD_HIST_START | CMD_ADAPT_RESTART);
+    wait_idle();
+    issue_command(CMD_HIST_STOP | CMD_HIST_DUMP);
+    wait_idle();
+    check_status();
+
+    // The restart waits for the first record to drain and the stop waits
+    // behind it. The second record arrives at full rate and is ready as the
+    // first ends, so it must wait for both.
+    phase = "restart and stop during a record";
+    issue_command(CMD_HIST_CLEAR | CMD_HIST_START | CMD_ADAPT_RESTART);
+    stored = records_stored;
+    queue_channel_records(2);
+    wait_decision_beat(1);
+    issue_command(CMD_ADAPT_RESTART);
+    issue_command(CMD_HIST_STOP);
+    acknowledged = last_ack_time;
+    if (processing == null || records_stored != stored + 1)
+      error("the first record had ended or the second was stored before the stop, so the test proves nothing");
+    wait_records_stored(stored + 2);
+    $display("NOTE %t: second record stored %0.0f ns after reg_ack of the stop", $realtime, last_stored_time - acknowledged);
+    if (processing == null) error("the second record was stored after the first had ended, so the test proves nothing");
+    if (last_stored_time - acknowledged < 100.0) error("the second record was stored too soon after the stop to be bound by it");
+    wait_idle();
+    issue_command(CMD_HIST_DUMP);
+    wait_idle();
+    check_status();
+  endtask
+
+  // Configuration and COUNTER_CLEAR written while a dump is stalled by tready
+  task automatic test_config_behind_command();
+    int stored;
+    realtime written;
+
+    // the CTLE write must reach the core although a clear waits
+    phase = "configuration behind a waiting clear";
+    fresh_start();
+    channel.set(48, 12, 28, 4);
+    write_register(ADDR_ADAPT, 32'h0007_0444);
+    issue_command(CMD_ADAPT_RESTART);
+    tready_hold_low = 1;
+    issue_command(CMD_HIST_DUMP);
+    issue_command(CMD_HIST_CLEAR);
+    #250.0;
+    write_register(ADDR_CTLE, 32'h0000_1840);
+    written = last_ack_time;
+    #1000.0;
+    stored = records_stored;
+    queue_channel_records(1);
+    wait_records_stored(stored + 1);
+    $display("NOTE %t: record stored %0.0f ns after the CTLE write", $realtime, last_stored_time - written);
+    #1000.0;
+    tready_hold_low = 0;
+    wait_idle();
+    check_status();
+
+    // a record processed while COUNTER_CLEAR waits must still be counted
+    phase = "counter clear behind a stalled dump";
+    issue_command(CMD_COUNTER_CLEAR);
+    queue_channel_records(2);
+    wait_idle();
+    check_status();
+    tready_hold_low = 1;
+    issue_command(CMD_HIST_DUMP);
+    issue_command(CMD_COUNTER_CLEAR);
+    written = last_ack_time;
+    #1000.0;
+    stored = records_stored;
+    queue_channel_records(1);
+    wait_records_stored(stored + 1);
+    $display("NOTE %t: record stored %0.0f ns after reg_ack of COUNTER_CLEAR", $realtime, last_stored_time - written);
+    #1000.0;
+    tready_hold_low = 0;
+    wait_idle();
+    check_status();
+  endtask
+
+  // A cfg reset while a COMMAND write waits for reg_ack behind a stalled dump
+  // and a waiting start. The start was acknowledged, so it must take effect,
+  // and the cut write must have none.
+  task automatic test_cfg_reset_in_command();
+    bit completed;
+
+    phase = "records before the cfg reset";
+    fresh_start();
+    channel.set(56, 16, 28, 4);
+    set_config(32'h00_F4_50, 32'h0010_0120, 32'h0, 32'h0020_0000, 32'h6020_E0A0, 32'h0000_0345);
+    issue_command(CMD_HIST_START);
+    queue_channel_records(1);
+    wait_idle();
+    issue_command(CMD_HIST_STOP);
+
+    phase = "cfg reset with a command waiting";
+    tready_hold_low = 1;
+    issue_command(CMD_HIST_DUMP);
+    write_register(ADDR_CTLE, 32'h0022_2222);
+    issue_command(CMD_HIST_START);
+    fork
+      try_command(CMD_ADAPT_RESTART, completed);
+      begin
+        repeat (30) @(posedge cfg_clk);
+        pulse_cfg_reset();
+      end
+    join
+    if (completed) error("the last COMMAND write completed before the cfg reset, so the test proves nothing");
+    for (int a = ADDR_ID; a <= ADDR_ADAPT; a++) check_register(a, register_reset_value(a));
+
+    // the start takes effect after the dump, with the default configuration
+    phase = "records after the cfg reset";
+    repeat (200) @(posedge host_clk);
+    tready_hold_low = 0;
+    queue_channel_records(2);
+    wait_idle();
+    issue_command(CMD_HIST_STOP | CMD_HIST_DUMP);
+    wait_idle();
+    check_status();
+  endtask
+
+  // Status read while core_rst_n is held low for 4 us with every clock running
+  task automatic test_status_in_core_reset();
+    bit [31:0] value;
+    bit [31:0] mask;
+    int addresses [2];
+    int reads;
+    realtime reset_start;
+
+    addresses = '{ADDR_STATUS, ADDR_RECORD_COUNT};
+
+    phase = "records before the core reset";
+    fresh_start();
+    channel.set(48, 12, 28, 4);
+    issue_command(CMD_HIST_START);
+    queue_channel_records(2);
+    wait_idle();
+    check_status();
+
+    // every read from 2.1 us on must show a snapshot taken in the reset
+    phase = "status in a long core reset";
+    reads = 0;
+    reset_start = $realtime;
+    fork
+      pulse_core_reset(0, 0.0, 4000.0);
+      begin
+        #2100.0;
+        while ($realtime < reset_start + 3800.0)
+          foreach (addresses[i]) begin
+            read_register(addresses[i], value);
+            mask = model.reset_read_mask(addresses[i]);
+            reads++;
+            if ((value & mask) !== (model.reset_read(addresses[i]) & mask))
+              error($sformatf("register %h reads %h %0.0f ns into the core reset, the model gives %h in the bits %h",
+                              addresses[i], value, $realtime - reset_start, model.reset_read(addresses[i]), mask));
+          end
+      end
+    join
+    $display("NOTE %t: %0d status reads in the core reset", $realtime, reads);
+
+    phase = "records after the core reset";
+    check_status();
+    queue_channel_records(1);
+    wait_idle();
+    check_status();
+  endtask
+
+  // every part of the command and configuration transfer in one run
+  task automatic test_command_transfer();
+    test_waiting_commands();
+    test_config_behind_command();
+    test_cfg_reset_in_command();
+    test_status_in_core_reset();
+  endtask
+
   // run
 
   initial begin
@@ -1378,6 +1662,8 @@ module greipaldin_eq_tb;
     core_cycle = 0;
     host_cycle = 0;
     records_made = 0;
+    records_stored = 0;
+    last_stored_time = 0;
     cfg_half_cycles = 0;
     cfg_slip_cycles = 0;
     core_reset_active = 0;
@@ -1400,6 +1686,7 @@ module greipaldin_eq_tb;
     last_readout_time = 0;
     readout_beats_moved = 0;
     register_busy = 0;
+    last_ack_time = 0;
     phase = "reset";
     $timeformat(-9, 1, " ns", 0);
 
@@ -1472,6 +1759,11 @@ module greipaldin_eq_tb;
       "histogram_forwarding": test_histogram_forwarding();
       "wide_values": test_wide_values();
       "idle_commands": test_idle_commands();
+      "waiting_commands": test_waiting_commands();
+      "config_behind_command": test_config_behind_command();
+      "cfg_reset_in_command": test_cfg_reset_in_command();
+      "status_in_core_reset": test_status_in_core_reset();
+      "command_transfer": test_command_transfer();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -26,7 +26,7 @@ if [ "$build" = 1 ]; then
   echo "building in $out"
   start=$(date +%s)
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-       --x-assign unique --x-initial unique \
+       --x-assign unique --x-initial unique +define+INTERNAL_CHECKS \
        --top-module greipaldin_eq_tb -f rtl/files.f -f tb/files.f \
        --Mdir "$out/obj" -j "$jobs" > "$out/build.log" 2>&1; then
     grep -E '%Error' "$out/build.log" | head -20
