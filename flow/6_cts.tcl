@@ -165,6 +165,23 @@ if {[lindex $arrivals end] > $insertion_top - $trunk_delay_room && [lindex $arri
   set_dont_touch [get_cells clock_trunk_root]
   estimate_parasitics -placement
   puts [format "trunk delay: left out, registers %.1f to %.1f ps with its %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $delay_ps]
+} elseif {[lindex $arrivals 0] < $insertion_bottom + 10.0 && [lindex $arrivals end] + $delay_ps < $insertion_top - $trunk_delay_room} {
+  # A second delay cell goes in where the earliest register stands less
+  # than 10 ps above the window's bottom. The placement estimate here came
+  # out 5 to 10 ps later than sign-off at the tree's early end (runs final16
+  # and final17: 325.9 ps here, 316.2 ps at sign-off, at 1,500 MHz).
+  set second_delay [new_cell clock_trunk_delay_second $trunk_delay_cell [expr {[micron [$pin_box xMin]] - 6.0}] [expr {[micron [$pin_box yMin]] - 6.0}]]
+  set second_net [new_clock_net clock_trunk_delayed_second]
+  unset_dont_touch [get_cells clock_trunk_root]
+  [$root findITerm A] disconnect
+  [$second_delay findITerm A] connect $delayed_net
+  [$second_delay findITerm Y] connect $second_net
+  [$root findITerm A] connect $second_net
+  set_dont_touch [get_cells {clock_trunk_root clock_trunk_delay_second}]
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [lsort -real [unscheduled_arrivals core_clk {}]]
+  puts [format "trunk delay: kept with a second cell, registers %.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
 } else {
   puts [format "trunk delay: kept, registers %.1f to %.1f ps with its %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $delay_ps]
 }
