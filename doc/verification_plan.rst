@@ -131,34 +131,30 @@ testbench passes. A mutant that survives gets a better test, not a waiver.
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The mutant check of sign-off 1.6d, run with its default seed on the eleven
+The mutant check of sign-off 1.6d, run with its default seed on the twelve
 runs above, catches 28 of the 30 mutants drawn over the whole design and
-15 of the 20 drawn in control logic at both core_clk periods (runs m25-1400
-and m25-1500, under Mutant 25 at 1,500 MHz below). The bars are 26 and 14.
-None of the seven survivors can be caught by a testbench that judges
-the ports against the specification. Four of them change no port in any
-cycle as long as every reset keeps the minimum length of the interface
-specification. Two change ``decision_data`` only while ``decision_valid`` is
-low, and one changes only the time of the first status snapshot after a core
-reset. We therefore added no run for them and give the reason for each
-below.
+16 of the 20 drawn in control logic at both core_clk periods (runs final16
+and final18). The bars are 26 and 14. None of the six survivors can be
+caught by a testbench that judges the ports against the specification.
+Four of them change no port in any cycle as long as every reset keeps the
+minimum length of the interface specification, and two change
+``decision_data`` only while ``decision_valid`` is low. We therefore added
+no run for them and give the reason for each below.
 
 ======  ============================  ============================================  =================================
 number  place                         change                                        outcome at the ports
 ======  ============================  ============================================  =================================
-2       rtl/readout_fifo.sv:231       ``host_settle`` loses the host reset          none within the reset rules
+1       rtl/readout_fifo.sv:231       ``host_settle`` loses the host reset          none within the reset rules
 26      rtl/histogram_updater.sv:101  ``b_read`` of updater 1 loses the core reset  none
-99      rtl/equalizer_lane.sv:57      the clock gate of lane 0 is always enabled    ``decision_data`` while not valid
-100     rtl/status_transfer.sv:42     ``guard`` loses the core reset                time of the first snapshot after
-                                                                                    a core reset
+100     rtl/equalizer_lane.sv:57      the clock gate of lane 0 is always enabled    ``decision_data`` while not valid
 105     rtl/readout_stream.sv:125     ``skid_report[0]`` reads as 1 for             none
                                       ``output_report``
 106     rtl/equalizer_lane.sv:51      ``busy`` of lane 9 loses the core reset       ``decision_data`` while not valid
-109     rtl/record_control.sv:513     ``record_return`` is no longer cleared by     none
+109     rtl/record_control.sv:526     ``record_return`` is no longer cleared by     none
                                       a reset or a FIFO flush
 ======  ============================  ============================================  =================================
 
-Mutant 2. The settle counter of the host side runs only in the four host_clk
+Mutant 1. The settle counter of the host side runs only in the four host_clk
 cycles after the core has acknowledged a host flush. Without its reset it
 can start once more on the first edge of a host reset, and from any value
 it is back at zero within five edges, where it stays because the acknowledge
@@ -176,7 +172,7 @@ high, so it is always loaded afresh. Without its reset, ``b_read`` takes
 core reset, so it is low from the second edge on and equal to the design's
 at the release.
 
-Mutants 99 and 106. Both make a lane's clock run in cycles where the design
+Mutants 100 and 106. Both make a lane's clock run in cycles where the design
 stops it, lane 0 always and lane 9 for up to nine cycles after a core reset.
 A lane is a pipeline without feedback, so the values that a block meets at
 each stage depend only on its own inputs, and the extra edges move only
@@ -185,18 +181,6 @@ in cycles with ``decision_valid`` low, where the resolver passes on the maps
 of an idle lane. The specification (Decision output) defines
 ``decision_data`` only in valid beats, and the design does not hold it in
 the other cycles either, so the testbench has no value to expect there.
-
-Mutant 100. The guard keeps the core's status holding register unchanged for
-64 core_clk cycles after a core reset, in case the cfg side is still
-capturing a request that the reset cut. Without it, the core reloads the
-register and raises a new request in the first cycle after the release. In
-a simulation without delays the cfg side still captures the whole register,
-either the snapshot from before the reset or the new one, and both are
-complete snapshots well within the 2 us that the interface specification
-allows. What the guard prevents is a capture while the register changes,
-which mixes old and new bits only in a real flip-flop. No run of the
-testbench can show it, so we list it as a weakness. The guard rests on the
-design of the crossing and not on a test.
 
 Mutant 105. ``output_report`` matters only on a beat with ``readout_tlast``
 high, where it decides whether the core counts the packet as delivered.
@@ -280,7 +264,10 @@ m25-1500    0.666 ns  28 of 30 (93.3%)  15 of 20 (75%)    caught by ``idle_comma
 m25-1400    0.714 ns  28 of 30 (93.3%)  15 of 20 (75%)    caught by ``workload``       100%, 99.51%
 ==========  ========  ================  ================  ===========================  ================
 
-The survivors of both runs are the seven in the table above.
+The survivors of both runs were the six in the table above, under the
+numbers of that RTL, and a seventh in the status transfer's reset guard,
+which went with the guard when the status transfer stopped resetting on a
+core reset.
 
 Overlapping resets. While these mutants were studied, a random sequence of
 core and host resets (5 seeds, 40 to 80 resets each) disagreed with a model

@@ -21,14 +21,12 @@ set regfile_channel 7.28
 set sram_back_gap 0.072
 set regfile_back_gap 0.0
 # The outline was frozen with the 1,400 MHz grade's netlist at the starting
-# utilization (297.00 x 185.76 um). Another speed grade keeps that box, which
-# its larger netlist fills a little more, and the same pins
-# (flow/pins_1400.tcl, written by make pins_1400).
-set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1400}]
-if {$grade != 1400} {
-  set frozen_outline {297.00 185.76}
-  set frozen_pins flow/pins_1400.tcl
-}
+# utilization (297.00 x 185.76 um), and the pins with releases 1.2 and 1.3,
+# whose views the chip's floorplan holds (flow/pins_1400.tcl, written by
+# make pins_1400 from that floorplan). Every grade and every later netlist
+# keeps both, since place_pins would follow the netlist and move them.
+set frozen_outline {297.00 185.76}
+set frozen_pins flow/pins_1400.tcl
 
 # Pins
 set pin_layers_horizontal {M4 M6}
