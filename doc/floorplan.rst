@@ -55,7 +55,8 @@ Placement of the units
 
 The lanes are three quarters of the logic, so the long arm is theirs. They
 run west to east in symbol order, which gathers the decision word toward the
-east edge. The sample buffer row lies along the notch's south edge, where
+east edge. No fence holds the lanes to that order, and the placer does not
+always keep it: in run final19 lanes 0 to 3 stand near x = 236 um. The sample buffer row lies along the notch's south edge, where
 the samples enter, with the lanes below it. The row stands a few microns off
 that edge, so the sample input registers sit at their pins. The histogram
 arrays follow the lanes that feed them. Updaters 0 and 1 (lanes 0 to 7) and
@@ -343,40 +344,39 @@ named ``c<column>r<row>`` (``spare_pitch``). Each grid point takes the
 nearest place, within a third of the pitch, where four rows have room for
 the cluster, so points over the macros, the notch and the narrow channels
 get none. The grid covers both arms and the region beside the notch. The
-largest distance from a register to a complete cluster is 22.4 and 22.5 um in runs
-final14 and final15, well inside the reach, and the hand-off's spare check
-fails beyond 36 um.
+largest distance from a register to a complete cluster is 22.5 um in run
+final19 (1,400 MHz) and 22.4 um in run final18 (1,500 MHz), well inside the
+reach, and the hand-off's spare check fails beyond 36 um.
 
 The spare listing of the hand-off names, for each of these units, the
 complete cluster nearest to the centre of its registers, and the farthest
 of its registers from its own nearest cluster. The decision output
 registers stand in two groups, beside the notch's inner corner and in the
-long arm, so each group has its row. In run final14 (1,400 MHz):
+long arm, so each group has its row. In run final19 (1,400 MHz):
 
-========================================  ========  ============  ============
-unit                                      cluster   distance, um  farthest
-                                                                  register, um
-========================================  ========  ============  ============
-register file (register port)             c03r00    8.7           22.1
-configuration transfer                    c04r01    15.5          21.7
-status transfer                           c04r00    14.9          20.6
-readout FIFO                              c03r02    2.6           22.3
-decision outputs, group at the notch      c07r05    9.8           11.6
-decision outputs, group in the long arm   c10r02    7.3           10.7
-lanes 0 to 3                              c06r02    3.2 to 15.8   21.5
-lane 4                                    c06r01    8.3           21.5
-lanes 5 to 7                              c07r01    4.6 to 19.7   22.0
-lane 8                                    c08r02    18.6          21.9
-lanes 9 and 11                            c09r01    11.9 and 7.2  20.3
-lane 10                                   c09r02    11.6          22.4
-lanes 12 and 15                           c10r02    16.8 and 2.7  21.8
-lanes 13 and 14                           c11r02    20.6 and 6.8  21.9
-LMS unit                                  c05r02    3.9           22.3
-histogram updater 0                       c01r00    4.9           19.1
-histogram updater 1                       c02r02    12.9          19.3
-histogram updater 2                       c01r04    4.1           20.8
-histogram updater 3                       c03r04    7.7           20.7
-========================================  ========  ============  ============
+========================================  ========  ==============  ============
+unit                                      cluster   distance, um    farthest
+                                                                    register, um
+========================================  ========  ==============  ============
+register file (register port)             c03r00    14.62           21.91
+configuration transfer                    c04r01    18.44           21.69
+status transfer                           c03r00    18.65           18.99
+readout FIFO                              c03r02    5.18            22.51
+decision outputs, group at the notch      c07r05    10.61           13.50
+decision outputs, group in the long arm   c11r02    9.43            11.36
+lane 0                                    c10r01    6.35            22.35
+lanes 1 to 3                              c10r02    2.90 to 15.05   21.94
+lane 4                                    c07r02    5.36            21.67
+lanes 5 to 7                              c06r02    2.51 to 13.67   21.69
+lanes 8 and 9                             c06r01    11.34 and 4.81  22.41
+lanes 10 and 11                           c07r01    6.82 and 5.61   21.46
+lanes 12 to 15                            c09r01    6.12 to 18.74   22.21
+LMS unit                                  c05r02    4.49            22.17
+histogram updater 0                       c01r00    10.32           18.63
+histogram updater 1                       c01r02    9.60            18.35
+histogram updater 2                       c01r04    10.11           18.07
+histogram updater 3                       c03r04    3.52            22.42
+========================================  ========  ==============  ============
 
 Clock pins, scan and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -141,39 +141,40 @@ at the chip level depends on the block's clock not arriving early. The
 clock script checks every row of this table and writes the measured
 offsets, which the integration notes and this page then give.
 
-=================  ========  ==================================  ==================================
-group              planned   measured in run final7              measured in run final9
-=================  ========  ==================================  ==================================
-buffer             -60 ps    -59.2 ps, worst sink 3.5 ps off     -57.3 ps, worst sink 5.9 ps off
-histogram          -60 ps    -59.9 ps, worst sink 3.6 ps off     -61.4 ps, worst sink 4.5 ps off
-decision carry     +40 ps    +41.7 ps, worst sink 1.8 ps off     +39.5 ps, worst sink 0.5 ps off
-=================  ========  ==================================  ==================================
+===============  ========  ================================  ================================
+group            planned   run final19 (1,400 MHz)           run final18 (1,500 MHz)
+===============  ========  ================================  ================================
+buffer           -60 ps    -54.1 ps, worst sink 9.6 ps off   -52.9 ps, worst sink 11.3 ps off
+histogram        -60 ps    -58.1 ps, worst sink 5.5 ps off   -59.9 ps, worst sink 5.9 ps off
+decision carry   +40 ps    +39.7 ps, worst sink 0.4 ps off   +40.8 ps, worst sink 0.9 ps off
+===============  ========  ================================  ================================
 
-Run final9 is the signed-off run of release 1.1, whose clock trees are
-built to an 80 ps transition limit. Its clock script report, at SS on
-sign-off's extracted parasitics and without derates, is::
+Runs final19 and final18 are the signing runs of release 1.4. The clock
+script's report of run final19, at SS on sign-off's extracted parasitics
+and without derates, is::
 
     domain             sinks   min_ps   max_ps  mean_ps  skew_ps
-    core_clk           15323    356.1    377.4    363.3     21.2
-    host_clk             832    357.8    364.5    360.8      6.7
-    cfg_clk              549    358.0    360.4    359.4      2.4
+    core_clk           15324    338.7    357.9    345.1     19.1
+    host_clk             832    346.6    356.8    349.8     10.1
+    cfg_clk              550    345.2    348.9    347.2      3.8
 
     group              sinks   planned  measured worst_off     limit
-    buffer                16     -60.0     -57.3      +5.9        15
-    histogram             32     -60.0     -61.4      -4.5        15
-    decision carry         8     +40.0     +39.5      -0.5        15
+    buffer                16     -60.0     -54.1      +9.6        15
+    histogram             32     -60.0     -58.1      +5.5        15
+    decision carry         8     +40.0     +39.7      -0.4        15
 
-Every group sink is within 6 ps of its schedule. The far output buffer
-macros get a delay cell ahead of their leaf buffers, since a leaf small
-enough to delay them would break the transition limit. The hold-buffer
-report of the same run counts the cells that timing repair added for
-hold::
+Every group sink is within 9.6 ps of its schedule in run final19 and within
+11.3 ps in run final18, inside the 15 ps limit. The far output buffer
+macros (0 to 3 in run final19) get a delay cell ahead of their leaf
+buffers, since a leaf small enough to delay them would break the transition
+limit. The hold-buffer report of run final19 counts the cells that timing
+repair added for hold::
 
-    layout build/flow/6_final.odb: 7693 cells named hold*, 639.0 of 15294.7 um2 of standard cells, 4.18%
-    hold buffers reported by repair in the logs: 7694 (6_cts.log 3144 7_groute.log 4550)
-    PASS hold_buffers: 4.18% of the cell area in hold buffers, limit 7%
+    layout build/flow/6_final.odb: 8381 cells named hold*, 687.4 of 15682.6 um2 of standard cells, 4.38%
+    hold buffers reported by repair in the logs: 8381 (6_cts.log 3463 7_groute.log 4918)
+    PASS hold_buffers: 4.38% of the cell area in hold buffers, limit 7%
 
 At FF the same tree gives the groups smaller offsets, because every delay
-shrinks (run final9: buffer -22.4 ps, histogram -29.4 ps and decision
-carry +32.9 ps against a core_clk mean of 213.0 ps, from ``make
+shrinks (run final19: buffer -18.5 ps, histogram -25.7 ps and decision
+carry +21.0 ps against a core_clk mean of 202.1 ps, from ``make
 clock-insertion``).

@@ -10,10 +10,18 @@ outline, pins, ports, the other clocks and the port budgets are the same
 in both, and so is the testbench, which runs at each grade's period. Up
 to release 1.2 its mutant run left one survivor more at 666 ps (mutant 25),
 and release 1.3 adds the check that catches it at both periods (see the
-verification plan, Mutants that survive). The figures on this page are
-release 1.2's (runs final10 and final11). Release 1.3 adds spare cells,
-a VDD strap beside the notch and a change to the clock trunk, and its
-figures for both grades are in runs/signoff_final14.rst.
+verification plan, Mutants that survive). Release 1.3 also added spare
+cells, a VDD strap beside the notch and a change to the clock trunk.
+Release 1.4 changes the configuration and status transfers and rebuilds
+both grades. Its tree stage adds a second trunk delay cell where the
+earliest register would lie less than 10 ps above the 320 ps bottom of the
+insertion window, and from 1.4 on the 1,400 MHz grade also reads its
+outline and pins from the frozen files, so every grade keeps the pins of
+releases 1.2 and 1.3. The tables and figures on this page are release
+1.2's (runs final10 and final11, as each table names them) and were not
+measured again for later releases. Release 1.4's figures are those of runs final19
+(1,400 MHz) and final18 (1,500 MHz), which the integration notes and
+runs/signoff_final19.rst give.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +49,8 @@ figures for both grades are in runs/signoff_final14.rst.
      - 3.00 mW a 256x64 SRAM, 2.50 mW a register file
      - 3.22 mW and 2.68 mW
    * - release
-     - 1.0, 1.1, 1.2, 1.3
-     - 1.2, 1.3
+     - 1.0, 1.1, 1.2, 1.3, 1.4
+     - 1.2, 1.3, 1.4
 
 How a grade is built
 --------------------
@@ -55,13 +63,13 @@ the crossings' one-period bounds. Each grade is synthesized from the same
 RTL at its own period, so the netlists differ (the 1,500 MHz grade has about
 1.5% more cells).
 
-The 1,500 MHz floorplan keeps the 1,400 MHz grade's outline and pins. The
-outline is frozen in ``flow/settings.tcl``, and every signal pin's box is
-read from ``flow/pins_1400.tcl``, which ``make pins_1400`` writes from the
-1,400 MHz floorplan with ``scripts/pin_places.py``. ``make check_pins``
-compares a grade's floorplan with that file, and the landing checks run it
-on the 1,400 MHz floorplan, so the file cannot drift from the released
-pins. The rest of the flow, its settings and the skew schedule are shared.
+Both grades keep the outline and pins of releases 1.2 and 1.3. The outline
+is frozen in ``flow/settings.tcl``, and every signal pin's box is read from
+``flow/pins_1400.tcl``, which ``make pins_1400`` wrote from the 1,400 MHz
+floorplan of release 1.2 with ``scripts/pin_places.py``. ``make
+check_pins`` compares a grade's floorplan with that file, and the landing
+checks run it on the 1,400 MHz floorplan, so the file cannot drift from the
+released pins. The rest of the flow, its settings and the skew schedule are shared.
 
 Period budget by path class
 ---------------------------
