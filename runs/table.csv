@@ -81,3 +81,8 @@ final16,signoff of the 1400 MHz grade (clean clone of 0c1f638),108619,15801,63.0
 final17,signoff of the 1500 MHz grade (clean clone of 0c1f638),109448,15704,63.4,13.4,0.0,11.6,,drc 0 (sampled); router 0,SIGNOFF PASS: 28 pass; own checks 8 of 9: clock schedule failed (core_clk 316.2 to 334.3 ps at SS); see signoff_final19.rst
 final18,signoff of the 1500 MHz grade (clean clone of b2f9480; release 1.4; same final DEF at 7810c8b),108913,15565,63.4,18.3,0.0,12.4,,drc 0 (sampled; seed 2 also 0); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; own checks 9 of 9; insertion 334.3 to 352.7 ps; hand-off checks 4 of 4 and negatives 5 of 5; see signoff_final19.rst
 final19,signoff of the 1400 MHz grade (clean clone of 7810c8b; release 1.4),108889,15683,63.0,20.1,0.0,12.5,,drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; own checks 9 of 9; insertion 338.7 to 357.9 ps; see signoff_final19.rst
+drc_seed2_final16,signoff run --only drc --seed 2 on run final16's layout,,,,,,,,drc 0 (a second draw of 114 of 570 windows),PASS; layout not released
+drc_seed2_final18,signoff run --only drc --seed 2 on run final18's layout,,,,,,,,drc 0 (a second draw of 114 of 570 windows),PASS in 1252 s; see release_final19.rst
+drc_seed2_final19,signoff run --only drc --seed 2 on run final19's layout,,,,,,,,drc 0 (a second draw of 114 of 570 windows),PASS in 1483 s; see release_final19.rst
+release_final19,signoff run --release on run final19's build (1400 MHz; release 1.4),108889,15683,,20.1,0.0,12.5,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq: 29 pass; record 16 of 16; see release_final19.rst
+ci_968bb4c,landing checks on a clean clone (.ci/run with an empty HOME; beside the 1400 MHz release run),,,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 38 minutes

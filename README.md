@@ -11,14 +11,14 @@ macros, with 1,140 spare cells for metal-only fixes.
 
 <img src="runs/routed_layout.png" alt="Routed layout" width="360">
 
-The routed layout of run final14 (release 1.3, 1,400 MHz), without the
+The routed layout of run final19 (release 1.4, 1,400 MHz), without the
 supply mesh: cell density in grey, macros in blue, the clock nets in white,
 the three scheduled groups in orange (buffer), green (histogram) and
 magenta (decision carry), and the 57 spare cell clusters in cyan frames.
 The notch at the northeast belongs to the acquisition memory controller.
 The drop maps of the same run are `runs/drop_VDD.png` and
 `runs/drop_VSS.png`. The 1,500 MHz grade's layout and drop maps (run
-final15) are `runs/routed_layout_1500.png`, `runs/drop_VDD_1500.png` and
+final18) are `runs/routed_layout_1500.png`, `runs/drop_VDD_1500.png` and
 `runs/drop_VSS_1500.png`.
 
 ## Releases
@@ -32,79 +32,88 @@ checkout, and its record is in `runs/`.
 | 1.1 | 98b8c7f | final9 (`runs/signoff_final9.rst`, `runs/release_final9.rst`) | SIGNOFF PASS, 28 checks; `--release` PASS | pins of the notch corner on their tracks, a gap between back-to-back SRAMs, no router marker in any route, an 80 ps clock-path transition limit in both modes with trees built to it, scan chains that end on no crossing register, and an abstract that reads as an L with the kit's technology LEF unchanged; the outer pins moved with the macros (new pin table) and the core_clk insertion rose by 22 ps; function and RTL as in 1.0 |
 | 1.2 | 5f8ef81 | final11 and final13 (1,400 MHz), final10 and final12 (1,500 MHz) (`runs/signoff_final10.rst`, `runs/release_final12.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the 1,500 MHz grade signed off beside the 1,400 MHz one, with the 1,400 MHz grade's pins and outline; the clock trim trims a level above the leaves where the leaves cannot; hand-off views named by grade; the 1,400 MHz grade's layout is release 1.1's (same final DEF) |
 | 1.3 | d68544b | final14 (1,400 MHz), final15 (1,500 MHz) (`runs/signoff_final14.rst`, `runs/release_final14.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the tapeout base: 57 clusters of spare cells for metal-only fixes, with a listing in the hand-off; a VDD strap at the row ends beside the notch's inner corner; clock gates counted at their registers when the trunk is split, and the trunk's delay cell left out where the tree is late by itself (1,400 MHz insertion about 25 ps earlier); a bench check that catches mutant 25 at both periods; function, RTL, pins, outline, macros and groups as in 1.2 |
+| 1.4 | 7810c8b | final19 (1,400 MHz), final18 (1,500 MHz) (`runs/signoff_final19.rst`, `runs/release_final19.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for the 1,400 MHz grade | the configuration transfer repaired: an acknowledged command always stands in record control, which holds the next record until it has taken effect, configuration never waits behind a command, COUNTER_CLEAR counts from its acknowledge, and the core takes the holding register only while its synchronized request is high; the status snapshot runs through a core reset; a bench run that fails on 1.3's RTL for each case; a second trunk delay cell where the tree would start under 320 ps; the 1,400 MHz grade holds the frozen pin file as the 1,500 MHz grade does; pins, outline, macros and groups as in 1.3 |
 
-## Release 1.3
+## Release 1.4
 
-Version 1.3 is the tapeout base, released from commit d68544b with both
-speed grades. Run final14 is `make signoff SIGNOFF_RECORD=--record` of the
-1,400 MHz grade from an empty build folder on a clean clone of that commit:
-**SIGNOFF PASS**, 28 checks and none open, our own checks 9 of 9. Run final15 is `make signoff GRADE=1500 SIGNOFF_RECORD=--record` on
-a clean clone of commit d866729: **SIGNOFF PASS**, 28 checks and none open, our own checks 9 of 9. The one change between the two
-commits moves the host_clk and cfg_clk return buffers to their pins where
-the tree's root lies far from the pin, which applies to the 1,400 MHz
-cfg_clk only; the 1,500 MHz flow at d68544b wrote the same final DEF as
-run final15 (sha256 a81e6c40...). `signoff run --release` then ran on each
-build, and a second draw of the sampled DRC deck (`--seed 2`): both
-`--release` runs gave SIGNOFF PASS with 29 checks (record 16 of 16), and
-both draws passed.
-`signoff/pending` is empty. `runs/signoff_final14.rst` has the report
-lines, the before-and-after table against release 1.2 and the causes and
-fixes, with the runs that failed on the way, `runs/release_final14.rst` the
-release runs, and `runs/signoff.csv` both grades' recorded figures.
-Function, RTL, pins, outline, macros and the skew schedule's groups are
-release 1.2's. The commits after d68544b add documents, run records and
-pictures; none of them changes what the flow or sign-off reads.
+Version 1.4 repairs the configuration and status transfers, released from
+commit 7810c8b with both speed grades. Run final19 is `make signoff
+SIGNOFF_RECORD=--record` of the 1,400 MHz grade from an empty build
+folder on a clean clone of that commit: **SIGNOFF PASS**, 28 checks and
+none open, our own checks 9 of 9. Run final18 is `make signoff GRADE=1500
+SIGNOFF_RECORD=--record` on a clean clone of commit b2f9480: **SIGNOFF
+PASS**, 28 checks and none open, our own checks 9 of 9. The one change
+between the two commits holds the 1,400 MHz grade's pins, and the
+1,500 MHz flow at 7810c8b wrote the same final DEF as run final18 (sha256
+3f3f5c2a...). `signoff run --release` then ran on run final19's build:
+SIGNOFF PASS with 29 checks (record 16 of 16), and a second draw of the
+sampled DRC deck (`--seed 2`) passed on both layouts
+(`runs/release_final19.rst`). The 1,500 MHz grade's release run had not
+ended when these records were written. A chip balanced to release 1.3 must
+move its taps later (integration notes, Insertion delay). The commits after
+7810c8b change documents, records and pictures only, and a trial of the
+landing checks on a clean clone of 968bb4c passed 16 of 16 steps in 38
+minutes. `signoff/pending` is empty.
+`runs/signoff_final19.rst` has the defects, the fix, the bench's evidence
+on release 1.3's RTL, the report lines, the before-and-after table against
+release 1.3 and the runs that failed on the way, and `runs/signoff.csv`
+both grades' recorded figures. Pins, outline, macros and the skew
+schedule's groups are release 1.3's. No ECO or metal-only patch was
+written for this change: the RTL change went through a new layout of both
+grades, so the tree holds no ECO script that the layout no longer needs.
 
 What changed:
 
-- Spare cells for metal-only fixes: a flow stage after placement
-  (`flow/4_spares.tcl`) puts 57 clusters of 20 spare cells (four scan
-  registers, AO22, AND2, OR2, NAND2, NOR2, INV, AO222, XOR2 and BUFx4,
-  1,140 cells, 174.5 um2) with 228 tie cells on a 22.68 um grid over the
-  rows, inputs tied low, outputs open. Every register lies within 22.5 um
-  of a complete cluster (reach 36 um, derived in the floorplan document). The hand-off carries the listing,
-  generated and checked by `scripts/spare_cells.py`; the floorplan
-  document (spare cells) and the integration notes say how a fix is
-  planned from it.
-- The grid gives VDD a strap at the row ends beside the notch's inner
-  corner, as VSS has, which took the 1,500 MHz VDD peak there from
-  13.61 mV to 3.96 mV (1.94% to 0.57%) in the 8 um bin of the old peak, which is no longer a local maximum of the drop map.
-- The 1,400 MHz core_clk tree: clock gates count at the centre of their
-  registers when the trunk is split, and the trunk's delay cell comes out
-  where the tree builder already made the tree late. The latest
-  unscheduled sink moved from 377.4 to 350.1 ps at SS. A chip balanced
-  to release 1.2 must move its core_clk taps with the mean (integration
-  notes, Insertion delay).
-- Two fixes of the clock trim and tree stages found on the way: the trim
-  routes again whenever a net has lost its wires, and the cfg_clk return
-  buffer stands at its pin when the tree's root lies far from it.
-- The bench's `idle_commands` run reads the settled status at three
-  core_clk phases of the status snapshot, which catches mutant 25 at both
-  periods.
+- The configuration transfer (`rtl/config_transfer.sv`,
+  `rtl/record_control.sv`): a COMMAND write is acknowledged only once the
+  core has taken the command, and record control, which queues one command
+  behind the running one, holds the next record while a start, a restart,
+  or a stop with counting on, has not taken effect. A configuration-only
+  transfer never waits, so configuration written behind a waiting command
+  reaches the core at once. COUNTER_CLEAR zeroes the counts as the core
+  takes it. The core takes the holding register only while its
+  synchronized request is high, so a cfg reset can no longer let it sample
+  the register while the cfg side reloads it.
+- The status transfer (`rtl/status_transfer.sv`) is reset by the cfg reset
+  on both sides and runs on through a core reset, so STATUS shows
+  CORE_READY clear and RECORD_COUNT zero within 2 us of a core reset.
+- The bench's new run `command_transfer` covers each case. Each of its four
+  parts failed on release 1.3's RTL and passes now, and a checker on the
+  transfer's handshake runs in `tb/run_bench.sh`.
+- The specification, interface specification and integration notes say
+  which record sees a write (70 ns after `reg_ack`), and close fourteen
+  points that a reader had to guess, among them the DROPPED_COUNT windows
+  around resets, the clock range and the resets' effects on waiting
+  commands.
+- The tree stage adds a second trunk delay cell where the earliest
+  register would lie less than 10 ps above 320 ps, which the 1,500 MHz
+  tree of run final17 missed by 3.8 ps. Both grades take the frozen pin
+  file, since the 1,400 MHz floorplan had placed its pins afresh for the
+  new netlist in run final16.
 
-| target | specification | 1,400 MHz, run final14 | 1,500 MHz, run final15 | state |
+| target | specification | 1,400 MHz, run final19 | 1,500 MHz, run final18 | state |
 |---|---|---|---|---|
-| core_clk period at SS, 5% OCV, func | 714 ps / 666 ps | setup slack +46.7 ps | setup slack +20.9 ps | met |
-| hold at FF, both modes | 0 ps | +12.4 ps | +12.2 ps | met |
+| core_clk period at SS, 5% OCV, func | 714 ps / 666 ps | setup slack +20.1 ps | setup slack +18.3 ps | met |
+| hold at FF, both modes | 0 ps | +12.5 ps | +12.4 ps | met |
 | throughput | 512 cycles a record | 512 (22.4 GBd) | 512 (24.0 GBd) | met |
-| size | about 80,000 cells | 91,708 synthesized, 109,028 routed (107,660 without spares) | 93,114 synthesized, 109,151 routed (107,783 without spares) | inside the accepted range |
-| starting utilization of the L | 63% | 63.0% | 63.3% | met |
+| size | about 80,000 cells | 91,392 synthesized, 108,889 routed (107,521 without spares) | 93,387 synthesized, 108,913 routed (107,545 without spares) | inside the accepted range |
+| starting utilization of the L | 63% | 63.0% | 63.4% | met |
 | die area (goal fixed at RTL freeze) | at most 55,171 um2 | 55,171 um2 | 55,171 um2 | met |
-| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 330.3 to 350.1 ps, mean 338.9 ps | 330.5 to 349.9 ps, mean 338.5 ps | met |
-| unscheduled skew within a domain | 60 ps | core 19.9, host 5.1, cfg 4.3 ps | core 19.5, host 6.5, cfg 3.5 ps | met |
-| scheduled groups within 15 ps | 15 ps | buffer 10.5, histogram 8.6, carry 0.3 ps | buffer 6.6, histogram 8.0, carry 1.1 ps | met |
-| hold buffers at FF | under 7% of cell area | 4.19% | 3.98% | met |
-| SLVT share | at most 32% | 19.9% | 17.9% | met |
-| clock-path transition, both modes (our limit, `constraints/`) | 80 ps | 78.3 ps at SS, 67.0 ps at FF | 74.9 ps at SS, 67.5 ps at FF | met |
+| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 338.7 to 357.9 ps, mean 345.1 ps | 334.3 to 352.7 ps, mean 343.4 ps | met |
+| unscheduled skew within a domain | 60 ps | core 19.1, host 10.1, cfg 3.8 ps | core 18.4, host 9.9, cfg 4.1 ps | met |
+| scheduled groups within 15 ps | 15 ps | buffer 9.6, histogram 5.5, carry 0.4 ps | buffer 11.3, histogram 5.9, carry 0.9 ps | met |
+| hold buffers at FF | under 7% of cell area | 4.38% | 3.86% | met |
+| SLVT share | at most 32% | 16.4% | 7.7% | met |
+| clock-path transition, both modes (our limit, `constraints/`) | 80 ps | 74.7 ps at SS, 67.2 ps at FF | 75.0 ps at SS, 67.5 ps at FF | met |
 | port budgets and skew at port registers | as the specification | clocks 16 of 16 | clocks 16 of 16 | met |
 | slew, capacitance, port buffers | Liberty and SDC | 13 of 13 | 13 of 13 | met |
 | router markers (full, trim and ECO routes), LVS | none | 0 in every route; lvs passes | 0 in every route; lvs passes | met |
 | DRC | no marker | 0 (sampled windows, two draws) | 0 (sampled windows, two draws) | met |
-| static IR drop at the assumed bumps | 2% per rail | 1.28% VDD, 1.53% VSS | 1.43% VDD, 1.61% VSS (macro power scaled with the clock) | met |
+| static IR drop at the assumed bumps | 2% per rail | 1.66% VDD, 1.52% VSS | 1.57% VDD, 1.60% VSS (macro power scaled with the clock) | met |
 | equivalence, structure, crossings, gatesim on the final netlist | pass | pass | pass | met |
 | nothing in the notch after routing | none | none | none | met |
-| spare cells: every register within reach of a complete cluster (our plan, floorplan document) | 36 um | 57 clusters, largest distance 22.40 um | 57 clusters, largest distance 22.45 um | met |
-| power at the workload (TT) | none set | 267.0 mW, 212.4 mW in the macros | 283.7 mW, 226.1 mW in the macros | recorded |
+| spare cells: every register within reach of a complete cluster (our plan, floorplan document) | 36 um | 57 clusters, largest distance 22.51 um | 57 clusters, largest distance 22.35 um | met |
+| power at the workload (TT) | none set | 266.0 mW, 211.6 mW in the macros | 280.6 mW, 225.2 mW in the macros | recorded |
 
 The hand-off views of both runs were built ahead of their sign-off command
 and read back by `make handoff-checks`, 4 of 4 for each grade (the spare
@@ -117,8 +126,11 @@ has read.
 RTL freeze: the RTL was frozen at commit ef33c83. One change followed, at
 commit c58ae5b, whose reason is the failing directed run `reset_overlap`
 (a host reset 20 ns after a core reset cleared DROPPED_COUNT). Release 1.3
-changes the testbench only (the status check of `idle_commands`). Bench,
-coverage and mutants pass on both grades (runs final14 and final15).
+changed the testbench only (the status check of `idle_commands`). Release
+1.4 changes the configuration and status transfers and record control
+(commit ef0e995), for the five cases that the bench's `command_transfer`
+run shows failing on release 1.3's RTL. Bench, coverage and mutants pass
+on both grades (runs final19 and final18).
 
 ## Checking the design
 
@@ -132,7 +144,7 @@ runs, each as a step that passes or fails:
   the same for the 1,500 MHz grade, with the bench at its period;
 - the flow at full size through placement and the spare cells,
   `signoff run --early` on the placed DEF (constraints and taps), `make check_pins` (the floorplan's
-  pins against `flow/pins_1400.tcl`, which every other grade takes) and
+  pins against `flow/pins_1400.tcl`, which every grade takes) and
   `make check_floorplan`, each with its negative cases, which hold the
   placed design and the flow's settings to the floorplan and scan targets;
 - `make power-sources-check`: the feed points of the assumed bump array in
@@ -192,10 +204,9 @@ hierarchy does not apply.
 ### Speed grades
 
 The block is built in two speed grades that differ only in the core_clk
-period: the 1,400 MHz grade (714 ps) and the 1,500 MHz grade (666 ps),
-which keeps the 1,400 MHz outline and takes its pins from
-`flow/pins_1400.tcl` (written by `make pins_1400` from the 1,400 MHz
-floorplan). `doc/speed_grades.rst` gives what differs. The period stands in
+period: the 1,400 MHz grade (714 ps) and the 1,500 MHz grade (666 ps).
+Both keep the frozen outline and take their pins from `flow/pins_1400.tcl`
+(written by `make pins_1400` from the 1,400 MHz floorplan of release 1.2). `doc/speed_grades.rst` gives what differs. The period stands in
 `constraints/grade_1400.sdc` and `constraints/grade_1500.sdc`.
 `constraints/func.sdc` reads the one that `GRADE` names, and
 `make design.json` writes each grade's design file from it. Every target
