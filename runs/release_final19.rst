@@ -19,8 +19,13 @@ DRC draw of the same layout and a landing-check trial)::
 
 Every check passed again with run final19's figures.
 
-The 1,500 MHz grade's release run started at 16:59 UTC on run final18's
-build and had not ended when this record was written.
+The 1,500 MHz grade (16:59 to 17:37 UTC)::
+
+    PASS  record       16 of 16 items passed
+    figures: bench_cycles_per_record=512 synth_cells=93387 die_area_um2=55171 core_area_um2=41077 cell_area_um2=15565 wire_length_um=7.4222e+05 power_mw=280.56 period_ns=0.666 setup_slack_ns=0.018283 hold_slack_ns=0.012351 timed_endpoints=89204 exceptions=25 excepted_endpoints=7105 max_delays_ns=15.666
+    SIGNOFF PASS greipaldin_eq_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed again with run final18's figures.
 
 Second DRC draws
 ----------------

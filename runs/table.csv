@@ -86,3 +86,4 @@ drc_seed2_final18,signoff run --only drc --seed 2 on run final18's layout,,,,,,,
 drc_seed2_final19,signoff run --only drc --seed 2 on run final19's layout,,,,,,,,drc 0 (a second draw of 114 of 570 windows),PASS in 1483 s; see release_final19.rst
 release_final19,signoff run --release on run final19's build (1400 MHz; release 1.4),108889,15683,,20.1,0.0,12.5,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq: 29 pass; record 16 of 16; see release_final19.rst
 ci_968bb4c,landing checks on a clean clone (.ci/run with an empty HOME; beside the 1400 MHz release run),,,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 38 minutes
+release_final18,signoff run --release on run final18's build (1500 MHz; release 1.4),108913,15565,,18.3,0.0,12.4,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq_1500: 29 pass; record 16 of 16; see release_final19.rst

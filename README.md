@@ -32,7 +32,7 @@ checkout, and its record is in `runs/`.
 | 1.1 | 98b8c7f | final9 (`runs/signoff_final9.rst`, `runs/release_final9.rst`) | SIGNOFF PASS, 28 checks; `--release` PASS | pins of the notch corner on their tracks, a gap between back-to-back SRAMs, no router marker in any route, an 80 ps clock-path transition limit in both modes with trees built to it, scan chains that end on no crossing register, and an abstract that reads as an L with the kit's technology LEF unchanged; the outer pins moved with the macros (new pin table) and the core_clk insertion rose by 22 ps; function and RTL as in 1.0 |
 | 1.2 | 5f8ef81 | final11 and final13 (1,400 MHz), final10 and final12 (1,500 MHz) (`runs/signoff_final10.rst`, `runs/release_final12.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the 1,500 MHz grade signed off beside the 1,400 MHz one, with the 1,400 MHz grade's pins and outline; the clock trim trims a level above the leaves where the leaves cannot; hand-off views named by grade; the 1,400 MHz grade's layout is release 1.1's (same final DEF) |
 | 1.3 | d68544b | final14 (1,400 MHz), final15 (1,500 MHz) (`runs/signoff_final14.rst`, `runs/release_final14.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the tapeout base: 57 clusters of spare cells for metal-only fixes, with a listing in the hand-off; a VDD strap at the row ends beside the notch's inner corner; clock gates counted at their registers when the trunk is split, and the trunk's delay cell left out where the tree is late by itself (1,400 MHz insertion about 25 ps earlier); a bench check that catches mutant 25 at both periods; function, RTL, pins, outline, macros and groups as in 1.2 |
-| 1.4 | 7810c8b | final19 (1,400 MHz), final18 (1,500 MHz) (`runs/signoff_final19.rst`, `runs/release_final19.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for the 1,400 MHz grade | the configuration transfer repaired: an acknowledged command always stands in record control, which holds the next record until it has taken effect, configuration never waits behind a command, COUNTER_CLEAR counts from its acknowledge, and the core takes the holding register only while its synchronized request is high; the status snapshot runs through a core reset; a bench run that fails on 1.3's RTL for each case; a second trunk delay cell where the tree would start under 320 ps; the 1,400 MHz grade holds the frozen pin file as the 1,500 MHz grade does; pins, outline, macros and groups as in 1.3 |
+| 1.4 | 7810c8b | final19 (1,400 MHz), final18 (1,500 MHz) (`runs/signoff_final19.rst`, `runs/release_final19.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the configuration transfer repaired: an acknowledged command always stands in record control, which holds the next record until it has taken effect, configuration never waits behind a command, COUNTER_CLEAR counts from its acknowledge, and the core takes the holding register only while its synchronized request is high; the status snapshot runs through a core reset; a bench run that fails on 1.3's RTL for each case; a second trunk delay cell where the tree would start under 320 ps; the 1,400 MHz grade holds the frozen pin file as the 1,500 MHz grade does; pins, outline, macros and groups as in 1.3 |
 
 ## Release 1.4
 
@@ -45,11 +45,10 @@ SIGNOFF_RECORD=--record` on a clean clone of commit b2f9480: **SIGNOFF
 PASS**, 28 checks and none open, our own checks 9 of 9. The one change
 between the two commits holds the 1,400 MHz grade's pins, and the
 1,500 MHz flow at 7810c8b wrote the same final DEF as run final18 (sha256
-3f3f5c2a...). `signoff run --release` then ran on run final19's build:
-SIGNOFF PASS with 29 checks (record 16 of 16), and a second draw of the
-sampled DRC deck (`--seed 2`) passed on both layouts
-(`runs/release_final19.rst`). The 1,500 MHz grade's release run had not
-ended when these records were written. A chip balanced to release 1.3 must
+3f3f5c2a...). `signoff run --release` then ran on each build, and a second draw of the
+sampled DRC deck (`--seed 2`) on each layout: both release runs gave
+SIGNOFF PASS with 29 checks (record 16 of 16), and both draws passed
+(`runs/release_final19.rst`). A chip balanced to release 1.3 must
 move its taps later (integration notes, Insertion delay). The commits after
 7810c8b change documents, records and pictures only, and a trial of the
 landing checks on a clean clone of 968bb4c passed 16 of 16 steps in 38
