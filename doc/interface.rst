@@ -215,15 +215,22 @@ core_rst_n     Every stored sample and record in progress is dropped, the
                histograms are cleared (128 cycles). A readout packet that
                has started on the host side is completed with filler beats
                (``tuser`` 3), and one that has not started is dropped. A
-               packet that the host side starts in the first 7 host_clk
-               cycles after core_rst_n falls counts as started. The
-               readout FIFO returns to empty on both sides. Commands that
-               have not taken effect are dropped. A COMMAND write
-               acknowledged after core_rst_n falls may be carried out or
-               dropped, unless it was requested after core_rst_n rose, and
-               it is acknowledged either way. The configuration transfer
-               then sends the register file's whole configuration, and
-               ``sample_ready`` stays low until it has arrived.
+               packet counts as started once the host side has taken its
+               first beat from the readout FIFO, which it can do on the
+               first 7 host_clk edges after core_rst_n falls. That beat
+               then waits behind at most two beats of the packet before
+               it, in the host side's skid buffer and output stage, and is
+               shown by the second host_clk edge with ``readout_tready``
+               high after it was taken. It thus reaches the pins within 9
+               host_clk cycles of the fall while ``readout_tready`` stays
+               high, and later when it is low. The readout FIFO returns to
+               empty on both sides. Commands that have not taken effect are
+               dropped. A COMMAND write acknowledged after core_rst_n
+               falls may be carried out or dropped, unless it was requested
+               after core_rst_n rose, and it is acknowledged either way.
+               The configuration transfer then sends the register file's
+               whole configuration, and ``sample_ready`` stays low until it
+               has arrived.
 host_rst_n     ``readout_tvalid`` falls. The packet being read out and any
                packet in the FIFO are dropped and counted in DROPPED_COUNT.
                These are the oldest packets not yet delivered. Every later
