@@ -277,12 +277,17 @@ The core takes the configuration holding register once for each rise of the
 request, and only while its synchronized request is high. A request that
 falls before delivery was cut by a cfg reset, and the transfer is dropped
 whole. A transfer that carries a command is taken only when record control
-has room for the command, and one without a command is taken at once. After
-a core reset the core treats a request that is still high as new and drops
-the command in it. The cfg side reloads the holding register only after the
+has room for the command, and one without a command is taken at once.
+Configuration that waits to be sent, whether it was written, follows a cfg
+reset or was asked for by the core after its reset, goes in a transfer of
+its own ahead of any command, so it never waits behind one. After a core
+reset the core treats a request that is still high as new and drops the
+command in it. The cfg side reloads the holding register only after the
 acknowledge has fallen, or after a cfg reset once a guard of four cfg_clk
-cycles has run out, so that the core has seen the request fall. After a
-reset of either side the configuration transfer sends the complete
+cycles has run out, so that the core has seen the request fall. Once the
+acknowledge of a transfer with a command has been seen, the cfg side loads
+that command no more, even when a core reset has cut the acknowledge short.
+After a reset of either side the configuration transfer sends the complete
 configuration and repeats no command, so the core's copy always equals the
 register file.
 

@@ -1,9 +1,12 @@
 // Configuration and commands from cfg_clk to core_clk. The cfg side loads a
 // holding register only while the four-phase handshake is idle and raises the
 // request. The core side takes the holding register while the synchronized
-// request is high and acknowledges. A transfer that carries a command waits
-// until record control has room for it, and the COMMAND write is acknowledged
-// only once the core has taken it.
+// request is high and acknowledges. Configuration that is waiting to be sent
+// always goes in a transfer of its own, ahead of any command, so it never
+// waits behind one. A transfer that carries a command waits until record
+// control has room for it, and the COMMAND write is acknowledged only once
+// the core has taken it. A command that the core has taken is not loaded
+// again, whatever a reset of either side does to the handshake.
 
 module config_transfer
   import greipaldin_eq_pkg::*;
@@ -39,6 +42,8 @@ module config_transfer
   logic configuration_needed_sync;
   logic send_pending;
   logic carrying_command;
+  logic command_waiting;
+  logic load_command;
   logic load;
   logic [$clog2(RESET_GUARD_CYCLES + 1)-1:0] guard;
 
@@ -58,10 +63,17 @@ module config_transfer
     .q     (configuration_needed_sync)
   );
 
+  // command_taken stays high from the acknowledge of the transfer that carried
+  // the command until the register file has cleared command_request, so a
+  // short acknowledge cut by a core reset cannot load the command again.
+  assign command_waiting = command_request && !command_taken;
+
   // A cfg reset cuts the request, and the core goes on taking the holding
   // register until it has seen the request fall. Loading waits a few cycles
-  // after the reset so that the core sees it first.
-  assign load = request == 1'b0 && !acknowledge_sync && guard == '0 && (send_pending || command_request);
+  // after the reset so that the core sees it first. Pending configuration is
+  // loaded before a command, without it.
+  assign load         = request == 1'b0 && !acknowledge_sync && guard == '0 && (send_pending || command_waiting);
+  assign load_command = command_waiting && !send_pending;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
@@ -73,10 +85,10 @@ module config_transfer
     end else begin
       if (guard != '0) guard <= guard - 1'b1;
       send_pending  <= config_written | configuration_needed_sync | (send_pending & ~load);
-      command_taken <= request & acknowledge_sync & carrying_command;
+      command_taken <= (request & acknowledge_sync & carrying_command) | (command_taken & command_request);
       if (load) begin
         request          <= 1'b1;
-        carrying_command <= command_request;
+        carrying_command <= load_command;
       end else if (request && acknowledge_sync) begin
         request          <= 1'b0;
         carrying_command <= 1'b0;
@@ -87,7 +99,7 @@ module config_transfer
   always_ff @(posedge cfg_clk)
     if (load) begin
       holding_config  <= register_config;
-      holding_command <= command_request ? command : '0;
+      holding_command <= load_command ? command : '0;
     end
 
   // core side
