@@ -80,7 +80,7 @@
    "+test=wide_values +seed=9",
    "+test=idle_commands +seed=10",
    "+test=reset_overlap +seed=11 +watchdog_us=200",
-   "+test=command_transfer +seed=12 +watchdog_us=200"
+   "+test=command_transfer +seed=12 +watchdog_us=500"
   ],
   "timescale": "1ns/1ps"
  },

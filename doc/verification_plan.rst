@@ -14,9 +14,12 @@ The bench's own script also arms a checker on the configuration transfer.
 It fails a run when the core takes the holding register while its
 synchronized request is low, or within one core_clk period of a load on
 the cfg side. Such a capture can mix old and new bits in silicon but shows
-nothing at the ports of a simulation without delays. The checker reads
-names inside the RTL, so it is compiled only with ``INTERNAL_CHECKS``
-defined and is left out of the netlist simulations.
+nothing at the ports of a simulation without delays. It also fails a run
+when record control is handed the command of one COMMAND write twice. The
+handovers are counted from the write's request to the next COMMAND write,
+because a repeat can come just after ``reg_ack``. The checker reads names
+inside the RTL, so it is compiled only with ``INTERNAL_CHECKS`` defined and
+is left out of the netlist simulations.
 
 The sample source is a model of the acquisition memory controller. It
 sends records of PAM4 symbols through a simple channel, and after a core
@@ -28,10 +31,11 @@ Runs
 
 Each run is selected by name and takes a seed. The review items are those
 of the Greipaldin-EQ design review. Sign-off takes at most twelve runs, so
-``command_transfer`` runs four parts in turn, and each part can also be
+``command_transfer`` runs six parts in turn, and each part can also be
 selected alone by its own name (``waiting_commands``,
-``config_behind_command``, ``cfg_reset_in_command`` and
-``status_in_core_reset``).
+``config_behind_command``, ``cfg_reset_in_command``,
+``status_in_core_reset``, ``reset_default_behind_command`` and
+``core_reset_in_command``).
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +109,14 @@ selected alone by its own name (``waiting_commands``,
        a stalled dump must reach the next record. A cfg reset cuts a
        COMMAND write that waits for ``reg_ack`` behind a stalled dump, and
        the status read 2 us into a 4 us core reset must show CORE_READY
-       clear and RECORD_COUNT zero.
+       clear and RECORD_COUNT zero. After a cfg reset with a clear waiting
+       behind a stalled dump, a COMMAND write requested on each of the seven
+       cfg_clk edges from the rise of ``cfg_rst_n`` on waits for
+       ``reg_ack``, and the record stored meanwhile must be processed with
+       the default configuration. A core reset of 4, 8 and 12 core_clk
+       cycles is swept in 2.5 ns steps from 20 to 70 ns after ``reg_req``
+       of a HIST_DUMP write rises. Each write must give one dump packet at most,
+       with the counts from before the reset or the cleared ones.
      - S1, S2
 
 Every run must pass on the RTL and on the synthesized and routed netlists.

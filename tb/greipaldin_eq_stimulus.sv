@@ -106,11 +106,13 @@ package greipaldin_eq_stimulus;
   // A readout packet that the bench waits for. After a host reset it may be
   // dropped, and after a core reset it may be dropped or cut short by filler.
   // A drop of a packet that was waiting when core and host resets overlapped
-  // counts nowhere, because that overlap clears DROPPED_COUNT.
+  // counts nowhere, because that overlap clears DROPPED_COUNT. A packet that
+  // may come with either of two contents keeps the second in alternative.
   class expected_packet;
     int kind;
     string name;
     bit [255:0] beats [];
+    bit [255:0] alternative [];
     bit host_droppable;
     bit core_cuttable;
     bit count_cleared;

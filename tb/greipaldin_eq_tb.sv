@@ -147,6 +147,35 @@ module greipaldin_eq_tb;
         error($sformatf("the core took the configuration holding register %0.3f ns after a load",
                         $realtime - last_load_time));
     end
+
+  // Record control may get the command of one COMMAND write once at most.
+  // Deliveries are counted from the write's request until the next COMMAND
+  // write, because a repeat can follow shortly after reg_ack.
+  int        command_deliveries;
+  bit        command_written;
+  bit [31:0] command_bits;
+  logic      request_seen_high;
+
+  initial begin
+    command_deliveries = 0;
+    command_written = 0;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (reg_req === 1'b1 && request_seen_high !== 1'b1 && reg_write === 1'b1 && reg_addr == 16'(ADDR_COMMAND)) begin
+      command_written = 1;
+      command_deliveries = 0;
+      command_bits = reg_wdata;
+    end
+    request_seen_high = reg_req;
+  end
+
+  always @(posedge core_clk)
+    if (checks_armed && command_written && dut.u_config_transfer.core_command_valid === 1'b1) begin
+      command_deliveries++;
+      if (command_deliveries == 2)
+        error($sformatf("record control got the command of one COMMAND write twice (bits %h)", command_bits));
+    end
 `endif
 
   function automatic void error(string message);
@@ -293,16 +322,23 @@ module greipaldin_eq_tb;
   int          dropped_uncertain;
   realtime     last_readout_time;
   longint      readout_beats_moved;
+  int          dump_packets;
+  int          dump_packets_allowed;
+
+  function automatic bit beats_match(bit [255:0] beats []);
+    if (beats.size() != received.size()) return 0;
+    for (int r = 0; r < received.size(); r++) begin
+      if (filler_from >= 0 && r >= filler_from) break;
+      if (received[r] !== beats[r]) return 0;
+    end
+    return 1;
+  endfunction
 
   function automatic bit packet_matches(expected_packet head);
     if (head.kind != received_kind) return 0;
-    if (head.beats.size() != received.size()) return 0;
     if (filler_from >= 0 && !head.core_cuttable) return 0;
-    for (int r = 0; r < received.size(); r++) begin
-      if (filler_from >= 0 && r >= filler_from) break;
-      if (received[r] !== head.beats[r]) return 0;
-    end
-    return 1;
+    if (beats_match(head.beats)) return 1;
+    return head.alternative.size() != 0 && beats_match(head.alternative);
   endfunction
 
   function automatic void report_mismatch(expected_packet head);
@@ -369,6 +405,12 @@ module greipaldin_eq_tb;
         if (readout_tuser == 2'd3 && filler_from < 0) filler_from = received.size();
         received.push_back(readout_tdata);
         if (readout_tlast === 1'b1) begin
+          if (received_kind == KIND_HISTOGRAM) begin
+            dump_packets++;
+            if (dump_packets > dump_packets_allowed)
+              error($sformatf("%0d dump packets arrived for one COMMAND write of HIST_DUMP",
+                              dump_packets - dump_packets_allowed + 1));
+          end
           match_packet();
           receiving = 0;
         end
@@ -461,9 +503,9 @@ module greipaldin_eq_tb;
   // A COMMAND write that a cfg reset may cut off. The model takes the
   // command only once reg_ack has come, so a dump among its bits must not be
   // able to reach the readout before the write completes.
-  task automatic try_command(bit [31:0] bits, output bit completed);
+  task automatic try_command(bit [31:0] bits, output bit completed, input bit at_edge = 0);
     bit [31:0] unused;
-    register_access(1, ADDR_COMMAND, bits, unused, completed);
+    register_access(1, ADDR_COMMAND, bits, unused, completed, at_edge);
     if (completed && model.command(bits)) expect_dump_packet();
   endtask
 
@@ -1629,12 +1671,154 @@ module greipaldin_eq_tb;
     check_status();
   endtask
 
+  // A cfg reset while a clear waits behind a stalled dump, then a COMMAND
+  // write that waits for reg_ack behind the clear. The record stored in the
+  // wait must be processed with the default configuration. The write is
+  // requested on the given cfg_clk edge after cfg_rst_n rises (0 is the edge
+  // of the rise). The record's last sample is accepted record_ns and
+  // readout_tready rises ready_ns after the rise.
+  task automatic default_behind_command(int request_edge, real record_ns, real ready_ns);
+    bit completed;
+    int stored;
+    int ended;
+    realtime released;
+
+    write_register(ADDR_ADAPT, 32'h0007_0444);
+    write_register(ADDR_CTLE, 32'h0000_1840);
+    issue_command(CMD_ADAPT_RESTART);
+    tready_hold_low = 1;
+    issue_command(CMD_HIST_DUMP);
+    issue_command(CMD_HIST_CLEAR);
+
+    pulse_cfg_reset();
+    released = $realtime;
+    stored = records_stored;
+    ended = records_completed;
+    fork
+      begin
+        if (request_edge > 0) repeat (request_edge - 1) @(posedge cfg_clk);
+        try_command(CMD_HIST_START, completed, request_edge == 0);
+        if (!completed) error("the COMMAND write after the cfg reset was never acknowledged");
+        if (records_completed == ended)
+          error("the COMMAND write was acknowledged before the record ended, so the test proves nothing");
+      end
+      begin
+        #(record_ns - BLOCKS * core_period);
+        queue_channel_records(1);
+        wait_records_stored(stored + 1);
+        $display("NOTE %t: record stored %0.0f ns after cfg_rst_n rose", $realtime, last_stored_time - released);
+      end
+      begin
+        #(ready_ns);
+        tready_hold_low = 0;
+      end
+    join
+    check_register(ADDR_CTLE, register_reset_value(ADDR_CTLE));
+    check_register(ADDR_ADAPT, register_reset_value(ADDR_ADAPT));
+
+    // the start takes effect with the next record
+    queue_channel_records(1);
+    wait_idle();
+    issue_command(CMD_HIST_STOP | CMD_HIST_DUMP);
+    wait_idle();
+    check_status();
+  endtask
+
+  // The default configuration waits through the reset synchronizer and the
+  // guard, so the COMMAND write is requested on each edge from 0 to 6 after
+  // the reset. Edge 1 keeps the record 2 us and the readout 6 us away.
+  task automatic test_reset_default_behind_command();
+    int first;
+    int last;
+
+    if (!$value$plusargs("first=%d", first)) first = 0;
+    if (!$value$plusargs("last=%d", last)) last = 6;
+    fresh_start();
+    channel.set(48, 12, 28, 4);
+    for (int cycle = first; cycle <= last; cycle++) begin
+      phase = $sformatf("default configuration, COMMAND write on cfg_clk edge %0d after the cfg reset", cycle);
+      if (cycle == 1) default_behind_command(cycle, 2000.0, 6000.0);
+      else default_behind_command(cycle, 1000.0, 2000.0);
+    end
+  endtask
+
+  // A core reset at each point of a COMMAND write's handshake, timed from
+  // the cfg_clk edge on which reg_req rises. The write is acknowledged and
+  // carried out or dropped, so it gives one dump packet at most. The packet
+  // holds the counts from before the reset, or the cleared counts when the
+  // dump is carried out after it.
+  task automatic test_core_reset_in_command();
+    bit [31:0] unused;
+    bit completed;
+    expected_packet dump;
+    real first_ns;
+    real last_ns;
+    real step_ns;
+    real delay;
+    int dumps_before;
+    int steps;
+    int arrived;
+
+    if (!$value$plusargs("first_ns=%f", first_ns)) first_ns = 20.0;
+    if (!$value$plusargs("last_ns=%f", last_ns)) last_ns = 70.0;
+    if (!$value$plusargs("step_ns=%f", step_ns)) step_ns = 2.5;
+
+    phase = "core reset in a COMMAND write";
+    fresh_start();
+    channel.set(48, 12, 28, 4);
+    steps = 0;
+    arrived = 0;
+    for (int length = 4; length <= 12; length += 4)
+      for (int i = 0; first_ns + i * step_ns <= last_ns + 0.001; i++) begin
+        delay = first_ns + i * step_ns;
+        phase = $sformatf("core reset %0.1f ns after a COMMAND request, %0d core cycles long", delay, length);
+
+        // counts that a dump from before the reset shows
+        issue_command(CMD_HIST_START);
+        queue_channel_records(1);
+        wait_idle();
+        issue_command(CMD_HIST_STOP);
+
+        if (!model.command(CMD_HIST_DUMP)) error("the dump was rejected in the model");
+        dump = dump_packet();
+        dump.alternative = new[DUMP_BEATS];
+        expected_queue.push_back(dump);
+        dumps_before = dump_packets;
+        dump_packets_allowed = dump_packets + 1;
+        @(posedge cfg_clk);
+        fork
+          register_access(1, ADDR_COMMAND, CMD_HIST_DUMP, unused, completed, 1);
+          pulse_core_reset(0, delay, length * core_period);
+        join
+        if (!completed) error("the COMMAND write was not acknowledged");
+
+        // a repeated dump would start well within 1 us
+        settle_readout(1000.0);
+        while (receiving || $realtime - last_readout_time < 1000.0) @(posedge host_clk);
+        dump_packets_allowed = 32'h7FFF_FFFF;
+        steps++;
+        arrived += dump_packets - dumps_before;
+        check_status();
+      end
+    $display("NOTE %t: %0d COMMAND writes met a core reset, %0d dump packets arrived", $realtime, steps, arrived);
+
+    phase = "records after the core resets";
+    issue_command(CMD_HIST_START);
+    queue_channel_records(1);
+    wait_idle();
+    issue_command(CMD_HIST_STOP | CMD_HIST_DUMP);
+    wait_idle();
+    check_status();
+  endtask
+
   // every part of the command and configuration transfer in one run
   task automatic test_command_transfer();
     test_waiting_commands();
     test_config_behind_command();
     test_cfg_reset_in_command();
     test_status_in_core_reset();
+    test_reset_default_behind_command();
+    test_core_reset_in_command();
   endtask
 
   // run
@@ -1685,6 +1869,8 @@ module greipaldin_eq_tb;
     dropped_uncertain = 0;
     last_readout_time = 0;
     readout_beats_moved = 0;
+    dump_packets = 0;
+    dump_packets_allowed = 32'h7FFF_FFFF;
     register_busy = 0;
     last_ack_time = 0;
     phase = "reset";
@@ -1693,7 +1879,13 @@ module greipaldin_eq_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.714;
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = (test_name == "transfer_resets") ? 400.0 : 100.0;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us))
+      case (test_name)
+        "transfer_resets": watchdog_us = 400.0;
+        "reset_default_behind_command": watchdog_us = 300.0;
+        "core_reset_in_command", "command_transfer": watchdog_us = 500.0;
+        default: watchdog_us = 100.0;
+      endcase
     model = new();
     random = new(seed);
     timing_random = new(seed * 7919 + 17);
@@ -1763,6 +1955,8 @@ module greipaldin_eq_tb;
       "config_behind_command": test_config_behind_command();
       "cfg_reset_in_command": test_cfg_reset_in_command();
       "status_in_core_reset": test_status_in_core_reset();
+      "reset_default_behind_command": test_reset_default_behind_command();
+      "core_reset_in_command": test_core_reset_in_command();
       "command_transfer": test_command_transfer();
       default: error($sformatf("unknown test %s", test_name));
     endcase
