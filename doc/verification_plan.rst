@@ -144,8 +144,8 @@ Mutants that survive
 
 The mutant check of sign-off 1.6d, run with its default seed on the twelve
 runs above, catches 28 of the 30 mutants drawn over the whole design and
-16 of the 20 drawn in control logic at both core_clk periods (runs final19
-and final18). The bars are 26 and 14. None of the six survivors can be
+16 of the 20 drawn in control logic at both core_clk periods (runs final20
+and final21). The bars are 26 and 14. None of the six survivors can be
 caught by a testbench that judges the ports against the specification.
 Four of them change no port in any cycle as long as every reset keeps the
 minimum length of the interface specification, and two change
