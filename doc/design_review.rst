@@ -8,9 +8,9 @@ plan, also by reading. Nothing was run for either. Every fix went into the
 specification, the interface specification or the floorplan, and no target
 was relaxed. The bench runs that cover them are specified in the
 verification plan. Every bench run named in the last column passes in
-sign-off's bench check of runs final19 and final18, the signing runs of
-release 1.4 (1,400 and 1,500 MHz), and the flow and sign-off figures there
-are from run final19 unless they name another run.
+sign-off's bench check of runs final20 and final21, the signing runs of
+release 1.5 (1,400 and 1,500 MHz), and the flow and sign-off figures there
+are from run final20 unless they name another run.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ are from run final19 unless they name another run.
      - Sign-off's slack and exceptions checks in shift mode (every
        exception matches paths, hold met at FF) and the scan shift
        simulation (``make scan-shift``), which toggles the functional
-       inputs while shifting. Both pass in runs final19 and final18.
+       inputs while shifting. Both pass in runs final20 and final21.
    * - R7
      - The lanes hold about 60,000 cells (about 9,000 um2). Under the
        sample buffer row and beside an output buffer at the west end of the
@@ -99,8 +99,8 @@ are from run final19 unless they name another run.
        the lanes' free area, about 67% of row area). Run final9 ended global
        route with 55 overflows (24 over a register file in the west arm,
        12 at the notch corner, the rest single gcells in the long arm),
-       and runs final19 and final18, with the spare cells in, end
-       detailed route with no marker (runs/signoff_final19.rst).
+       and runs final20 and final21, with the spare cells in, end
+       detailed route with no marker (runs/signoff_final20.rst).
    * - R8
      - Acting on the previous cycle's tready sends a beat twice or loses
        one. Waiting for a registered tready moves one beat every two host
@@ -113,7 +113,7 @@ are from run final19 unless they name another run.
      - ``backpressure`` (protocol checker, random tready), ``workload``
        (cycles per record with tready high), and the placed readout_tready
        paths at SS (+120 ps at placement, and sign-off's slack check on the
-       routed block, which passes in runs final19 and final18).
+       routed block, which passes in runs final20 and final21).
    * - R9
      - The macros draw 88 mW and the logic about 60 to 100 mW at TT, which
        is about 4 W/mm2 over the block and more over the histogram arrays.
@@ -128,8 +128,8 @@ are from run final19 unless they name another run.
        (``signoff/power_sources.toml``). Runs final3 and final4 read 5.25%
        and 3.58% on VDD and 11.77% and 6.29% on VSS. The macro supply
        straps and landing straps of final6 (runs/power_grid.rst) brought it
-       under the target. Run final19 reads 1.66% (VDD) and 1.52% (VSS),
-       and run final18 1.57% and 1.60% at the 1,500 MHz grade's scaled
+       under the target. Run final20 reads 1.28% (VDD) and 1.51% (VSS),
+       and run final21 1.66% and 1.59% at the 1,500 MHz grade's scaled
        macro power, with the VDD strap at the row ends beside the notch
        that release 1.3 added. Closed.
    * - R10
@@ -140,10 +140,10 @@ are from run final19 unless they name another run.
      - The derivation is corrected to about 44,000 um2 of L in a box of
        about 293 x 183 um. The outline is fixed at RTL freeze from the
        synthesized area.
-     - The starting utilization check (63.0% of the L in run final19), the
+     - The starting utilization check (62.8% of the L in run final20), the
        floorplan check ``scripts/check_floorplan`` in CI, and the die area
        goal (55,171 um2), which sign-off's goals check passes in runs
-       final19 and final18.
+       final20 and final21.
    * - S1
      - A clear written while a histogram dump is stalled on the readout
        ran at once and zeroed bins not yet sent. A dump takes at least
@@ -180,8 +180,8 @@ are from run final19 unless they name another run.
        both edges are synchronous before the reset fans out. Their delay is
        counted in the minimum reset length and in the recovery.
      - ``resets`` at the minimum length, and sign-off's crossings check of
-       the reset scheme, which passes on the routed netlists of runs final19
-       and final18.
+       the reset scheme, which passes on the routed netlists of runs final20
+       and final21.
    * - S5
      - The insertion delay had an upper limit only. A tree with a 250 ps
        mean passed it, and the pattern checker's hold at the chip level
@@ -190,8 +190,8 @@ are from run final19 unless they name another run.
      - Unscheduled core_clk sinks must arrive between 320 and 380 ps at SS.
        The clock script checks both limits, and the integration notes give
        the measured mean.
-     - The clock script (``make clock-schedule``), which measured 338.7 to
-       357.9 ps at SS in run final19 and 334.3 to 352.7 ps in run final18.
+     - The clock script (``make clock-schedule``), which measured 324.1 to
+       354.7 ps at SS in run final20 and 321.8 to 346.3 ps in run final21.
 
 Changes of architecture
 -----------------------
@@ -220,5 +220,5 @@ A later change of architecture gets its own entry, reviewed the same way.
        history shrinks to two samples. The arithmetic is unchanged.
      - Every bench run checks the decisions and stored inputs against the
        model, including the first blocks of each record (``workload``,
-       ``wide_values``). Sign-off's bench check passes in runs final19 and
-       final18.
+       ``wide_values``). Sign-off's bench check passes in runs final20 and
+       final21.

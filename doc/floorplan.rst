@@ -56,9 +56,12 @@ Placement of the units
 The lanes are three quarters of the logic, so the long arm is theirs. They
 run west to east in symbol order, which gathers the decision word toward the
 east edge. No fence holds the lanes to that order, and the placer does not
-always keep it: in run final19 lanes 0 to 3 stand near x = 236 um. The sample buffer row lies along the notch's south edge, where
-the samples enter, with the lanes below it. The row stands a few microns off
-that edge, so the sample input registers sit at their pins. The histogram
+always keep it. In run final20 the centres of lanes 0 to 7 lie between
+x = 151 and 175 um, and lanes 8 to 15 follow in reverse order, from lane 15
+at x = 196 um to lanes 8 to 10 at x = 243 to 252 um. The sample buffer row
+lies along the notch's south edge, where the samples enter, with the lanes
+below it. The row stands a few microns off that edge, so the sample input
+registers sit at their pins. The histogram
 arrays follow the lanes that feed them. Updaters 0 and 1 (lanes 0 to 7) and
 their eight macros take the west end of the long arm, and updaters 2 and 3
 with theirs go into the west arm. The output buffer takes the north edge of
@@ -344,39 +347,41 @@ named ``c<column>r<row>`` (``spare_pitch``). Each grid point takes the
 nearest place, within a third of the pitch, where four rows have room for
 the cluster, so points over the macros, the notch and the narrow channels
 get none. The grid covers both arms and the region beside the notch. The
-largest distance from a register to a complete cluster is 22.5 um in run
-final19 (1,400 MHz) and 22.4 um in run final18 (1,500 MHz), well inside the
-reach, and the hand-off's spare check fails beyond 36 um.
+largest distance from a register to a complete cluster is 22.49 um in run
+final20 (1,400 MHz) and 22.54 um in run final21 (1,500 MHz), well inside
+the reach, and the hand-off's spare check fails beyond 36 um.
 
 The spare listing of the hand-off names, for each of these units, the
 complete cluster nearest to the centre of its registers, and the farthest
 of its registers from its own nearest cluster. The decision output
 registers stand in two groups, beside the notch's inner corner and in the
-long arm, so each group has its row. In run final19 (1,400 MHz):
+long arm, so each group has its row. In run final20 (1,400 MHz):
 
-========================================  ========  ==============  ============
-unit                                      cluster   distance, um    farthest
-                                                                    register, um
-========================================  ========  ==============  ============
-register file (register port)             c03r00    14.62           21.91
-configuration transfer                    c04r01    18.44           21.69
-status transfer                           c03r00    18.65           18.99
-readout FIFO                              c03r02    5.18            22.51
-decision outputs, group at the notch      c07r05    10.61           13.50
-decision outputs, group in the long arm   c11r02    9.43            11.36
-lane 0                                    c10r01    6.35            22.35
-lanes 1 to 3                              c10r02    2.90 to 15.05   21.94
-lane 4                                    c07r02    5.36            21.67
-lanes 5 to 7                              c06r02    2.51 to 13.67   21.69
-lanes 8 and 9                             c06r01    11.34 and 4.81  22.41
-lanes 10 and 11                           c07r01    6.82 and 5.61   21.46
-lanes 12 to 15                            c09r01    6.12 to 18.74   22.21
-LMS unit                                  c05r02    4.49            22.17
-histogram updater 0                       c01r00    10.32           18.63
-histogram updater 1                       c01r02    9.60            18.35
-histogram updater 2                       c01r04    10.11           18.07
-histogram updater 3                       c03r04    3.52            22.42
-========================================  ========  ==============  ============
+========================================  ========  ===============  ============
+unit                                      cluster   distance, um     farthest
+                                                                     register, um
+========================================  ========  ===============  ============
+register file (register port)             c03r00    11.00            22.09
+configuration transfer                    c04r00    16.46            22.42
+status transfer                           c04r00    14.68            20.11
+readout FIFO                              c03r02    3.19             22.22
+decision outputs, group at the notch      c07r05    6.50             16.54
+decision outputs, group in the long arm   c11r02    10.51            12.18
+lane 0                                    c07r01    9.28             22.18
+lanes 1 and 2                             c06r01    13.95 and 5.77   20.70
+lanes 3 to 5                              c06r02    7.73 to 13.99    21.95
+lanes 6 and 7                             c07r02    9.84 and 8.53    21.69
+lane 8                                    c10r02    7.65             21.83
+lanes 9 and 10                            c11r02    11.34 and 19.10  21.96
+lane 11                                   c10r01    9.94             20.56
+lanes 12 to 14                            c09r01    3.04 to 16.71    22.49
+lane 15                                   c08r01    8.10             21.58
+LMS unit                                  c05r02    1.89             22.12
+histogram updater 0                       c01r00    6.57             19.15
+histogram updater 1                       c01r02    9.56             18.27
+histogram updater 2                       c01r04    5.13             20.23
+histogram updater 3                       c03r04    7.52             20.99
+========================================  ========  ===============  ============
 
 Clock pins, scan and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,20 +8,20 @@ samples per cycle of core_clk, sends 16 PAM4 decisions a cycle to the
 pattern checker, and gives the host the equalized slicer inputs and the
 histograms over AXI4-Stream. The die is 297.00 x 185.76 um (the outline
 fixed at RTL freeze), and the acquisition memory controller sits in the
-notch of 118.80 x 83.70 um at its northeast corner. Release 1.4 changes
-the configuration and status transfers, and its layouts were rebuilt on
-release 1.3's outline and pins. Its 1,400 MHz layout (run final19) has
-108,889 cells, 1,368 of them spare and tie cells for metal-only fixes, and
-32 SRAM macros. The figures below are run final19's where they name it.
-The pin places are those of run final9 (release 1.1) unchanged, and the
-port budgets, clocks and resets are the same in every release. The scan
-chains hold two flip-flops more than in release 1.3, and the core_clk
-insertion moved, so a chip must move its taps (Insertion delay below). The
-open items are listed at the end.
+notch of 118.80 x 83.70 um at its northeast corner. Release 1.5 changes
+the configuration transfer only, and its layouts were rebuilt on release
+1.4's outline, pins, macros and groups. Its 1,400 MHz layout (run final20)
+has 106,955 cells, 1,368 of them spare and tie cells for metal-only
+fixes, and 32 SRAM macros. The figures below are run final20's where they
+name it. The pin places are those of run final9 (release 1.1) unchanged,
+and the port budgets, clocks and resets are the same in every release.
+The scan chains are as long as in release 1.4, but every clock's insertion
+moved, so a chip must move its taps (Insertion delay below). The open
+items are listed at the end.
 
 These notes give the 1,400 MHz grade's figures. The 1,500 MHz grade has the
 same outline, abstract, pins and supply straps, and its own timing views
-and clock figures. Its release 1.4 insertion (run final18) is given under
+and clock figures. Its release 1.5 insertion (run final21) is given under
 Insertion delay, and the Greipaldin-EQ speed grades page describes the
 grade.
 
@@ -81,12 +81,12 @@ Pin placement
 ~~~~~~~~~~~~~
 
 The table below is written by ``scripts/pin_table.py`` from the final DEF of
-a run. The table below is that of run final19. From release 1.4 on every
+a run. The table below is that of run final20. From release 1.4 on every
 grade reads its pins from the pin file frozen with releases 1.2 and 1.3, so
-they are those of runs final9, final11 and final14, and a chip that holds
-release 1.3's views keeps its pins. Release 1.1 moved the pins of the
-outer edges, since the pin placer follows the macros, so the table differs
-from release 1.0's.
+they are those of runs final9, final11, final14 and final19, and a chip
+that holds the views of release 1.3 or 1.4 keeps its pins. Release 1.1
+moved the pins of the outer edges, since the pin placer follows the
+macros, so the table differs from release 1.0's.
 
 .. include:: pins.rst
 
@@ -125,10 +125,10 @@ inputs may toggle freely while shifting, and the functional outputs toggle
 too, so the neighbours must ignore them. The resets stay asynchronous,
 bounded to 4 ns.
 
-In run final19 sign-off's slack check met every path in both modes and at
-every corner: +20.1 ps of setup slack at SS and +12.5 ps of hold slack at
+In run final20 sign-off's slack check met every path in both modes and at
+every corner: +27.6 ps of setup slack at SS and +10.0 ps of hold slack at
 FF in the functional mode, with the port budgets above. The 1,500 MHz grade
-(run final18) has +18.3 ps and +12.4 ps.
+(run final21) has +15.6 ps and +11.0 ps.
 
 Clocks
 ------
@@ -172,7 +172,7 @@ three domains have about the same insertion. The figures for core_clk are those 
 the unscheduled sinks, which are every core_clk register except the
 scheduled groups below.
 
-.. list-table:: Insertion delay in run final19, minimum / mean / maximum
+.. list-table:: Insertion delay in run final20, minimum / mean / maximum
    :header-rows: 1
    :widths: 16 10 37 37
 
@@ -182,16 +182,16 @@ scheduled groups below.
      - FF
    * - core_clk
      - 15,324
-     - 338.7 / 345.1 / 357.9 ps
-     - 194.6 / 202.1 / 218.7 ps
+     - 324.1 / 342.7 / 354.7 ps
+     - 192.2 / 200.6 / 212.6 ps
    * - host_clk
      - 832
-     - 346.6 / 349.8 / 356.8 ps
-     - 194.9 / 198.7 / 205.3 ps
+     - 337.0 / 342.9 / 348.8 ps
+     - 189.8 / 194.2 / 199.6 ps
    * - cfg_clk
      - 550
-     - 345.2 / 347.2 / 348.9 ps
-     - 194.7 / 196.6 / 198.1 ps
+     - 336.4 / 339.5 / 341.9 ps
+     - 187.2 / 191.1 / 193.8 ps
 
 ``make clock-insertion`` reads these from the final layout with sign-off's
 extracted parasitics of each corner, without derates. The SS figures agree
@@ -199,11 +199,11 @@ with the project's clock check of the same run.
 
 The core_clk neighbours must balance against the mean. The chip's clock tree
 should treat each copy's core_clk pin as a sink with an insertion of the
-measured mean, 345.1 ps at SS and 202.1 ps at FF in run final19, so that the
+measured mean, 342.7 ps at SS and 200.6 ps at FF in run final20, so that the
 neighbours' registers see their edge when the block's registers see theirs
 on average. The specification holds that mean between 320 and 380 ps at SS,
 and the lower limit is there for the neighbours' hold. The spread around
-the mean (19.1 ps at SS in run final19, limit 60 ps) is the block's own, and
+the mean (30.6 ps at SS in run final20, limit 60 ps) is the block's own, and
 its port budgets already cover it. The host fabric and the register
 requester balance against the host_clk and cfg_clk means in the same way.
 
@@ -235,10 +235,36 @@ grade       domain      SS, release 1.3 to 1.4         FF, release 1.3 to 1.4
 ==========  ==========  =============================  =============================
 
 Release 1.3's figures are those of runs final14 and final15, and release
-1.4's those of runs final19 and final18. The 1,500 MHz grade's core_clk
-sinks span 334.3 to 352.7 ps at SS in run final18, with a spread of
-18.4 ps. Release 1.3's FF means of the 1,500 MHz grade were not recorded,
-so that column gives release 1.4's figures only.
+1.4's those of runs final19 and final18. Release 1.3's FF means of the
+1,500 MHz grade were not recorded, so that column gives release 1.4's
+figures only.
+
+Release 1.5 changes the configuration transfer only, and the flow rebuilt
+both layouts from the new netlist with the same settings. This time the
+tree stage put the second trunk delay cell into the 1,400 MHz tree, whose
+earliest register it estimated at 342.1 ps, and kept one cell in the
+1,500 MHz tree (333.5 to 343.4 ps), the reverse of release 1.4. Every mean
+is earlier than in release 1.4, at SS and at FF, so a chip balanced to
+release 1.4 must move its taps earlier by these amounts:
+
+==========  ==========  =============================  =============================
+grade       domain      SS, release 1.4 to 1.5         FF, release 1.4 to 1.5
+==========  ==========  =============================  =============================
+1,400 MHz   core_clk    345.1 to 342.7 ps, -2.4 ps     202.1 to 200.6 ps, -1.5 ps
+1,400 MHz   host_clk    349.8 to 342.9 ps, -6.9 ps     198.7 to 194.2 ps, -4.5 ps
+1,400 MHz   cfg_clk     347.2 to 339.5 ps, -7.7 ps     196.6 to 191.1 ps, -5.5 ps
+1,500 MHz   core_clk    343.4 to 334.6 ps, -8.8 ps     201.7 to 198.2 ps, -3.5 ps
+1,500 MHz   host_clk    345.3 to 332.6 ps, -12.7 ps    195.8 to 187.6 ps, -8.2 ps
+1,500 MHz   cfg_clk     339.1 to 335.3 ps, -3.8 ps     190.8 to 187.6 ps, -3.2 ps
+==========  ==========  =============================  =============================
+
+Release 1.4's figures are those of runs final19 and final18, and release
+1.5's those of runs final20 and final21. The 1,500 MHz grade's core_clk
+sinks span 321.8 to 346.3 ps at SS in run final21, with a spread of
+24.5 ps. Note that the earliest sinks now lie close to the 320 ps limit,
+4.1 ps above it in run final20 and 1.8 ps in run final21. Sign-off's
+parasitics read them 18.0 and 11.7 ps earlier than the tree stage's
+estimates.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -248,13 +274,13 @@ unscheduled mean, as the Greipaldin-EQ skew schedule explains. The offsets
 are set at SS and shrink with the cell delays at FF.
 
 ==============  ========================================  ========  ================  ================
-group           sinks                                     planned   run final19, SS   run final19, FF
+group           sinks                                     planned   run final20, SS   run final20, FF
 ==============  ========================================  ========  ================  ================
-buffer          clock pins of the 16 ``fakeram_256x64``   -60 ps    -54.1 ps          -18.5 ps
+buffer          clock pins of the 16 ``fakeram_256x64``   -60 ps    -54.5 ps          -19.2 ps
                 macros
-histogram       both clock pins of the 16                 -60 ps    -58.1 ps          -25.7 ps
+histogram       both clock pins of the 16                 -60 ps    -58.3 ps          -24.4 ps
                 ``fakeregfile_128x64`` macros
-decision carry  the eight carry register copies in the    +40 ps    +39.7 ps          +21.0 ps
+decision carry  the eight carry register copies in the    +40 ps    +41.1 ps          +23.3 ps
                 decision resolver
 ==============  ========================================  ========  ================  ================
 
@@ -328,7 +354,7 @@ feeds the next from its inverting output, and the scan-inserted netlist of
 the hand-off gives the order and the polarity.
 
 ===========  ========  ===================
-chain ``k``  clock     flip-flops (run final19)
+chain ``k``  clock     flip-flops (run final20)
 ===========  ========  ===================
 0            cfg_clk   546
 1 to 13      core_clk  1,095 each
@@ -336,19 +362,20 @@ chain ``k``  clock     flip-flops (run final19)
 15           host_clk  828
 ===========  ========  ===================
 
-That is 16,702 scan flip-flops in run final19, two more than the 16,700 of
-runs final9 and final14 (one more in chain 0 and one in chain 14), so a
-test program written for release 1.3 must take the new chain lengths from
-the hand-off. A load still takes 1,095 shift cycles (4.38 us at 250 MHz).
-The 228 spare registers are in no chain.
+That is 16,702 scan flip-flops in run final20, as in run final19, so a
+test program written for release 1.4 keeps its chain lengths (release 1.4
+had added one flip-flop to chain 0 and one to chain 14 against the 16,700
+of runs final9 and final14). A load takes 1,095 shift cycles (4.38 us at
+250 MHz). The 228 spare registers are in no chain.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of
-its grid, 1.92 um wide, 37 per net in runs final9, final14 and final19,
-with one strap of each net every 8 um and the two nets 4 um apart. Signals are routed on M2 to M7, and
-nothing of the block's grid lies in the notch.
+its grid, 1.92 um wide, 37 per net in runs final9, final14, final19 and
+final20, with one strap of each net every 8 um and the two nets 4 um
+apart. Signals are routed on M2 to M7, and nothing of the block's grid lies
+in the notch.
 
 The grid was designed and checked for feed points at an assumed bump array,
 and the chip's grid must supply at least that at the block's M9:
@@ -363,9 +390,9 @@ and the chip's grid must supply at least that at the block's M9:
 
 ``scripts/power_sources.py`` writes these feed points from the grid into
 ``signoff/power_sources.toml``, which sign-off's drop check uses, and the
-file matches the grid of runs final19 and final18 (release 1.3 added M7
-straps only, which the file does not name, and release 1.4 left the grid as
-it was). The block's static drop target is 2% per rail
+file matches the grid of runs final20 and final21 (release 1.3 added M7
+straps only, which the file does not name, and releases 1.4 and 1.5 left
+the grid as it was). The block's static drop target is 2% per rail
 (14 mV at 0.7 V) from these feed points down to the cells at the workload's
 power. That is the block's own
 share, and the drop in the chip's grid and package above the feed points
@@ -374,9 +401,9 @@ adds to it.
 ==============================  ======================================  =======
 figure                          measured                                run
 ==============================  ======================================  =======
-power at the workload, TT       266.0 mW, 211.6 mW of it in the macros  final19
-static drop at the bumps, VDD   1.66% (11.6 mV) at (271.3, 56.4) um     final19
-static drop at the bumps, VSS   1.52% (10.6 mV) at (5.3, 28.6) um       final19
+power at the workload, TT       264.3 mW, 211.6 mW of it in the macros  final20
+static drop at the bumps, VDD   1.28% (8.96 mV) at (51.5, 88.8) um      final20
+static drop at the bumps, VSS   1.51% (10.6 mV) at (5.3, 28.6) um       final20
 ==============================  ======================================  =======
 
 The worst VSS point is a register file's supply at the southwest corner,
@@ -389,7 +416,7 @@ The notch
 ---------
 
 The notch is the rectangle from (178.20, 102.06) um to the die's northeast
-corner (297.00, 185.76) um in run final19, and it belongs to the acquisition memory
+corner (297.00, 185.76) um in run final20, and it belongs to the acquisition memory
 controller. The block puts no rows, cells, wires, vias, supply shapes or
 pins there. The floorplan cuts the rows back and blocks every routing layer
 from M1 to M9 over the notch, and the grid stage cuts every supply strap
@@ -400,7 +427,7 @@ The floorplan check holds the floorplan and the placed layout to this: no
 rows, instances, signal wires, supply shapes or pin shapes in the notch.
 It cannot read routed wires, so the own check ``notch-wires`` reads the
 final DEF instead and finds no wire, via, cell origin or pin shape in the
-notch in runs final19 and final18.
+notch in runs final20 and final21.
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -454,8 +481,8 @@ SDC                    constraints for the functional and the shift mode
 skew schedule          Greipaldin-EQ skew schedule, with measured offsets
 =====================  ======================================================
 
-``make handoff`` builds the views from the final layout, and runs final19
-and final18 built those of release 1.4. ``make handoff-checks`` reads them
+``make handoff`` builds the views from the final layout, and runs final20
+and final21 built those of release 1.5. ``make handoff-checks`` reads them
 back: the abstract against the final DEF, each hand-off SDC against the
 project's constraints within 1 ps, each timing model against flat timing
 within 2 ps (runs/handoff_views.rst), and the spare listing against the
@@ -490,17 +517,22 @@ and y on a horizontal one (M4, M6). The supply straps on M9 are 1.92 um
 wide and are not held to the tracks. On release 1.0's views the check
 failed on the four pins at the notch's inner corner, which stood off their
 tracks. Release 1.1 places them on their tracks, and the check passes on
-the views of runs final9, final14, final15, final18 and final19.
+the views of runs final9, final14, final15, final18, final19, final20 and
+final21.
 
 Open items
 ----------
 
-Runs final19 (1,400 MHz) and final18 (1,500 MHz) of release 1.4 are
+Runs final20 (1,400 MHz) and final21 (1,500 MHz) of release 1.5 are
 signed off (SIGNOFF PASS with 28 checks, our own checks 9 of 9 each), and
 their hand-off checks pass 4 of 4 with the negative checks 5 of 5. Release
-1.4 repaired the configuration transfer, where an acknowledged command
-could wait out of record control's sight, and the status snapshot, which
-stopped during a core reset (runs/signoff_final19.rst).
+1.5 sends pending configuration in a transfer of its own ahead of any
+command, so configuration never waits behind a command, and a COMMAND
+write is carried out once at most when a core reset meets its handshake
+(runs/signoff_final20.rst). Release 1.4 repaired the configuration
+transfer, where an acknowledged command could wait out of record control's
+sight, and the status snapshot, which stopped during a core reset
+(runs/signoff_final19.rst).
 Release 1.3 had closed the 1,500 MHz drop peak beside the notch, the
 1,400 MHz tree's small margin under the insertion limit, and the bench
 miss of mutant 25 at 666 ps (runs/signoff_final14.rst). These items stay
@@ -516,15 +548,16 @@ open:
    * - DRC sample
      - sign-off's deck reads 114 of the die's 570 windows a run, and two
        draws (the default and seed 2) passed on each grade's layout of
-       releases 1.2, 1.3 and 1.4. The pattern that it found in earlier
-       runs came from router wires on M1, and these runs have none
-     - final19, final18
+       releases 1.2, 1.3 and 1.4, and the default draw on both layouts of
+       release 1.5. The pattern that it found in earlier runs came from
+       router wires on M1, and these runs have none
+     - final20, final21
    * - overlap layer
      - the abstract's L needs a layer of type OVERLAP, which the kit's
        technology LEF has commented out. The hand-off adds it in OpenROAD
        (``greipaldin_eq_overlap.tcl``), and only OpenROAD has read it so;
        another tool needs that layer in its own technology
-     - final19
+     - final20
    * - macro models
      - the macros' Liberty views are typical only, so macro timing carries
        a 10% derate and the power is an estimate

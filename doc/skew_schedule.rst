@@ -142,39 +142,39 @@ clock script checks every row of this table and writes the measured
 offsets, which the integration notes and this page then give.
 
 ===============  ========  ================================  ================================
-group            planned   run final19 (1,400 MHz)           run final18 (1,500 MHz)
+group            planned   run final20 (1,400 MHz)           run final21 (1,500 MHz)
 ===============  ========  ================================  ================================
-buffer           -60 ps    -54.1 ps, worst sink 9.6 ps off   -52.9 ps, worst sink 11.3 ps off
-histogram        -60 ps    -58.1 ps, worst sink 5.5 ps off   -59.9 ps, worst sink 5.9 ps off
-decision carry   +40 ps    +39.7 ps, worst sink 0.4 ps off   +40.8 ps, worst sink 0.9 ps off
+buffer           -60 ps    -54.5 ps, worst sink 10.4 ps off  -57.6 ps, worst sink 7.4 ps off
+histogram        -60 ps    -58.3 ps, worst sink 5.8 ps off   -59.5 ps, worst sink 5.9 ps off
+decision carry   +40 ps    +41.1 ps, worst sink 1.2 ps off   +42.5 ps, worst sink 2.6 ps off
 ===============  ========  ================================  ================================
 
-Runs final19 and final18 are the signing runs of release 1.4. The clock
-script's report of run final19, at SS on sign-off's extracted parasitics
+Runs final20 and final21 are the signing runs of release 1.5. The clock
+script's report of run final20, at SS on sign-off's extracted parasitics
 and without derates, is::
 
     domain             sinks   min_ps   max_ps  mean_ps  skew_ps
-    core_clk           15324    338.7    357.9    345.1     19.1
-    host_clk             832    346.6    356.8    349.8     10.1
-    cfg_clk              550    345.2    348.9    347.2      3.8
+    core_clk           15324    324.1    354.7    342.7     30.6
+    host_clk             832    337.0    348.8    342.9     11.7
+    cfg_clk              550    336.4    341.9    339.5      5.5
 
     group              sinks   planned  measured worst_off     limit
-    buffer                16     -60.0     -54.1      +9.6        15
-    histogram             32     -60.0     -58.1      +5.5        15
-    decision carry         8     +40.0     +39.7      -0.4        15
+    buffer                16     -60.0     -54.5     +10.4        15
+    histogram             32     -60.0     -58.3      +5.8        15
+    decision carry         8     +40.0     +41.1      +1.2        15
 
-Every group sink is within 9.6 ps of its schedule in run final19 and within
-11.3 ps in run final18, inside the 15 ps limit. The far output buffer
-macros (0 to 3 in run final19) get a delay cell ahead of their leaf
+Every group sink is within 10.4 ps of its schedule in run final20 and within
+7.4 ps in run final21, inside the 15 ps limit. The far output buffer
+macros (0 to 3 in run final20) get a delay cell ahead of their leaf
 buffers, since a leaf small enough to delay them would break the transition
-limit. The hold-buffer report of run final19 counts the cells that timing
+limit. The hold-buffer report of run final20 counts the cells that timing
 repair added for hold::
 
-    layout build/flow/6_final.odb: 8381 cells named hold*, 687.4 of 15682.6 um2 of standard cells, 4.38%
-    hold buffers reported by repair in the logs: 8381 (6_cts.log 3463 7_groute.log 4918)
-    PASS hold_buffers: 4.38% of the cell area in hold buffers, limit 7%
+    layout build/flow/6_final.odb: 7452 cells named hold*, 604.4 of 15456.4 um2 of standard cells, 3.91%
+    hold buffers reported by repair in the logs: 7452 (6_cts.log 2579 7_groute.log 4873)
+    PASS hold_buffers: 3.91% of the cell area in hold buffers, limit 7%
 
 At FF the same tree gives the groups smaller offsets, because every delay
-shrinks (run final19: buffer -18.5 ps, histogram -25.7 ps and decision
-carry +21.0 ps against a core_clk mean of 202.1 ps, from ``make
+shrinks (run final20: buffer -19.2 ps, histogram -24.4 ps and decision
+carry +23.3 ps against a core_clk mean of 200.6 ps, from ``make
 clock-insertion``).

@@ -17,11 +17,14 @@ both grades. Its tree stage adds a second trunk delay cell where the
 earliest register would lie less than 10 ps above the 320 ps bottom of the
 insertion window, and from 1.4 on the 1,400 MHz grade also reads its
 outline and pins from the frozen files, so every grade keeps the pins of
-releases 1.2 and 1.3. The tables and figures on this page are release
-1.2's (runs final10 and final11, as each table names them) and were not
-measured again for later releases. Release 1.4's figures are those of runs final19
-(1,400 MHz) and final18 (1,500 MHz), which the integration notes and
-runs/signoff_final19.rst give.
+releases 1.2 and 1.3. Release 1.5 changes the configuration transfer
+alone, so that configuration never waits behind a command, and rebuilds
+both grades on release 1.4's outline and pins. The tables and figures on
+this page are release 1.2's, from runs final10 (1,500 MHz) and final11
+(1,400 MHz) as each table names them, and were not measured again for later
+releases. The current release is 1.5, whose figures are those of runs
+final20 (1,400 MHz) and final21 (1,500 MHz), which the integration notes
+and runs/signoff_final20.rst give.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +52,8 @@ runs/signoff_final19.rst give.
      - 3.00 mW a 256x64 SRAM, 2.50 mW a register file
      - 3.22 mW and 2.68 mW
    * - release
-     - 1.0, 1.1, 1.2, 1.3, 1.4
-     - 1.2, 1.3, 1.4
+     - 1.0, 1.1, 1.2, 1.3, 1.4, 1.5
+     - 1.2, 1.3, 1.4, 1.5
 
 How a grade is built
 --------------------
