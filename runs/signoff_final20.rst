@@ -209,7 +209,8 @@ check's negative case. That case turns the netlist's first AND2 cell into
 an OR and wants the check to report a difference (exit 1). On the new
 netlist the first AND2 cell lies in lane 2's FFE adder, and the checker
 gave no answer within its 600 s budget (exit 2, twice, once beside a
-sign-off run and once with seven cores to itself): paired registers differed, but no port showed it. The
+sign-off run and once with seven cores to itself). It found registers
+that differ, but no port where the difference shows. The
 check cannot pass such a netlist, since only a proof passes, but the
 negative case no longer shows the difference. Two other tries gave no
 answer either: the AND2 cell nearest an output port's register
