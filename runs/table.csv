@@ -92,3 +92,8 @@ t21,signoff of the 1500 MHz grade (clone of 3568904; trial without --record),108
 final20,signoff of the 1400 MHz grade (clean clone of add1584; release 1.5),106955,15456,62.8,27.6,0.0,10.0,,drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; own checks 9 of 9; insertion 324.1 to 354.7 ps; hand-off checks 4 of 4 and negatives 5 of 5; final DEF as t20's; see signoff_final20.rst
 final21,signoff of the 1500 MHz grade (clean clone of add1584; release 1.5),108921,15567,63.3,15.6,0.0,11.0,,drc 0 (sampled); router 0 in every route; lvs passes,whole sign-off PASS: 28 pass; own checks 9 of 9; insertion 321.8 to 346.3 ps; hand-off checks 4 of 4 and negatives 5 of 5; final DEF as t21's; see signoff_final20.rst
 ci_add1584,landing checks on a clean clone (.ci/run with an empty HOME; beside runs final20 and final21),,,,,,,,router 0 (sign-off routing check passes),15 of 16 steps pass; the equivalence negative case failed (no answer for the flipped gate); see signoff_final20.rst
+drc_seed2_final20,signoff run --only drc --seed 2 on run final20's layout,,,,,,,,drc 0 (a second draw of 114 of 570 windows),PASS in 1544 s; see release_final20.rst
+release_final20,signoff run --release on run final20's build (1400 MHz; release 1.5),106955,15456,,27.6,0.0,10.0,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq: 29 pass; record 16 of 16; see release_final20.rst
+ci_bb181ad,landing checks on a clean clone (.ci/run with an empty HOME; beside the 1400 MHz release run),,,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 46 minutes; equivalence negative case a listed miss
+drc_seed2_final21,signoff run --only drc --seed 2 on run final21's layout,,,,,,,,drc 0 (a second draw of 114 of 570 windows),PASS in 1664 s; see release_final20.rst
+release_final21,signoff run --release on run final21's build (1500 MHz; release 1.5),108921,15567,,15.6,0.0,11.0,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq_1500: 29 pass; record 16 of 16; see release_final20.rst

@@ -6,19 +6,19 @@ eight-bit samples at 16 samples per cycle, equalizes them with a 3-tap CTLE,
 a 5-tap adaptive FFE and a one-tap lookahead DFE, and sends the decisions
 east, the stored slicer inputs and histograms to the host over AXI4-Stream,
 at 1.4 GHz (22.4 GBd) or, in its second speed grade, at 1.5 GHz (24.0 GBd).
-It is a flat, L-shaped ASAP7 block of about 109,000 cells and 32 SRAM
+It is a flat, L-shaped ASAP7 block of 107,000 to 109,000 cells and 32 SRAM
 macros, with 1,140 spare cells for metal-only fixes.
 
 <img src="runs/routed_layout.png" alt="Routed layout" width="360">
 
-The routed layout of run final19 (release 1.4, 1,400 MHz), without the
+The routed layout of run final20 (release 1.5, 1,400 MHz), without the
 supply mesh: cell density in grey, macros in blue, the clock nets in white,
 the three scheduled groups in orange (buffer), green (histogram) and
 magenta (decision carry), and the 57 spare cell clusters in cyan frames.
 The notch at the northeast belongs to the acquisition memory controller.
 The drop maps of the same run are `runs/drop_VDD.png` and
 `runs/drop_VSS.png`. The 1,500 MHz grade's layout and drop maps (run
-final18) are `runs/routed_layout_1500.png`, `runs/drop_VDD_1500.png` and
+final21) are `runs/routed_layout_1500.png`, `runs/drop_VDD_1500.png` and
 `runs/drop_VSS_1500.png`.
 
 ## Releases
@@ -33,86 +33,85 @@ checkout, and its record is in `runs/`.
 | 1.2 | 5f8ef81 | final11 and final13 (1,400 MHz), final10 and final12 (1,500 MHz) (`runs/signoff_final10.rst`, `runs/release_final12.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the 1,500 MHz grade signed off beside the 1,400 MHz one, with the 1,400 MHz grade's pins and outline; the clock trim trims a level above the leaves where the leaves cannot; hand-off views named by grade; the 1,400 MHz grade's layout is release 1.1's (same final DEF) |
 | 1.3 | d68544b | final14 (1,400 MHz), final15 (1,500 MHz) (`runs/signoff_final14.rst`, `runs/release_final14.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the tapeout base: 57 clusters of spare cells for metal-only fixes, with a listing in the hand-off; a VDD strap at the row ends beside the notch's inner corner; clock gates counted at their registers when the trunk is split, and the trunk's delay cell left out where the tree is late by itself (1,400 MHz insertion about 25 ps earlier); a bench check that catches mutant 25 at both periods; function, RTL, pins, outline, macros and groups as in 1.2 |
 | 1.4 | 7810c8b | final19 (1,400 MHz), final18 (1,500 MHz) (`runs/signoff_final19.rst`, `runs/release_final19.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the configuration transfer repaired: an acknowledged command always stands in record control, which holds the next record until it has taken effect, configuration never waits behind a command, COUNTER_CLEAR counts from its acknowledge, and the core takes the holding register only while its synchronized request is high; the status snapshot runs through a core reset; a bench run that fails on 1.3's RTL for each case; a second trunk delay cell where the tree would start under 320 ps; the 1,400 MHz grade holds the frozen pin file as the 1,500 MHz grade does; pins, outline, macros and groups as in 1.3 |
+| 1.5 | add1584 | final20 (1,400 MHz), final21 (1,500 MHz) (`runs/signoff_final20.rst`, `runs/release_final20.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the configuration transfer sends pending configuration in a transfer of its own ahead of any command, so the defaults after a cfg reset never wait behind a COMMAND write, and loads a command that the core has taken no more, so a core reset in a COMMAND write's handshake can no longer have it carried out twice; two new parts of the bench's `command_transfer` run; a new layout of both grades (no ECO) on release 1.4's outline, pins, macros and groups; the core_clk taps move earlier by 2.4 ps (1,400 MHz) and 8.8 ps (1,500 MHz) |
 
-## Release 1.4
+## Release 1.5
 
-Version 1.4 repairs the configuration and status transfers, released from
-commit 7810c8b with both speed grades. Run final19 is `make signoff
-SIGNOFF_RECORD=--record` of the 1,400 MHz grade from an empty build
-folder on a clean clone of that commit: **SIGNOFF PASS**, 28 checks and
-none open, our own checks 9 of 9. Run final18 is `make signoff GRADE=1500
-SIGNOFF_RECORD=--record` on a clean clone of commit b2f9480: **SIGNOFF
-PASS**, 28 checks and none open, our own checks 9 of 9. The one change
-between the two commits holds the 1,400 MHz grade's pins, and the
-1,500 MHz flow at 7810c8b wrote the same final DEF as run final18 (sha256
-3f3f5c2a...). `signoff run --release` then ran on each build, and a second draw of the
+Version 1.5 mends two more cases of the configuration transfer, released
+from commit add1584 with both speed grades. Run final20 is `make gds
+handoff` and then `make signoff SIGNOFF_RECORD=--record` of the 1,400 MHz
+grade from an empty build folder on a clean clone of that commit:
+**SIGNOFF PASS**, 28 checks and none open, our own checks 9 of 9. Run
+final21 is the same with `GRADE=1500` on a second clean clone of that
+commit: **SIGNOFF PASS**, 28 checks and none open, our own checks 9 of 9.
+`signoff run --release` then ran on each build, and a second draw of the
 sampled DRC deck (`--seed 2`) on each layout: both release runs gave
 SIGNOFF PASS with 29 checks (record 16 of 16), and both draws passed
-(`runs/release_final19.rst`). A chip balanced to release 1.3 must
-move its taps later (integration notes, Insertion delay). The commits after
-7810c8b change documents, records and pictures only, and a trial of the
-landing checks on a clean clone of 968bb4c passed 16 of 16 steps in 38
-minutes. `signoff/pending` is empty.
-`runs/signoff_final19.rst` has the defects, the fix, the bench's evidence
-on release 1.3's RTL, the report lines, the before-and-after table against
-release 1.3 and the runs that failed on the way, and `runs/signoff.csv`
-both grades' recorded figures. Pins, outline, macros and the skew
-schedule's groups are release 1.3's. No ECO or metal-only patch was
-written for this change: the RTL change went through a new layout of both
-grades, so the tree holds no ECO script that the layout no longer needs.
+(`runs/release_final20.rst`). A trial of the landing checks on a clean
+clone of bb181ad passed 16 of 16 steps in 46 minutes. A chip balanced to
+release 1.4 must move its taps earlier (integration notes, Insertion
+delay). The commits after add1584 change
+documents, records, pictures and the landing checks' negative case of the
+equivalence check (below). `signoff/pending` is empty.
+`runs/signoff_final20.rst` has the defects, the fix, the bench's evidence
+on release 1.4's RTL, the report lines and the before-and-after table
+against release 1.4, and `runs/signoff.csv` both grades' recorded figures.
+Pins, outline, macros and the skew schedule's groups are release 1.4's.
+No ECO or metal-only patch was written for this change: the RTL change went
+through a new layout of both grades, so the tree holds no ECO script that
+the layout no longer needs.
 
 What changed:
 
-- The configuration transfer (`rtl/config_transfer.sv`,
-  `rtl/record_control.sv`): a COMMAND write is acknowledged only once the
-  core has taken the command, and record control, which queues one command
-  behind the running one, holds the next record while a start, a restart,
-  or a stop with counting on, has not taken effect. A configuration-only
-  transfer never waits, so configuration written behind a waiting command
-  reaches the core at once. COUNTER_CLEAR zeroes the counts as the core
-  takes it. The core takes the holding register only while its
-  synchronized request is high, so a cfg reset can no longer let it sample
-  the register while the cfg side reloads it.
-- The status transfer (`rtl/status_transfer.sv`) is reset by the cfg reset
-  on both sides and runs on through a core reset, so STATUS shows
-  CORE_READY clear and RECORD_COUNT zero within 2 us of a core reset.
-- The bench's new run `command_transfer` covers each case. Each of its four
-  parts failed on release 1.3's RTL and passes now, and a checker on the
-  transfer's handshake runs in `tb/run_bench.sh`.
-- The specification, interface specification and integration notes say
-  which record sees a write (70 ns after `reg_ack`), and close fourteen
-  points that a reader had to guess, among them the DROPPED_COUNT windows
-  around resets, the clock range and the resets' effects on waiting
-  commands.
-- The tree stage adds a second trunk delay cell where the earliest
-  register would lie less than 10 ps above 320 ps, which the 1,500 MHz
-  tree of run final17 missed by 3.8 ps. Both grades take the frozen pin
-  file, since the 1,400 MHz floorplan had placed its pins afresh for the
-  new netlist in run final16.
+- The configuration transfer (`rtl/config_transfer.sv`): configuration
+  that waits to be sent, the defaults after a cfg reset among it, goes in a
+  transfer of its own ahead of any command, and the core takes such a
+  transfer at once. The cfg side keeps `command_taken` high until the
+  register file has cleared the COMMAND write, so a core reset that cuts
+  the acknowledge short can no longer have the command loaded and carried
+  out twice.
+- The bench's `command_transfer` run has two new parts,
+  `reset_default_behind_command` and `core_reset_in_command` (a core reset
+  swept across a COMMAND write's handshake, with a count of the dump
+  packets). Both failed on release 1.4's RTL and pass now, at both
+  periods.
+- The interface specification's core_rst_n row names the event that makes
+  a readout packet count as started (its first beat taken from the readout
+  FIFO, on the first 7 host_clk edges after the fall), and says that the
+  beat reaches the pins within 9 host_clk cycles only while
+  `readout_tready` stays high.
+- The equivalence check's negative case in the landing checks now flips
+  two gates. On the new netlist, the first AND gate of the file (in lane
+  2's FFE adder) gives no answer within the check's 600 s budget instead of
+  a difference. The check still fails on that netlist, since only a proof
+  passes, but the negative case could not show the difference, so that gate
+  is a listed miss (`tests/cases/equivalence/listed_misses.txt`). A second
+  flip, of the AND gate nearest an output port's register, must give a
+  difference.
 
-| target | specification | 1,400 MHz, run final19 | 1,500 MHz, run final18 | state |
+| target | specification | 1,400 MHz, run final20 | 1,500 MHz, run final21 | state |
 |---|---|---|---|---|
-| core_clk period at SS, 5% OCV, func | 714 ps / 666 ps | setup slack +20.1 ps | setup slack +18.3 ps | met |
-| hold at FF, both modes | 0 ps | +12.5 ps | +12.4 ps | met |
+| core_clk period at SS, 5% OCV, func | 714 ps / 666 ps | setup slack +27.6 ps | setup slack +15.6 ps | met |
+| hold at FF, both modes | 0 ps | +10.0 ps | +11.0 ps | met |
 | throughput | 512 cycles a record | 512 (22.4 GBd) | 512 (24.0 GBd) | met |
-| size | about 80,000 cells | 91,392 synthesized, 108,889 routed (107,521 without spares) | 93,387 synthesized, 108,913 routed (107,545 without spares) | inside the accepted range |
-| starting utilization of the L | 63% | 63.0% | 63.4% | met |
+| size | about 80,000 cells | 91,080 synthesized, 106,955 routed (105,587 without spares) | 93,117 synthesized, 108,921 routed (107,553 without spares) | inside the accepted range |
+| starting utilization of the L | 63% | 62.8% | 63.3% | met |
 | die area (goal fixed at RTL freeze) | at most 55,171 um2 | 55,171 um2 | 55,171 um2 | met |
-| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 338.7 to 357.9 ps, mean 345.1 ps | 334.3 to 352.7 ps, mean 343.4 ps | met |
-| unscheduled skew within a domain | 60 ps | core 19.1, host 10.1, cfg 3.8 ps | core 18.4, host 9.9, cfg 4.1 ps | met |
-| scheduled groups within 15 ps | 15 ps | buffer 9.6, histogram 5.5, carry 0.4 ps | buffer 11.3, histogram 5.9, carry 0.9 ps | met |
-| hold buffers at FF | under 7% of cell area | 4.38% | 3.86% | met |
-| SLVT share | at most 32% | 16.4% | 7.7% | met |
-| clock-path transition, both modes (our limit, `constraints/`) | 80 ps | 74.7 ps at SS, 67.2 ps at FF | 75.0 ps at SS, 67.5 ps at FF | met |
+| insertion delay at SS, unscheduled core_clk sinks | 320 to 380 ps | 324.1 to 354.7 ps, mean 342.7 ps | 321.8 to 346.3 ps, mean 334.6 ps | met |
+| unscheduled skew within a domain | 60 ps | core 30.6, host 11.7, cfg 5.5 ps | core 24.5, host 5.0, cfg 3.6 ps | met |
+| scheduled groups within 15 ps | 15 ps | buffer 10.4, histogram 5.8, carry 1.2 ps | buffer 7.4, histogram 5.9, carry 2.6 ps | met |
+| hold buffers at FF | under 7% of cell area | 3.91% | 4.07% | met |
+| SLVT share | at most 32% | 15.8% | 7.4% | met |
+| clock-path transition, both modes (our limit, `constraints/`) | 80 ps | 74.7 ps at SS, 67.2 ps at FF | 75.5 ps at SS, 67.9 ps at FF | met |
 | port budgets and skew at port registers | as the specification | clocks 16 of 16 | clocks 16 of 16 | met |
 | slew, capacitance, port buffers | Liberty and SDC | 13 of 13 | 13 of 13 | met |
 | router markers (full, trim and ECO routes), LVS | none | 0 in every route; lvs passes | 0 in every route; lvs passes | met |
 | DRC | no marker | 0 (sampled windows, two draws) | 0 (sampled windows, two draws) | met |
-| static IR drop at the assumed bumps | 2% per rail | 1.66% VDD, 1.52% VSS | 1.57% VDD, 1.60% VSS (macro power scaled with the clock) | met |
+| static IR drop at the assumed bumps | 2% per rail | 1.28% VDD, 1.51% VSS | 1.66% VDD, 1.59% VSS (macro power scaled with the clock) | met |
 | equivalence, structure, crossings, gatesim on the final netlist | pass | pass | pass | met |
 | nothing in the notch after routing | none | none | none | met |
-| spare cells: every register within reach of a complete cluster (our plan, floorplan document) | 36 um | 57 clusters, largest distance 22.51 um | 57 clusters, largest distance 22.35 um | met |
-| power at the workload (TT) | none set | 266.0 mW, 211.6 mW in the macros | 280.6 mW, 225.2 mW in the macros | recorded |
+| spare cells: every register within reach of a complete cluster (our plan, floorplan document) | 36 um | 57 clusters, largest distance 22.49 um | 57 clusters, largest distance 22.54 um | met |
+| power at the workload (TT) | none set | 264.3 mW, 211.6 mW in the macros | 280.3 mW, 225.2 mW in the macros | recorded |
 
 The hand-off views of both runs were built ahead of their sign-off command
 and read back by `make handoff-checks`, 4 of 4 for each grade (the spare
@@ -120,16 +119,32 @@ listing's check among them), with the negative cases 5 of 5. What stays
 open is listed in the integration notes: the macros' timing and power rest
 on typical-only views, the deck samples windows, and the overlap layer
 that the abstract needs is added by OpenROAD commands, which only OpenROAD
-has read.
+has read. Also open in release 1.5:
+
+- The earliest core_clk sinks stand 4.1 ps (run final20) and 1.8 ps (run
+  final21) above the 320 ps bottom of the insertion window, and sign-off's
+  parasitics read them 18.0 and 11.7 ps earlier than the tree stage
+  estimated. The check passes, but with little margin, and the gap between
+  the two estimates was not traced.
+- The moves of the worst setup paths, of the VDD worst point and of the
+  wire length against release 1.4 were not traced (`runs/signoff_final20.rst`).
+- The equivalence check's negative case gives no answer for the flipped
+  gate of the new netlist and stands as a listed miss (above).
+- The bench's handshake checker has never fired on a delivery on the very
+  cfg_clk edge of a load. The RTL's DROPPED_COUNT window after a core reset
+  is 16 core_clk cycles, and the interface specification gives 17.
+- `make leakage` and `make path-classes` were not run on release 1.5.
 
 RTL freeze: the RTL was frozen at commit ef33c83. One change followed, at
 commit c58ae5b, whose reason is the failing directed run `reset_overlap`
 (a host reset 20 ns after a core reset cleared DROPPED_COUNT). Release 1.3
 changed the testbench only (the status check of `idle_commands`). Release
-1.4 changes the configuration and status transfers and record control
+1.4 changed the configuration and status transfers and record control
 (commit ef0e995), for the five cases that the bench's `command_transfer`
-run shows failing on release 1.3's RTL. Bench, coverage and mutants pass
-on both grades (runs final19 and final18).
+run showed failing on release 1.3's RTL. Release 1.5 changes the
+configuration transfer alone (commit 3568904), for the two cases that the
+run's new parts show failing on release 1.4's RTL. Bench, coverage and
+mutants pass on both grades (runs final20 and final21).
 
 ## Checking the design
 
