@@ -230,7 +230,10 @@ core_rst_n     Every stored sample and record in progress is dropped, the
                after core_rst_n rose, and it is acknowledged either way.
                The configuration transfer then sends the register file's
                whole configuration, and ``sample_ready`` stays low until it
-               has arrived.
+               has arrived. No transfer reaches the core while cfg_rst_n is
+               low, so a core reset that starts and ends within a cfg reset
+               keeps ``sample_ready`` low, and CORE_READY clear, until the
+               default configuration has arrived after cfg_rst_n rises.
 host_rst_n     ``readout_tvalid`` falls. The packet being read out and any
                packet in the FIFO are dropped and counted in DROPPED_COUNT.
                These are the oldest packets not yet delivered. Every later

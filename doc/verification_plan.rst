@@ -64,6 +64,11 @@ selected alone by its own name (``waiting_commands``,
      - Each reset alone in mid-traffic at its minimum length, then all three
        together. The configuration in the core must equal the register file
        after every reset, and records must stay aligned after a core reset.
+       Last, a core reset starts and ends while ``cfg_rst_n`` is held low
+       for 20 cfg_clk cycles with a record waiting to be sent:
+       ``sample_ready`` must be low on every core_clk edge until
+       ``cfg_rst_n`` rises, and the record must then go through with the
+       default configuration.
      - S2, S3, S4
    * - ``random_start``
      - The block starts from random register contents, is reset at the
@@ -296,3 +301,37 @@ it only within 16 core_clk cycles after the core's own reset, which covers
 the synchronizers' latency for pins that overlap by a fraction of a cycle,
 and the interface specification gives that tolerance. The run passes on
 the changed RTL.
+
+Faults written by hand
+~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the draw of the mutant check, faults written by hand into a copy of
+the RTL are run through the bench. Each row gives the runs on that copy:
+the bench without the part that now catches the fault, and the bench with
+it. The RTL passes every run of the bench with the part.
+
+==========================  ===========================================  ==========================================
+place                       change                                       runs on the copy
+==========================  ===========================================  ==========================================
+rtl/record_control.sv:241   ``status_core_ready`` is set on every        bench without the part: 12 of 12 passed;
+                            core_clk edge without ``config_apply``       with it: ``resets`` fails, at 0.714 ns
+                            instead of with it                           and at 0.666 ns
+==========================  ===========================================  ==========================================
+
+The record_control.sv fault sets CORE_READY on the first core_clk edge
+after a core reset, before any configuration has arrived. Its effects at
+the ports are that ``sample_ready`` rises, and that CORE_READY may read as
+set, before the configuration transfer has delivered. Where cfg_clk runs
+and the cfg side is out of reset, the configuration arrives a few cfg_clk
+cycles after the release (read from the RTL, not measured), while storing a
+record takes at least 512 core_clk cycles (366 ns at 0.714 ns), so the
+first record still starts after the configuration has been applied. The LMS
+state is loaded from that configuration as well, because the core reset has
+already set the reload, which the first record clears. Every run of the
+bench without the part passed on the copy. The last part of ``resets`` holds ``cfg_rst_n`` low across a core reset, so
+that no configuration can arrive, and requires ``sample_ready`` low on
+every core_clk edge until ``cfg_rst_n`` rises (interface specification,
+Resets). On the copy ``sample_ready`` was high on 271 of the 275 edges at
+0.714 ns and on 291 of 295 at 0.666 ns. On the RTL it was low on all of
+them and rose 85.0 ns (0.714 ns) and 84.6 ns (0.666 ns) after
+``cfg_rst_n``.

@@ -964,6 +964,56 @@ module greipaldin_eq_tb;
     check_status();
   endtask
 
+  // A core reset that starts and ends while cfg_rst_n is held low. No
+  // configuration can reach the core before the cfg side is out of its
+  // reset, so sample_ready must stay low on every core_clk edge of the hold,
+  // although a record waits to be sent. Once cfg_rst_n has risen the core
+  // receives the defaults, and the waiting record goes through with them.
+  task automatic core_reset_in_cfg_reset(int hold_cycles);
+    int ready_edges;
+    int held_edges;
+    realtime released;
+
+    @(posedge cfg_clk);
+    cfg_reset_active = 1;
+    model.reset_registers();
+    cfg_rst_n <= 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    pulse_core_reset();
+    queue_channel_records(1);
+    ready_edges = 0;
+    held_edges = 0;
+    fork
+      begin
+        repeat (hold_cycles) @(posedge cfg_clk);
+        cfg_rst_n <= 1'b1;
+      end
+      begin
+        while (cfg_rst_n !== 1'b1) begin
+          @(posedge core_clk);
+          held_edges++;
+          if (sample_ready !== 1'b0) ready_edges++;
+        end
+      end
+    join
+    released = $realtime;
+    if (ready_edges != 0)
+      error($sformatf("sample_ready was high on %0d of %0d core_clk edges while cfg_rst_n held the configuration back",
+                      ready_edges, held_edges));
+    fork
+      begin
+        @(posedge cfg_clk);
+        if (reg_ack !== 1'b0) error("reg_ack is not low after the cfg reset");
+      end
+    join_none
+    cfg_reset_active = 0;
+    while (sample_ready !== 1'b1) @(posedge core_clk);
+    $display("NOTE %t: cfg_rst_n held low for %0d core_clk edges after the core reset, sample_ready high %0.1f ns after it rose",
+             $realtime, held_edges, $realtime - released);
+    wait_idle();
+    check_status();
+  endtask
+
   // Each reset alone in mid-traffic at its minimum length, then all together
   task automatic test_resets();
     bit [31:0] value;
@@ -1046,6 +1096,11 @@ module greipaldin_eq_tb;
     check_status();
     issue_command(CMD_HIST_DUMP);
     wait_idle();
+
+    // a core reset inside a cfg reset, with a changed configuration before it
+    phase = "core reset inside a cfg reset";
+    set_config(32'h00_E8_60, 32'h0000_0100, 32'h0, 32'h0, 32'h6020_E0A0, 32'h0007_0444);
+    core_reset_in_cfg_reset(20);
   endtask
 
   // the same traffic from a random start state
