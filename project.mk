@@ -25,7 +25,7 @@ function:
 ci:
 	scripts/ci.sh
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage,faults
 
 print-%:
 	@echo $($*)

@@ -302,19 +302,22 @@ the synchronizers' latency for pins that overlap by a fraction of a cycle,
 and the interface specification gives that tolerance. The run passes on
 the changed RTL.
 
-Faults written by hand
-~~~~~~~~~~~~~~~~~~~~~~
+Planted faults
+~~~~~~~~~~~~~~
 
-Besides the draw of the mutant check, faults written by hand into a copy of
-the RTL are run through the bench. Each row gives the runs on that copy:
-the bench without the part that now catches the fault, and the bench with
-it. The RTL passes every run of the bench with the part.
+Besides the draw of the mutant check, sign-off's fault check plants the
+project's own faults, each a patch in ``tests/cases/faults/`` listed in
+``signoff/greipaldin_eq_common.toml``, in a copy of the project, and fails
+unless the named bench run fails there while it passes here. The landing
+checks run it too. Each row gives the runs on a copy of the RTL with the
+fault: the bench without the part that now catches it, and the bench with
+it.
 
 ==========================  ===========================================  ==========================================
-place                       change                                       runs on the copy
+place (patch)               change                                       runs on the copy
 ==========================  ===========================================  ==========================================
 rtl/record_control.sv:241   ``status_core_ready`` is set on every        bench without the part: 12 of 12 passed;
-                            core_clk edge without ``config_apply``       with it: ``resets`` fails, at 0.714 ns
+(core_ready_before_config)  core_clk edge without ``config_apply``       with it: ``resets`` fails, at 0.714 ns
                             instead of with it                           and at 0.666 ns
 ==========================  ===========================================  ==========================================
 

@@ -95,3 +95,10 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# The project's own faults: sign-off plants each patch in a copy of the
+# project, and the named bench run must fail there while it passes here
+# (verification plan, Planted faults).
+[[fault]]
+patch = "tests/cases/faults/core_ready_before_config.patch"
+fails = "bench:run/test=resets,seed=4"

@@ -152,8 +152,9 @@ The test command is `make ci` (what `.ci/run` calls on every landing). It
 runs, each as a step that passes or fails:
 
 - `signoff run signoff/greipaldin_eq.toml --only lock,design,bench,...`: the
-  lock of the specification's limits, the design description and the
-  testbench's runs;
+  lock of the specification's limits, the design description, the
+  testbench's runs, mutants, coverage and the project's planted faults
+  (`tests/cases/faults/`, each of which a named bench run must catch);
 - `signoff run signoff/greipaldin_eq_1500.toml --only lock,design,bench`:
   the same for the 1,500 MHz grade, with the bench at its period;
 - the flow at full size through placement and the spare cells,
