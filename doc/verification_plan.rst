@@ -330,7 +330,9 @@ cycles after the release (read from the RTL, not measured), while storing a
 record takes at least 512 core_clk cycles (366 ns at 0.714 ns), so the
 first record still starts after the configuration has been applied. The LMS
 state is loaded from that configuration as well, because the core reset has
-already set the reload, which the first record clears. Every run of the
+already set the reload, which the first record clears. A cfg reset held
+across a core reset for longer than a record takes to store would also let
+that record through with the core's old configuration. Every run of the
 bench without the part passed on the copy. The last part of ``resets`` holds ``cfg_rst_n`` low across a core reset, so
 that no configuration can arrive, and requires ``sample_ready`` low on
 every core_clk edge until ``cfg_rst_n`` rises (interface specification,

@@ -97,3 +97,10 @@ release_final20,signoff run --release on run final20's build (1400 MHz; release 
 ci_bb181ad,landing checks on a clean clone (.ci/run with an empty HOME; beside the 1400 MHz release run),,,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 46 minutes; equivalence negative case a listed miss
 drc_seed2_final21,signoff run --only drc --seed 2 on run final21's layout,,,,,,,,drc 0 (a second draw of 114 of 570 windows),PASS in 1664 s; see release_final20.rst
 release_final21,signoff run --release on run final21's build (1500 MHz; release 1.5),108921,15567,,15.6,0.0,11.0,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq_1500: 29 pass; record 16 of 16; see release_final20.rst
+faults_try,signoff run --only lock bench faults (1400 MHz period; 1e0fee5 with the fault entry),,,,,,,,,faults 1 of 1: the core_ready fault caught by resets; see signoff_final22.rst
+final22,make signoff on 1e0fee5 (1400 MHz; flow of af8dd0b),106955,15456,,27.6,0.0,10.0,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq: 29 pass; faults not applicable; own 9 of 9; figures as final20; see signoff_final22.rst
+ci_1e0fee5,landing checks on a clean clone (.ci/run with an empty HOME; beside run final22),,,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 38 minutes
+final23,make signoff GRADE=1500 on 1e0fee5 (1500 MHz; flow of af8dd0b),108921,15567,,15.6,0.0,11.0,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq_1500: 29 pass; faults not applicable; own 9 of 9; figures as final21; see signoff_final22.rst
+ci_67e9b9a,landing checks on a clean clone (.ci/run with an empty HOME; beside run final23),,,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 37 minutes; faults 1 of 1
+final24,make signoff on 67e9b9a (1400 MHz; flow of af8dd0b),106955,15456,,27.6,0.0,10.0,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq: 30 pass; faults 1 of 1; own 9 of 9; figures as final20; see signoff_final22.rst
+final25,make signoff GRADE=1500 on 67e9b9a (1500 MHz; flow of af8dd0b),108921,15567,,15.6,0.0,11.0,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq_1500: 30 pass; faults 1 of 1; own 9 of 9; figures as final21; see signoff_final22.rst

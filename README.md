@@ -35,6 +35,27 @@ checkout, and its record is in `runs/`.
 | 1.4 | 7810c8b | final19 (1,400 MHz), final18 (1,500 MHz) (`runs/signoff_final19.rst`, `runs/release_final19.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the configuration transfer repaired: an acknowledged command always stands in record control, which holds the next record until it has taken effect, configuration never waits behind a command, COUNTER_CLEAR counts from its acknowledge, and the core takes the holding register only while its synchronized request is high; the status snapshot runs through a core reset; a bench run that fails on 1.3's RTL for each case; a second trunk delay cell where the tree would start under 320 ps; the 1,400 MHz grade holds the frozen pin file as the 1,500 MHz grade does; pins, outline, macros and groups as in 1.3 |
 | 1.5 | add1584 | final20 (1,400 MHz), final21 (1,500 MHz) (`runs/signoff_final20.rst`, `runs/release_final20.rst`) | both grades SIGNOFF PASS, 28 checks each; `--release` PASS for both | the configuration transfer sends pending configuration in a transfer of its own ahead of any command, so the defaults after a cfg reset never wait behind a COMMAND write, and loads a command that the core has taken no more, so a core reset in a COMMAND write's handshake can no longer have it carried out twice; two new parts of the bench's `command_transfer` run; a new layout of both grades (no ECO) on release 1.4's outline, pins, macros and groups; the core_clk taps move earlier by 2.4 ps (1,400 MHz) and 8.8 ps (1,500 MHz) |
 
+## Since release 1.5
+
+Main holds release 1.5's RTL, flow and layouts, with one more bench test
+and a planted fault in sign-off (`runs/signoff_final22.rst`). A one-line
+fault in `rtl/record_control.sv` (line 241, CORE_READY set without the
+configuration) passed every run of the bench: after a core reset it lets
+`sample_ready` rise, and CORE_READY read as set, before the configuration
+has arrived. The bench's `resets` run now ends with a core reset inside a
+held cfg reset, where no configuration can arrive, and fails on any
+core_clk edge with `sample_ready` high (commit 1e0fee5). The fault is a
+patch in `tests/cases/faults/`, and sign-off's fault check, which
+`make function` and the landing checks also run, plants it and requires
+`resets` to fail on it (commit 67e9b9a). No RTL changed.
+
+Runs final24 (1,400 MHz) and final25 (1,500 MHz) are `make signoff` on
+commit 67e9b9a, in clones whose flow had run from an empty build folder
+on af8dd0b (the flow's inputs have not changed since): SIGNOFF PASS with
+30 checks each, the fault check among them, and our own checks 9 of 9. Their figures equal
+release 1.5's (record 16 of 16). Trials of the landing checks on clean
+clones of 1e0fee5 and 67e9b9a passed 16 of 16 steps in 38 and 37 minutes.
+
 ## Release 1.5
 
 Version 1.5 mends two more cases of the configuration transfer, released
@@ -52,7 +73,8 @@ clone of bb181ad passed 16 of 16 steps in 46 minutes. A chip balanced to
 release 1.4 must move its taps earlier (integration notes, Insertion
 delay). The commits after add1584 change
 documents, records, pictures and the landing checks' negative case of the
-equivalence check (below). `signoff/pending` is empty.
+equivalence check (below), and since then the bench and sign-off's fault
+check (above). `signoff/pending` is empty.
 `runs/signoff_final20.rst` has the defects, the fix, the bench's evidence
 on release 1.4's RTL, the report lines and the before-and-after table
 against release 1.4, and `runs/signoff.csv` both grades' recorded figures.
