@@ -24,7 +24,9 @@ reset, the configuration arrives a few cfg_clk cycles after the release
 stored, and the LMS reload is already pending from the core reset. A cfg
 reset held across a core reset for longer than a record takes to store
 would also let that record through with the core's old configuration; no
-run of the bench held one so long, and every run passed.
+run of the bench held one so long, and every run passed. No run reads
+STATUS in the few cfg_clk cycles after a core reset either, where
+CORE_READY would read as set too early. Both stay untested.
 
 The test
 --------

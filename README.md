@@ -47,14 +47,18 @@ held cfg reset, where no configuration can arrive, and fails on any
 core_clk edge with `sample_ready` high (commit 1e0fee5). The fault is a
 patch in `tests/cases/faults/`, and sign-off's fault check, which
 `make function` and the landing checks also run, plants it and requires
-`resets` to fail on it (commit 67e9b9a). No RTL changed.
+`resets` to fail on it (commit 67e9b9a). No RTL changed. Two other ways
+the fault would show are not exercised: a status read in the few cfg_clk
+cycles after a core reset, and a cfg reset held across a core reset for
+longer than a record takes to store.
 
 Runs final24 (1,400 MHz) and final25 (1,500 MHz) are `make signoff` on
 commit 67e9b9a, in clones whose flow had run from an empty build folder
 on af8dd0b (the flow's inputs have not changed since): SIGNOFF PASS with
-30 checks each, the fault check among them, and our own checks 9 of 9. Their figures equal
-release 1.5's (record 16 of 16). Trials of the landing checks on clean
-clones of 1e0fee5 and 67e9b9a passed 16 of 16 steps in 38 and 37 minutes.
+30 checks each, the fault check among them, and our own checks 9 of 9.
+Their figures equal release 1.5's (record 16 of 16). Trials of the
+landing checks on clean clones of 1e0fee5 and 67e9b9a passed 16 of 16
+steps in 38 and 37 minutes.
 
 ## Release 1.5
 
