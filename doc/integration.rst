@@ -309,6 +309,10 @@ cfg_rst_n     cfg_clk    4 cycles (40 ns)     registers at their reset values, a
                                               core receives the default configuration
 ============  =========  ===================  ==============================================
 
+A core reset that ends before the third cfg_clk edge after cfg_rst_n falls
+may recover with the configuration written before the cfg reset, until
+the defaults arrive (interface specification, Resets, core_rst_n).
+
 At power-up the three resets must be asserted together and each held for
 at least 4 cycles of cfg_clk (40 ns). A port may still move a transfer on
 the first 3 rising edges of its clock after its reset falls, and a transfer

@@ -230,10 +230,19 @@ core_rst_n     Every stored sample and record in progress is dropped, the
                after core_rst_n rose, and it is acknowledged either way.
                The configuration transfer then sends the register file's
                whole configuration, and ``sample_ready`` stays low until it
-               has arrived. No transfer reaches the core while cfg_rst_n is
-               low, so a core reset that starts and ends within a cfg reset
-               keeps ``sample_ready`` low, and CORE_READY clear, until the
-               default configuration has arrived after cfg_rst_n rises.
+               has arrived. The cfg side goes on running on the first 2
+               cfg_clk edges after cfg_rst_n falls, so a transfer can still
+               start there, and a request that is high, from such a
+               transfer or from one already in flight, falls at the third
+               edge at the latest. A core reset that ends before the third
+               edge may find that request high and take the transfer. The
+               core then recovers with that configuration, which holds until
+               the defaults arrive after cfg_rst_n rises and are applied
+               between records. From the third edge on, no transfer reaches
+               the core until cfg_rst_n has risen, so a core reset that ends
+               later within a cfg reset keeps ``sample_ready`` low, and
+               CORE_READY clear, until the default configuration has
+               arrived.
 host_rst_n     ``readout_tvalid`` falls. The packet being read out and any
                packet in the FIFO are dropped and counted in DROPPED_COUNT.
                These are the oldest packets not yet delivered. Every later

@@ -64,11 +64,14 @@ selected alone by its own name (``waiting_commands``,
      - Each reset alone in mid-traffic at its minimum length, then all three
        together. The configuration in the core must equal the register file
        after every reset, and records must stay aligned after a core reset.
-       Last, a core reset starts and ends while ``cfg_rst_n`` is held low
-       for 20 cfg_clk cycles with a record waiting to be sent:
-       ``sample_ready`` must be low on every core_clk edge until
-       ``cfg_rst_n`` rises, and the record must then go through with the
-       default configuration.
+       Last, a core reset starts 4 cfg_clk cycles after ``cfg_rst_n``
+       falls and ends while it is held low for 20 cfg_clk cycles, with a
+       record waiting to be sent: ``sample_ready`` must be low on every
+       core_clk edge until ``cfg_rst_n`` rises, and the record must then go
+       through with the default configuration. No run has a core reset
+       that ends before the third cfg_clk edge of a cfg reset, where the
+       core may take a transfer that the cfg side started on its first 2
+       edges (interface specification, Resets).
      - S2, S3, S4
    * - ``random_start``
      - The block starts from random register contents, is reset at the
@@ -333,10 +336,11 @@ state is loaded from that configuration as well, because the core reset has
 already set the reload, which the first record clears. A cfg reset held
 across a core reset for longer than a record takes to store would also let
 that record through with the core's old configuration. Every run of the
-bench without the part passed on the copy. The last part of ``resets`` holds ``cfg_rst_n`` low across a core reset, so
-that no configuration can arrive, and requires ``sample_ready`` low on
-every core_clk edge until ``cfg_rst_n`` rises (interface specification,
-Resets). On the copy ``sample_ready`` was high on 271 of the 275 edges at
-0.714 ns and on 291 of 295 at 0.666 ns. On the RTL it was low on all of
-them and rose 85.0 ns (0.714 ns) and 84.6 ns (0.666 ns) after
-``cfg_rst_n``.
+bench without the part passed on the copy. The last part of ``resets``
+holds ``cfg_rst_n`` low across a core reset that starts 4 cfg_clk cycles
+after its fall, past the third cfg_clk edge from which no configuration can
+arrive, and requires ``sample_ready`` low on every core_clk edge until
+``cfg_rst_n`` rises (interface specification, Resets). On the copy
+``sample_ready`` was high on 271 of the 275 edges at 0.714 ns and on 291
+of 295 at 0.666 ns. On the RTL it was low on all of them and rose 85.0 ns
+(0.714 ns) and 84.6 ns (0.666 ns) after ``cfg_rst_n``.

@@ -964,9 +964,10 @@ module greipaldin_eq_tb;
     check_status();
   endtask
 
-  // A core reset that starts and ends while cfg_rst_n is held low. No
-  // configuration can reach the core before the cfg side is out of its
-  // reset, so sample_ready must stay low on every core_clk edge of the hold,
+  // A core reset that starts 4 cfg_clk cycles after cfg_rst_n falls and ends
+  // while it is held low. From the third cfg_clk edge after the fall no
+  // transfer reaches the core until cfg_rst_n rises (interface specification,
+  // Resets), so sample_ready must stay low on every core_clk edge of the hold,
   // although a record waits to be sent. Once cfg_rst_n has risen the core
   // receives the defaults, and the waiting record goes through with them.
   task automatic core_reset_in_cfg_reset(int hold_cycles);

@@ -42,15 +42,20 @@ and a planted fault in sign-off (`runs/signoff_final22.rst`). A one-line
 fault in `rtl/record_control.sv` (line 241, CORE_READY set without the
 configuration) passed every run of the bench: after a core reset it lets
 `sample_ready` rise, and CORE_READY read as set, before the configuration
-has arrived. The bench's `resets` run now ends with a core reset inside a
-held cfg reset, where no configuration can arrive, and fails on any
-core_clk edge with `sample_ready` high (commit 1e0fee5). The fault is a
+has arrived. The bench's `resets` run now ends with a core reset that
+starts 4 cfg_clk cycles into a held cfg reset, after the third cfg_clk
+edge from which no configuration can arrive, and fails on any core_clk
+edge with `sample_ready` high (commit 1e0fee5). The fault is a
 patch in `tests/cases/faults/`, and sign-off's fault check, which
 `make function` and the landing checks also run, plants it and requires
 `resets` to fail on it (commit 67e9b9a). No RTL changed. Two other ways
 the fault would show are not exercised: a status read in the few cfg_clk
 cycles after a core reset, and a cfg reset held across a core reset for
-longer than a record takes to store.
+longer than a record takes to store. The interface specification's
+core_rst_n row now gives the bound: the cfg side can still start a
+transfer on the first 2 cfg_clk edges after cfg_rst_n falls, and a core
+reset that ends before the third may take it. No run has such a core
+reset.
 
 Runs final24 (1,400 MHz) and final25 (1,500 MHz) are `make signoff` on
 commit 67e9b9a, in clones whose flow had run from an empty build folder
