@@ -116,9 +116,14 @@ delay to the middle of its group's spread, and gives every leaf with a sink
 more than 5 ps off its schedule the flavour that brings it nearest. Flavour
 swaps keep the footprint and the wires. What is still outside then gets a
 longer or shorter chain or another leaf size, and only those cells are
-legalized and routed again. The stage ends when every sink is inside the
-window, which is a third of the 15 ps limit, so that the ECO's repair or a
-rebuild can move a group by a few ps without taking it past the limit.
+legalized and routed again. What those rounds leave outside is trimmed a
+level above the leaves, with the leaf rounds run again after each such
+step. The stage ends when every sink is inside the window, which is a
+third of the 15 ps limit, so that the ECO's repair or a rebuild can move a
+group by a few ps without taking it past the limit, or after six rounds
+of each kind, when its log counts the sinks and gate registers still
+outside. The window is the stage's own aim: the limit that the project's
+clock check holds is the 15 ps of the table below.
 runs/clock_groups.rst records how this structure replaced the padded
 chains of runs final1 to final4.
 

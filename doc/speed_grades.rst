@@ -20,11 +20,13 @@ outline and pins from the frozen files, so every grade keeps the pins of
 releases 1.2 and 1.3. Release 1.5 changes the configuration transfer
 alone, so that configuration never waits behind a command, and rebuilds
 both grades on release 1.4's outline and pins. The tables and figures on
-this page are release 1.2's, from runs final10 (1,500 MHz) and final11
-(1,400 MHz) as each table names them, and were not measured again for later
-releases. The current release is 1.5, whose figures are those of runs
-final20 (1,400 MHz) and final21 (1,500 MHz), which the integration notes
-and runs/signoff_final20.rst give.
+this page are release 1.5's, from runs final26 (1,400 MHz) and final27
+(1,500 MHz) as each table names them. Those runs built release 1.5's
+layouts again from an empty build folder on commit 0a395ec, whose flow
+inputs are release 1.5's, and signed them off: their cell counts and
+sign-off figures are those of release 1.5's signing runs final20 and
+final21 (sign-off's record check, 16 of 16 in each), which the
+integration notes and runs/signoff_final20.rst give.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +65,9 @@ The period stands in one place, ``constraints/grade_1400.sdc`` or
 of the grade that the ``GRADE`` variable names. Every bound that follows the
 period takes it from there: the scan output bound, the core reset bound and
 the crossings' one-period bounds. Each grade is synthesized from the same
-RTL at its own period, so the netlists differ (the 1,500 MHz grade has about
-1.5% more cells).
+RTL at its own period, so the netlists differ (the 1,500 MHz grade has
+2.2% more cells after synthesis and 1.8% more on the final layout, runs
+final27 and final26).
 
 Both grades keep the outline and pins of releases 1.2 and 1.3. The outline
 is frozen in ``flow/settings.tcl``, and every signal pin's box is read from
@@ -81,11 +84,13 @@ Each endpoint of the block falls in one class by its worst setup path, and
 the table gives that worst path's budget at SS in the 1,500 MHz grade, with
 the 1,400 MHz grade's worst slack in the same class beside it. Clock skew
 is the launch latency less the capture latency and the reconvergence
-credit, so a negative figure gives time to the path. ``make path-classes``
+credit, so a negative figure gives time to the path. A port path has the
+neighbour's budget, 360 ps, in place of a setup time. ``make path-classes``
 writes the table from a grade's final layout with the flow's own
-extraction, here for runs final10 (1,500 MHz) and final11 (1,400 MHz).
-Sign-off's extraction read the whole block's worst slack about 10 ps
-better in the 1,500 MHz grade and 6 ps better in the 1,400 MHz grade.
+extraction, here on the layouts of runs final27 (1,500 MHz) and final26
+(1,400 MHz). Sign-off's extraction read the whole block's worst slack
+6.1 ps better in the 1,500 MHz grade (15.6 against 9.5 ps) and 9.1 ps
+better in the 1,400 MHz grade (27.6 against 18.5 ps).
 
 .. list-table:: Worst setup path of each class at SS, ps
    :header-rows: 1
@@ -94,111 +99,117 @@ better in the 1,500 MHz grade and 6 ps better in the 1,400 MHz grade.
    * - class
      - endpoints
      - clock skew
-     - setup
+     - setup or budget
      - data path
      - stages
      - slack, 1,500
      - slack, 1,400
      - lost
-   * - lane FFE and slicer
-     - 8,291
-     - 7.2
-     - 28.8
-     - 603.7
-     - 12
-     - 6.3
-     - 12.4
-     - 6.1
+   * - lanes
+     - 8,402
+     - 7.5
+     - 30.3
+     - 598.7
+     - 16
+     - 9.5
+     - 19.2
+     - 9.7
    * - sample-buffer read into the lanes
-     - 927
-     - 40.6
-     - 30.1
-     - 570.3
-     - 14
-     - 5.0
-     - 19.3
-     - 14.3
-   * - histogram read and forwarding
-     - 4,181
-     - 6.7
-     - 36.6
-     - 580.8
-     - 12
-     - 21.8
-     - 46.0
-     - 24.2
-   * - decision carry and resolver
-     - 930
-     - 30.5
-     - 20.6
-     - 574.6
+     - 937
+     - 34.3
+     - 32.0
+     - 564.2
      - 15
-     - 20.3
-     - 22.1
-     - 1.8
+     - 15.5
+     - 26.0
+     - 10.5
+   * - histogram read and forwarding
+     - 4,202
+     - 2.7
+     - 41.0
+     - 560.4
+     - 14
+     - 41.8
+     - 89.1
+     - 47.3
+   * - decision carry and resolver
+     - 927
+     - 37.2
+     - 31.3
+     - 560.4
+     - 13
+     - 17.0
+     - 18.5
+     - 1.5
    * - other core_clk paths
-     - 20,651
-     - 33.5
-     - 37.5
-     - 565.3
+     - 20,352
+     - 35.9
+     - 30.9
+     - 569.5
      - 9
      - 9.7
-     - 16.6
-     - 6.9
+     - 25.1
+     - 15.4
    * - crossings' one-period bounds
-     - 457
+     - 621
      -
-     - 36.9
-     - 435.8
-     - 8
-     - 193.3
-     - 243.1
-     - 49.8
+     - 33.3
+     - 491.7
+     - 9
+     - 141.0
+     - 201.1
+     - 60.1
    * - ports
      - 803
-     - 44.2
-     - 19.9
-     - 344.2
-     - 9
-     - 11.7
-     - 19.8
-     - 8.1
+     - 37.9
+     - 360.0
+     - 238.2
+     - 3
+     - 9.8
+     - 69.0
+     - 59.2
    * - SRAM read, sample buffer
      - 128
-     - -19.7
-     - 40.9
-     - 451.3
+     - -21.5
+     - 36.5
+     - 471.7
      - 4
-     - 173.6
-     - 191.4
-     - 17.8
+     - 159.3
+     - 185.4
+     - 26.1
    * - register-file read, histogram
      - 256
-     - -47.2
-     - 36.1
-     - 460.9
-     - 5
-     - 196.1
-     - 255.0
-     - 58.9
+     - -33.7
+     - 26.0
+     - 446.0
+     - 4
+     - 207.6
+     - 241.3
+     - 33.7
 
-Every core_clk path also carries the 20 ps setup uncertainty, and a port
-path the neighbour's budget. The worst port path of the 1,500 MHz grade is
-a host_clk input (``readout_tready`` with its 550 ps budget in a 1 ns
-period), whose placement differs from the 1,400 MHz layout, where the
-worst port path is a decision output. The core_clk port paths keep more
-than 11.7 ps, although the budgets are absolute and the block's share of
-each shrank by the 48 ps.
+Every core_clk path also carries the 20 ps setup uncertainty. The worst
+port path of both grades is a ``decision_data`` output register into its
+pin (bit 0 at 1,500 MHz, bit 26 at 1,400 MHz). The budgets are absolute
+and do not scale with the period, so the block's share of each core_clk
+port path is 48 ps shorter at 1,500 MHz, and the ports lose 59.2 ps: the
+48 ps, 6.6 ps more clock skew and 4.6 ps more data path.
 
-The 48 ps are spread. The classes lose 2 to 24 ps each, not 48, because
-synthesis and repair at 666 ps build faster logic (about 1.5% more cells
-and 8.0% SLVT against 6.4%). The tightest class is now the sample buffer's
-window register into the lanes' CTLE products (14 stages of adder logic
-behind a register that drives 14 loads), then the lanes' FFE sums. The two
-macro reads keep over 170 ps, so the buffer and histogram groups' -60 ps
-offsets are not what limits either grade. The crossings lose 49.8 ps, the
-48 ps of their bound and 1.8 ps of placement, since the bound is the
-period and ignores the clock latency.
+The other core_clk classes lose between 1.5 and 47.3 ps, not 48 each,
+because each grade is synthesized and repaired for its own period, so the
+two grades' worst paths in a class are different paths. At 1,500 MHz the
+tightest are the lanes' FFE sums (a lane's CTLE output into its FFE high
+sum, 16 stages), the other core_clk paths (an LMS threshold stage into a
+lane's slicer map) and the decision outputs, all within 0.3 ps of one
+another. At 1,400 MHz the decision carry is the tightest, a resolved
+decision fed back into a lane's slicer input, then the lanes. The two
+macro reads keep over 159 ps in both grades, so the buffer and histogram
+groups' -60 ps offsets are not what limits either grade. The crossings'
+bound is one core_clk period and ignores the clock latency. Their worst
+path at 1,500 MHz runs from core_clk to host_clk (the readout FIFO's
+storage into the readout stream's beat count) and at 1,400 MHz from
+cfg_clk to core_clk (the configuration holding register into the core's
+command valid), so the class loses the 48 ps of its bound and 12.1 ps
+between two different paths.
 
 Skew schedule
 -------------
@@ -206,88 +217,100 @@ Skew schedule
 The offsets stay at -60 ps for the buffer and histogram groups and +40 ps
 for the decision carry in both grades. The offsets give time to the macro
 reads, and those reads are not what limits either grade: the sample
-buffer's read keeps 173.6 ps and the histogram register files' read
-196.1 ps at 1,500 MHz (run final10, flow's figures). Moving the two
-macro groups further would take the time from the paths into the macros
-and from their hold, and buy nothing that a path needs. The decision carry's worst path is the resolved decision
-fed back into a lane's slicer input, which the +40 ps offset does not
-limit.
+buffer's read keeps 159.3 ps and the histogram register files' read
+207.6 ps at 1,500 MHz (run final27's layout, flow's figures). Moving the
+two macro groups further would take the time from the paths into the
+macros and from their hold, and buy nothing that a path needs. The
+decision carry's worst path is the resolved decision fed back into a
+lane's slicer input, which the +40 ps offset does not limit.
 
-Measured on run final10 with sign-off's parasitics, without derates
-(``make clock-insertion``), the groups sit as planned:
+Measured with sign-off's parasitics, without derates (``make
+clock-insertion`` and the project's clock check), the groups sit as
+planned:
 
-==============  ========  =====================  ================  ================
-group           planned   run final10, SS        run final10, FF   run final11, SS
-==============  ========  =====================  ================  ================
-buffer          -60 ps    -55.9 ps (+7.3 worst)  -19.0 ps          -57.3 ps
-histogram       -60 ps    -61.1 ps (+5.5 worst)  -24.1 ps          -61.4 ps
-decision carry  +40 ps    +41.4 ps (+1.4 worst)  +15.9 ps          +39.5 ps
-==============  ========  =====================  ================  ================
+==============  ========  =====================  ================  ======================  ================
+group           planned   run final27, SS        run final27, FF   run final26, SS         run final26, FF
+==============  ========  =====================  ================  ======================  ================
+buffer          -60 ps    -57.6 ps (+7.4 worst)  -22.1 ps          -54.5 ps (+10.4 worst)  -19.2 ps
+histogram       -60 ps    -59.5 ps (+5.9 worst)  -28.8 ps          -58.3 ps (+5.8 worst)   -24.4 ps
+decision carry  +40 ps    +42.5 ps (+2.6 worst)  +26.1 ps          +41.1 ps (+1.2 worst)   +23.3 ps
+==============  ========  =====================  ================  ======================  ================
 
 The worst figure is the sink furthest from its planned arrival, against
-the specification's 15 ps. At 1,500 MHz the clock trim needed a second set
-of rounds, which work one level above the leaves: the register files of
-histogram 1 hang behind a gate branch whose delay chain was fitted on
-placement estimates, and the sample buffer's macros 0 to 3 sit one tree
-level deeper than the rest of their group. The run record of final10
-gives the details.
+the specification's 15 ps at SS. The clock trim aims at a window of 5 ps
+on the flow's own extraction (skew schedule, How the groups are built). In
+run final26 it ended after two rounds at the leaves with every sink inside
+it. In run final27 it ran six rounds at the leaves and six a level above
+them and left 8 sinks or gate registers of the buffer and histogram groups
+outside, the worst 6.3 ps (buffer) and 6.7 ps (histogram) off their
+schedule by the flow's extraction. Which sinks those are, and why the
+rounds stopped moving them, was not traced.
 
 Power and drop
 --------------
 
-At the workload the block draws 282.2 mW at 1.5 GHz (TT, run final10),
-against 264.1 mW at 1.4 GHz (run final11). The macros take 226.1 mW of it
-(212.4 mW at 1.4 GHz), and the rest follows the clock too, so the power
-grows by about the ratio of the clocks (1.07). Sign-off reads 4.28 mW of
-leakage at 1.5 GHz and 4.24 mW at 1.4 GHz, almost all of it in the
-macros. ``make leakage`` sums each cell's mean leakage
-from the TT libraries and swaps the SLVT cells to their LVT twins in
-memory: the 8,704 SLVT cells of run final10 (8.0%) add 130 uW over LVT and
-143 uW over RVT, and the 6,843 of run final11 (6.4%) add 91 uW over LVT.
+At the workload the block draws 280.3 mW at 1.5 GHz (TT, run final27),
+against 264.3 mW at 1.4 GHz (run final26). The macros take 225.2 mW of it
+(211.6 mW at 1.4 GHz), and the rest follows the clock too, so the power
+grows by 6.1%, a little under the ratio of the clocks (1.07). Sign-off
+reads 4.27 mW of leakage at 1.5 GHz and 4.37 mW at 1.4 GHz, almost all of
+it in the macros, whose Liberty views give 4.12 mW. ``make leakage`` sums
+each cell's mean leakage from the TT libraries and swaps the SLVT cells to
+their LVT and RVT twins in memory:
+
+=====================================  ======================  ======================
+on the final layout                    run final27 (1,500)     run final26 (1,400)
+=====================================  ======================  ======================
+SLVT cells                             8,035 (7.4%)            16,898 (15.8%)
+leakage of the standard cells          189.9 uW                330.7 uW
+what the SLVT cells add over LVT       117.0 uW                255.8 uW
+what the SLVT cells add over RVT       128.5 uW                280.9 uW
+=====================================  ======================  ======================
+
+The 1,400 MHz grade has twice the SLVT share of the 1,500 MHz grade
+although its period is longer, and its standard cells leak 141 uW more.
+The share comes from the timing repair at global route, as the flow's
+stage logs of the two runs show. In run final26 the repair's first step
+sized all cells together, for slack and area, and kept the result: it
+resized 18,608 cells, 14,149 of them to another threshold, and took the
+share from 6.8 to 15.8% while the repair's own worst slack figure went from
+-15.3 to +21.4 ps. In run final27 the same step was taken back, the
+repair changed 1,119 cells, 707 of them by threshold, and the share went
+from 7.9 to 7.4%. A repair that changes only the cells of failing paths
+was not tried, since it means a new layout of the released grade. Both
+shares stay far under the 32% limit, and the standard cells' leakage is
+under 8% of the block's.
 
 The specification scales the macro power that the drop check assumes with
 the clock, to 3.22 mW a 256x64 SRAM and 2.68 mW a register file. The grid
 is the same as in the 1,400 MHz grade, and the drop at the assumed bumps
 stays under 2% per rail:
 
-=====  ======================================  =====================================
-rail   run final10 (1,500 MHz)                 run final11 (1,400 MHz)
-=====  ======================================  =====================================
-VDD    1.94% (13.6 mV) at (176.6, 111.5) um    1.39% (9.76 mV) at (270.5, 56.4) um
-VSS    1.61% (11.3 mV) at (5.3, 28.6) um       1.55% (10.9 mV) at (279.1, 56.7) um
-=====  ======================================  =====================================
+=====  ==========================================  ======================================
+rail   run final27 (1,500 MHz)                     run final26 (1,400 MHz)
+=====  ==========================================  ======================================
+VDD    1.66% (11.6 mV) at (270.5, 56.4) um, a      1.28% (8.96 mV) at (51.5, 88.8) um
+       clock leaf buffer of the buffer group
+VSS    1.59% (11.2 mV) at (5.3, 28.6) um, a        1.51% (10.6 mV) at (5.3, 28.6) um
+       histogram 0 register file
+=====  ==========================================  ======================================
 
-The worst VDD point of the 1,500 MHz grade is a repair buffer just west
-of the notch's inner corner, with 0.06 points to spare. It is a local
-peak: read in tiles of 10 by 10 um from sign-off's voltage files (runs
-final12 and final13, which repeat final10 and final11), the mean drop of
-the tiles rose by 7.3%, as the scaled power gives, while the tile at the
-east end of the rows that stop at the notch's west edge went from 8.90 to
-13.61 mV. The 1,500 MHz repair put a cluster of BUFx5 buffers there,
-beside two clock leaf buffers. The next worst tile reads 10.62 mV
-(1.52%).
-
-The DEF's straps show why those row ends are weak for VDD alone: above
-y = 110.04 um the easternmost VDD strap on M7 that reaches the rows is at
-x = 169.08 um, about 8 um short of the rows' ends at the notch, while a VSS
-strap runs the full height at x = 177.08 um. A short VDD strap at
-x = 175.064 um covers y = 103.21 to 110.04 um only. So the VDD rails of
-those rows are fed from one side, about 8 um away, and the buffers at their
-ends draw through that stub. No change was tried; a full-height VDD strap
-at the notch's west edge, or padding for the buffers there, would be the
-first thing to try if the block's power rises.
+The VDD strap at the notch's west edge (floorplan, power grid) feeds the
+row ends there, where release 1.2's worst VDD point of the 1,500 MHz grade
+lay.
 
 Integration
 -----------
 
 A chip takes the 1,500 MHz grade exactly as the 1,400 MHz one. The
-abstract of run final10 is byte for byte that of run final9 (outline, pins,
-obstructions and supply straps), read with the same overlap layer. Only
-the netlist, parasitics, timing views and constraints differ. The port budgets are the
-specification's absolute figures and do not scale with the period, because
-the neighbours keep their delays, so the block's share of each core_clk
-port path is 48 ps shorter at 1,500 MHz. The scan output and core reset
-bounds are one core_clk period, 666 ps.
+abstract and the overlap-layer script of run final27 are byte for byte
+those of run final26 (outline, pins, obstructions and supply straps,
+compared with ``cmp``). Only the netlist, parasitics, timing views and
+constraints differ. The port budgets are the specification's absolute
+figures and do not scale with the period, because the neighbours keep
+their delays, so the block's share of each core_clk port path is 48 ps
+shorter at 1,500 MHz. The scan output and core reset bounds are one
+core_clk period, 666 ps.
 
 The clocks are those of the 1,400 MHz grade but for core_clk:
 
@@ -298,7 +321,7 @@ clock       frequency  period    uncertainty,     pin
 core_clk    1.5 GHz    666 ps    20 / 8 ps        notch's south edge, x = 178.812, M5
 ==========  =========  ========  ===============  =====================================
 
-.. list-table:: Insertion delay in run final10, minimum / mean / maximum
+.. list-table:: Insertion delay in run final27, minimum / mean / maximum
    :header-rows: 1
    :widths: 16 10 37 37
 
@@ -307,22 +330,23 @@ core_clk    1.5 GHz    666 ps    20 / 8 ps        notch's south edge, x = 178.81
      - SS
      - FF
    * - core_clk
-     - 15,323
-     - 331.1 / 340.1 / 350.6 ps
-     - 187.0 / 199.3 / 221.2 ps
+     - 15,324
+     - 321.8 / 334.6 / 346.3 ps
+     - 188.0 / 198.2 / 216.8 ps
    * - host_clk
      - 832
-     - 336.5 / 340.7 / 344.4 ps
-     - 188.5 / 191.9 / 195.8 ps
+     - 329.7 / 332.6 / 334.7 ps
+     - 182.1 / 187.6 / 190.0 ps
    * - cfg_clk
-     - 549
-     - 336.3 / 338.6 / 340.6 ps
-     - 186.5 / 188.7 / 190.8 ps
+     - 550
+     - 333.8 / 335.3 / 337.4 ps
+     - 186.2 / 187.6 / 190.4 ps
 
 A chip that uses the 1,500 MHz grade balances its core_clk taps to a mean
-of 340.1 ps at SS and 199.3 ps at FF, 23.2 and 13.7 ps below the
-1,400 MHz grade's. The spread around the mean is 19.4 ps at SS (limit
-60 ps). In run final10 sign-off's slack check met every path in both modes
-and at both corners with the port budgets of the integration notes:
-+15.1 ps of setup slack at SS and +14.0 ps of hold slack at FF in the
-functional mode.
+of 334.6 ps at SS and 198.2 ps at FF, 8.1 and 2.4 ps below the 1,400 MHz
+grade's (342.7 and 200.6 ps in run final26). The spread of the unscheduled
+sinks is 24.5 ps at SS (limit 60 ps), and the earliest lies 1.8 ps above
+the 320 ps bottom of the insertion window. In run final27 sign-off's slack
+check met every path in both modes and at the three corners with the port
+budgets of the integration notes: +15.6 ps of setup slack at SS and
++11.0 ps of hold slack at FF, both in the functional mode.

@@ -37,8 +37,9 @@ starts and ends while ``cfg_rst_n`` stays low for 20 cfg_clk cycles in
 all, with a record waiting to be sent. No configuration can reach the core
 in that time, and the part fails on any core_clk edge of the hold with
 ``sample_ready`` high. The record then goes through with the default
-configuration. The interface specification's core_rst_n row now states
-that no transfer reaches the core while cfg_rst_n is low.
+configuration. The interface specification's core_rst_n row then stated
+that no transfer reaches the core while cfg_rst_n is low; commit 0a395ec
+adds the bound that this needs (runs/signoff_final26.rst).
 
 Runs of the bench in Verilator, on the RTL and on a copy with the fault
 (``tests/cases/faults/core_ready_before_config.patch``):

@@ -57,6 +57,18 @@ transfer on the first 2 cfg_clk edges after cfg_rst_n falls, and a core
 reset that ends before the third may take it. No run has such a core
 reset.
 
+Commit 0a395ec gives that bound in the interface specification and
+changes no RTL and no behaviour of the bench (a comment only). Runs
+final26 (1,400 MHz) and final27 (1,500 MHz) are `make gds handoff` from
+an empty build folder and then `make signoff` on clean clones of that
+commit: SIGNOFF PASS with 30 checks each, faults 1 of 1, our own checks 9
+of 9, and figures equal to release 1.5's (record 16 of 16;
+`runs/signoff_final26.rst`). `make path-classes`, `make leakage` and
+`make clock-insertion` ran on their layouts, and `doc/speed_grades.rst`
+now gives those figures in place of release 1.2's. A trial of the
+landing checks on a clean clone of 0a395ec passed 16 of 16 steps in 39
+minutes.
+
 Runs final24 (1,400 MHz) and final25 (1,500 MHz) are `make signoff` on
 commit 67e9b9a, in clones whose flow had run from an empty build folder
 on af8dd0b (the flow's inputs have not changed since): SIGNOFF PASS with
@@ -164,7 +176,17 @@ has read. Also open in release 1.5:
 - The bench's handshake checker has never fired on a delivery on the very
   cfg_clk edge of a load. The RTL's DROPPED_COUNT window after a core reset
   is 16 core_clk cycles, and the interface specification gives 17.
-- `make leakage` and `make path-classes` were not run on release 1.5.
+- The 1,400 MHz grade has 15.8% SLVT cells against the 1,500 MHz grade's
+  7.4%, and its standard cells leak 141 uW more (330.7 against 189.9 uW,
+  `make leakage` on the layouts of runs final26 and final27). The timing
+  repair at global route sized every cell of the 1,400 MHz grade together
+  and kept it; a repair of failing paths alone was not tried
+  (`doc/speed_grades.rst`, Power and drop).
+- In the 1,500 MHz grade the clock trim ends its rounds with 8 sinks or
+  gate registers of the buffer and histogram groups outside its 5 ps
+  window (up to 6.7 ps off by the flow's extraction, 7.4 ps by sign-off's,
+  limit 15 ps). Which sinks, and why the rounds stop moving them, was not
+  traced.
 
 RTL freeze: the RTL was frozen at commit ef33c83. One change followed, at
 commit c58ae5b, whose reason is the failing directed run `reset_overlap`
