@@ -238,13 +238,19 @@ decision carry  +40 ps    +42.5 ps (+2.6 worst)  +26.1 ps          +41.1 ps (+1.
 
 The worst figure is the sink furthest from its planned arrival, against
 the specification's 15 ps at SS. The clock trim aims at a window of 5 ps
-on the flow's own extraction (skew schedule, How the groups are built). In
-run final26 it ended after two rounds at the leaves with every sink inside
-it. In run final27 it ran six rounds at the leaves and six a level above
-them and left 8 sinks or gate registers of the buffer and histogram groups
-outside, the worst 6.3 ps (buffer) and 6.7 ps (histogram) off their
-schedule by the flow's extraction. Which sinks those are, and why the
-rounds stopped moving them, was not traced.
+either side of each sink's schedule, on the flow's own extraction (skew
+schedule, How the groups are built). In run final26 it ended after two
+rounds at the leaves with every sink inside it. In run final27 it ran six
+rounds at the leaves and six a level above them and left 8 sinks or gate
+registers of the buffer and histogram groups outside, the worst 6.3 ps
+(buffer) and 6.7 ps (histogram) off their schedule by the flow's
+extraction. By the trim's log, the histogram group's sinks spread over
+11.6 ps (-66.7 to -55.1 ps), more than the window's 10 ps, so no delay at
+the group's root puts them all inside. In each of the last four rounds the
+step above the leaves took the same leaf buffer, above one sink of the
+buffer group, and left that sink at -6.3 ps. Which histogram sinks lie at
+the ends of the spread, and why that buffer's sink did not move, was not
+traced.
 
 Power and drop
 --------------

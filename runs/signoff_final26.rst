@@ -96,10 +96,16 @@ Two findings, listed as open in the README:
   of failing paths alone was not tried.
 * At 1,500 MHz the clock trim ran six rounds at the leaves and six a level
   above and left 8 sinks or gate registers of the buffer and histogram
-  groups outside its 5 ps window, the worst 6.7 ps off by the flow's
-  extraction. Sign-off's parasitics put the worst group sink 7.4 ps off,
-  under the 15 ps limit. The trim's description in the skew schedule
-  document now says that the stage can end so.
+  groups outside its window of 5 ps either side of the schedule, the worst
+  6.7 ps off by the flow's extraction. Sign-off's parasitics put the worst
+  group sink 7.4 ps off, under the 15 ps limit. By the trim's log the
+  histogram group's sinks spread over 11.6 ps (-66.7 to -55.1 ps), more
+  than the window's 10 ps, and the step above the leaves took the same
+  leaf buffer in each of the last four rounds and left its one sink of
+  the buffer group at -6.3 ps. Which histogram sinks lie at the ends of the
+  spread, and why that sink did not move, was not traced. The trim's
+  description in the skew schedule document now says that the stage can
+  end so.
 
 Landing checks
 --------------

@@ -183,10 +183,12 @@ has read. Also open in release 1.5:
   and kept it; a repair of failing paths alone was not tried
   (`doc/speed_grades.rst`, Power and drop).
 - In the 1,500 MHz grade the clock trim ends its rounds with 8 sinks or
-  gate registers of the buffer and histogram groups outside its 5 ps
-  window (up to 6.7 ps off by the flow's extraction, 7.4 ps by sign-off's,
-  limit 15 ps). Which sinks, and why the rounds stop moving them, was not
-  traced.
+  gate registers of the buffer and histogram groups outside its window of
+  5 ps either side (up to 6.7 ps off by the flow's extraction, 7.4 ps by
+  sign-off's, limit 15 ps). The histogram group's sinks spread over
+  11.6 ps, more than the window's 10 ps, and one buffer-group sink stayed
+  at -6.3 ps through the last four rounds; which histogram sinks lie at
+  the ends of the spread, and why that sink did not move, was not traced.
 
 RTL freeze: the RTL was frozen at commit ef33c83. One change followed, at
 commit c58ae5b, whose reason is the failing directed run `reset_overlap`
