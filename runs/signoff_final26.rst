@@ -107,6 +107,33 @@ Two findings, listed as open in the README:
   description in the skew schedule document now says that the stage can
   end so.
 
+The earliest core_clk sinks
+---------------------------
+
+The tree stage keeps or adds the trunk's delay cells by its estimate of
+the earliest unscheduled core_clk register, which must lie at least 10 ps
+above the 320 ps bottom of the insertion window. The stage logs of the
+two runs give the earliest arrival among the unscheduled sinks at each
+step, at SS (not always the same register):
+
+==============================================  =========  =========
+step (stage log)                                1,400 MHz  1,500 MHz
+==============================================  =========  =========
+trunk decision, placement estimate (6_cts)      342.1 ps   333.5 ps
+after the groups are built (6_cts)              343.0 ps   329.0 ps
+after the tree stage's repair (6_cts)           331.8 ps   329.4 ps
+routed, flow's extraction (9_clock_trim)        322.1 ps   322.7 ps
+after the trim, flow's extraction               322.1 ps   322.8 ps
+sign-off's parasitics (own clock check)         324.1 ps   321.8 ps
+==============================================  =========  =========
+
+The later steps take 18.0 and 11.7 ps off the estimate on which the rule
+decides, more than its 10 ps margin. At 1,400 MHz the largest step is the
+tree stage's repair (-11.2 ps), and in both grades the routed wires take
+another 7 to 10 ps. Which registers are the earliest at each step, and
+what the 1,400 MHz repair changed for them, was not traced. The window
+check passes in both runs (4.1 and 1.8 ps above 320 ps).
+
 Landing checks
 --------------
 

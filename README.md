@@ -167,8 +167,16 @@ has read. Also open in release 1.5:
 - The earliest core_clk sinks stand 4.1 ps (run final20) and 1.8 ps (run
   final21) above the 320 ps bottom of the insertion window, and sign-off's
   parasitics read them 18.0 and 11.7 ps earlier than the tree stage
-  estimated. The check passes, but with little margin, and the gap between
-  the two estimates was not traced.
+  estimated when it kept the trunk's delay cells. The check passes, but
+  with little margin. By the stage logs of runs final26 and final27
+  (`runs/signoff_final26.rst`), the earliest unscheduled arrival moved
+  +0.9 / -4.5 ps while the groups were built, -11.2 / +0.4 ps in the
+  tree stage's repair, -9.7 / -6.7 ps from placement estimates to the
+  routed wires, 0.0 / +0.1 ps in the clock trim, and +2.0 / -1.0 ps from
+  the flow's extraction to sign-off's (1,400 / 1,500 MHz). The trunk rule's 10 ps margin is thus
+  smaller than what the later steps move. Which registers are the
+  earliest, and what the 1,400 MHz repair changed for them, was not
+  traced.
 - The moves of the worst setup paths, of the VDD worst point and of the
   wire length against release 1.4 were not traced (`runs/signoff_final20.rst`).
 - The equivalence check's negative case gives no answer for the flipped
