@@ -140,3 +140,6 @@ Landing checks
 A trial of ``.ci/run`` on a clean clone of 0a395ec with an empty HOME, on
 cores 6 to 14 beside the 1,400 MHz flow: 16 of 16 steps in 39 min 1 s,
 faults 1 of 1 in the function step.
+
+A second trial on a clean clone of 2626b0b (documents and records only
+since 0a395ec), on cores 0 to 14 alone: 16 of 16 steps in 33 min 51 s.

@@ -108,3 +108,4 @@ ci_730e07a,landing checks on a clean clone (.ci/run with an empty HOME),,,,,,,,r
 ci_0a395ec,landing checks on a clean clone (.ci/run with an empty HOME; beside the 1400 MHz flow of final26),,,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 39 minutes; faults 1 of 1
 final26,make gds handoff from an empty build folder then make signoff on 0a395ec (1400 MHz),106955,15456,,27.6,0.0,10.0,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq: 30 pass; faults 1 of 1; own 9 of 9; figures as final20; see signoff_final26.rst
 final27,make gds handoff GRADE=1500 from an empty build folder then make signoff GRADE=1500 on 0a395ec (1500 MHz),108921,15567,,15.6,0.0,11.0,,drc 0 (sampled),SIGNOFF PASS greipaldin_eq_1500: 30 pass; faults 1 of 1; own 9 of 9; figures as final21; see signoff_final26.rst
+ci_2626b0b,landing checks on a clean clone (.ci/run with an empty HOME),,,,,,,,router 0 (sign-off routing check passes),16 of 16 steps pass in 34 minutes; faults 1 of 1; the commits after it change README and runs/ only
