@@ -65,9 +65,11 @@ commit: SIGNOFF PASS with 30 checks each, faults 1 of 1, our own checks 9
 of 9, and figures equal to release 1.5's (record 16 of 16;
 `runs/signoff_final26.rst`). `make path-classes`, `make leakage` and
 `make clock-insertion` ran on their layouts, and `doc/speed_grades.rst`
-now gives those figures in place of release 1.2's. A trial of the
-landing checks on a clean clone of 0a395ec passed 16 of 16 steps in 39
-minutes.
+now gives those figures in place of release 1.2's. Trials of the
+landing checks on clean clones of 0a395ec and 2626b0b passed 16 of 16
+steps in 39 and 34 minutes. The commits after 0a395ec change documents
+and records only, so main's sign-off figures are those of runs final26
+and final27.
 
 Runs final24 (1,400 MHz) and final25 (1,500 MHz) are `make signoff` on
 commit 67e9b9a, in clones whose flow had run from an empty build folder
